@@ -1,0 +1,127 @@
+============================
+Leafbird-GDE interface
+============================
+
+1 Streams
+=========
+
+Every stream is valid-qualified, one transfer a cycle on ``dfe_clk``, with no
+back-pressure. A lane carries the eight antennas of one panel in any order, the
+same antenna in consecutive cycles included. The top's stream ports connect to
+the slices through buffers only, so the latencies below hold at the top's
+pins.
+
+============================ ========== ======================================
+Path                         Latency    Notes
+============================ ========== ======================================
+``fh_`` to ``ifft_out_``     8 cycles   ``first`` and ``ant`` travel along
+``ifft_in_`` to ``cfr_``     14 cycles  plus ``d_int`` + ``mu`` samples of
+                                        the antenna
+============================ ========== ======================================
+
+A transfer is accepted from the fifth rising edge of ``dfe_clk`` after
+``dfe_rst_n`` rises (the sixth in silicon, section 3.3 of the specification).
+Before that, input transfers are dropped and every ``*_valid`` output is low.
+The time-domain path holds samples of each antenna in its delay line. Before a
+pause, a source sends 33 zero samples of each antenna (31 + ``FARROW_TAPS``/2),
+or the last samples wait in the delay line until the stream resumes.
+
+``fh_frame_strobe`` is a one-cycle pulse on ``dfe_clk``. It starts the
+sequencer's frame and clears the engine's tone-index counter.
+
+The loopback stream ``lb_`` carries one sample of one antenna per transfer, at
+most one transfer in eight cycles on average, with bursts of up to eight
+transfers absorbed by the engine's FIFO.
+
+2 APB
+=====
+
+The APB port is APB3 on ``apb_clk``. Every access takes at least five
+``apb_clk`` cycles, because it crosses to ``dfe_clk`` and back. ``apb_pready``
+is low in the access phase until the access completes. Accesses are served in
+order, and back-to-back accesses are allowed: the next setup phase may follow
+the completing cycle at once and waits in its access phase until the bridge is
+idle again.
+
+``apb_pslverr`` is set on a completing access in these cases, which have no
+effect on any register:
+
+- the address is not in the map, or a write goes to a read-only register;
+- the ``dfe_clk`` domain is in reset, or left it less than four ``apb_clk``
+  edges before, or was reset while the access waited.
+
+3 Registers
+===========
+
+Registers are 32 bits wide. Fields not listed read 0 and ignore writes. All
+reset values apply at ``dfe_rst_n``. The access types are RW (read and write),
+RO (read only), W1P (write 1 to pulse, reads 0) and W1C (write 1 to clear).
+
+=========== ====================== ===== ============ ==========================================
+Address     Register               Type  Reset        Fields
+=========== ====================== ===== ============ ==========================================
+0x000       ``ID``                 RO    0x4744_0001  identifier
+0x004       ``CTRL``               RW    0            [0] fd_enable, [1] td_enable,
+                                                      [2] track_enable, [3] frac_time
+0x008       ``STATUS``             W1C   0            [0] tbl_drop, [1] cal_done, [2] cal_void,
+                                                      [3] cal_clamp, [4] est_taken
+0x00C       ``COMMIT``             RW    0            [0] arm (write 1 arms, reads the arm),
+                                                      [1] pending (RO, commits under way)
+0x010       ``SEQ_OFFSET``         RW    0            [23:0] cycles from frame strobe to opening
+0x014       ``SEQ_LENGTH``         RW    0            [23:0] occasion length in cycles
+0x018       ``SEQ_PERIOD``         RW    1            [7:0] frames from one occasion to the next,
+                                                      0 reads as 1
+0x01C       ``TD_DELAY``           RW    0            [15:0] cycles from fd commit to td commit
+0x020       ``CAL_WINDOW``         RW    0            [11:0] samples in a window
+0x024       ``CAL_THRESHOLD``      RW    0            [23:0] least tone magnitude
+0x028       ``CAL_TARGET``         RW    0            [23:0] target arrival, Q8.16 samples
+0x02C       ``CAL_GAIN``           RW    0            [3:0] loop gain shift g
+0x030       ``CAL_FFT``            RW    12           [3:0] log2 of the iFFT size, 8 to 13
+0x034       ``CAL_FIRST_BIN``      RW    0            [15:0] signed index of the first subcarrier
+0x038       ``CAL_LOOP_DELAY``     RW    0            [15:0] cycles from a commit to a usable window
+0x03C       ``CAL_START``          W1P   0            [4:0] antenna, [8] start
+0x040       ``CAL_STATUS``         RO    0            [0] busy, [4:1] void reasons, [5] clamp,
+                                                      [10:6] antenna of the last measurement
+0x044       ``CAL_DELAY``          RO    0            [23:0] last measured delay, Q8.16
+0x048       ``CAL_PHASE``          RO    0            [23:0] last measured phase, turns
+0x100       ``STAGE_DELAY``        RW    0            [21:17] d_int, [16:0] mu
+0x104       ``STAGE_RAMP``         RW    0            [31:0] ramp
+0x108       ``STAGE_START``        RW    0            [31:0] start
+0x10C       ``STAGE_WRITE``        W1P   0            [4:0] antenna, [8] write the staging set
+0x110       ``STORE_SEL``          RW    0            [4:0] antenna for store read-back
+0x114       ``STORE_DELAY``        RO    0            store's d_int and mu of STORE_SEL
+0x118       ``STORE_RAMP``         RO    0            store's ramp of STORE_SEL
+0x11C       ``STORE_START``        RO    0            store's start of STORE_SEL
+0x200       ``SINE_ADDR``          RW    0            [7:0] word, [11:8] slice mask
+0x204       ``SINE_DATA``          W1P   0            [31:0] {cos, sin}, writes the word to every
+                                                      slice in the mask, then SINE_ADDR[7:0] += 1
+0x208       ``TONE_ADDR``          RW    0            [7:0] word
+0x20C       ``TONE_DATA``          W1P   0            [31:0] {cos, sin}, writes the word, then
+                                                      TONE_ADDR[7:0] += 1
+=========== ====================== ===== ============ ==========================================
+
+4 Ordering rules
+================
+
+Each rule below states the outcome where two requests meet on one register,
+set or memory.
+
+============================================= =================================================
+Requests                                      Outcome
+============================================= =================================================
+``STAGE_WRITE`` and an engine estimate for     both are written whole; in the same cycle the
+the same antenna                               software set is written last and stays
+Engine estimate while tracking is off         the store is not written; CAL_STATUS and
+                                               CAL_DELAY still show the measurement
+Sine table write while fd_enable is 1         dropped, STATUS.tbl_drop set
+Tone table write during a measurement          written; the measurement may be wrong, so
+                                               software writes the table before starting
+Commit arm while commits are pending          the arm is kept and starts the next pair
+A set written to the store between the        stays dirty and is sent after the td commit
+fd and td commits
+Beat of a set and a commit in one cycle       cannot meet at the slice: commits wait until no
+                                               beat is in flight
+Back-to-back APB accesses                     served in order, each after the previous one
+                                               has completed its handshake
+``CAL_START`` while a window is open          ignored
+============================================= =================================================

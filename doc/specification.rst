@@ -1,0 +1,643 @@
+==========================================
+Leafbird-GDE transmit group-delay equalizer
+==========================================
+
+1 Design
+========
+
+Leafbird-GDE aligns the PRS of a 32-antenna radio unit so that positioning
+receivers see one delay on every antenna. It sits in the transmit digital
+front end between the fronthaul beamformer, the iFFT and crest-factor
+reduction (CFR). It is built in ASAP7 and runs at 1.075 GHz (930 ps) at SS,
+0.63 V, 100 C. A later stepping runs the same netlist at 1.12 GHz (893 ps)
+after a timing ECO on the routed databases.
+
+The block has three levels. Four copies of the panel slice ``gde_slice`` serve
+eight antennas each. One calibration engine ``gde_cal`` measures the loopback
+stream and produces delay estimates. The top ``gde_top`` holds the APB
+register file, the PRS occasion sequencer, the coefficient store and the
+coefficient broadcast. Slice and engine are hardened partitions, and the top
+places them as blocks.
+
+Each slice has two paths. The frequency-domain path rotates each subcarrier of
+the fronthaul stream by a per-antenna phase ramp before the iFFT. The
+time-domain path delays each antenna of the iFFT output by an integer number
+of samples and a fraction, and passes the result to CFR. The engine measures
+the delay and phase of one antenna at a time and updates that antenna's
+coefficient set through a first-order tracking loop.
+
+The Farrow sub-filter length is set by the package parameter
+``FARROW_TAPS``. It is 4 in this release. Section 12 records how it was
+chosen.
+
+2 Conventions
+=============
+
+All arithmetic is two's complement. A format Qm.n has m integer bits
+including the sign and n fraction bits. Phases are in turns, as unsigned
+fractions of a full turn (a 32-bit phase of 2^31 is half a turn). Rounding is
+half up: a value is rounded to k fraction bits by adding 2^(f-k-1) and
+shifting right arithmetically by f-k. Saturation to a signed width w clips to
+the range -2^(w-1) to 2^(w-1)-1. Sample values on every stream are 16-bit
+signed (Q1.15).
+
+An antenna index within a panel is ``ant`` (0 to 7). A global antenna index is
+``4*8``-based: global antenna g is lane g[4:3], antenna g[2:0].
+
+3 Clocks, resets and modes
+==========================
+
+3.1 Clocks
+----------
+
+The clocks below are asynchronous to each other.
+
+============ ============= ============== ==========================================
+Clock        Period (func) Period (shift) Domain
+============ ============= ============== ==========================================
+``dfe_clk``  930 ps        10 ns          slices, engine, register file, sequencer,
+                                          coefficient store and broadcast
+``apb_clk``  10 ns         10 ns          APB side of the register bridge
+============ ============= ============== ==========================================
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps in every mode. OCV is 5%
+early and late on cells and nets, and 10% on the SRAMs, whose views are
+typical only.
+
+3.2 Resets
+----------
+
+``dfe_rst_n`` and ``apb_rst_n`` are active low and asynchronous at the top's
+pins. Each is synchronized once, by a two-stage reset synchronizer that
+asserts at once and releases on the second edge of its own clock.
+``test_mode`` bypasses both synchronizers. The synchronized ``dfe_clk`` reset
+then passes through two more register stages before it reaches the
+``dfe_rst_n`` pin of every partition and the top's own ``dfe_clk`` logic, so
+that every lane leaves reset on the same edge. A partition's ``dfe_rst_n`` is
+synchronous. Every flip-flop except the two reset synchronizers has a
+synchronous reset or none.
+
+The table gives each reset's minimum length and its effect.
+
+============= ============================ ===================================================
+Reset         Minimum low time             Effect
+============= ============================ ===================================================
+``dfe_rst_n`` 4 ``apb_clk`` periods (40 ns) clears every ``dfe_clk`` register that has a
+                                           reset: paths, sequencer, store flags, engine.
+                                           SRAM contents are kept. The APB side completes
+                                           every access with ``apb_pslverr`` while it is low.
+``apb_rst_n`` 4 ``apb_clk`` periods (40 ns) clears the APB side of the bridge only. The
+                                           register file and every ``dfe_clk`` function keep
+                                           running. An access that was in flight is lost.
+============= ============================ ===================================================
+
+The ``dfe_rst_n`` length covers the APB side's reset synchronizer, which must
+see the reset before it can abort an access. Both resets may be asserted
+together, in any order and at any time.
+
+3.3 First accepting cycle
+-------------------------
+
+Let E1 be the first rising edge of ``dfe_clk`` after ``dfe_rst_n`` rises at
+the top's pin. The partitions leave reset so that a stream transfer is first
+accepted on edge E5. A transfer presented on E4 or earlier is dropped without
+a trace. In silicon the synchronizer can add one edge, so a source must wait
+until E6. The same count holds on every lane and both paths.
+
+On the APB side the first access whose setup phase starts two ``apb_clk``
+edges after ``apb_rst_n`` rises is served. An access that starts while the
+``dfe_clk`` side is in reset, or less than four ``apb_clk`` edges after
+``dfe_rst_n`` rises, completes at once with ``apb_pslverr``.
+
+3.4 Modes
+---------
+
+``func`` has ``test_mode`` = 0 and ``scan_en`` = 0. ``shift`` has
+``test_mode`` = 1 and ``scan_en`` = 1, with both clocks at 100 MHz. Scan is
+full, with muxed-D flip-flops. Clock gates are integrated clock-gating cells
+behind the wrapper ``gde_clock_gate``, with their test enable on ``scan_en``.
+
+4 Top ports
+===========
+
+Every top port name starts with its group's prefix. The streams carry one
+lane for each slice, and lane k of a packed vector is bits [16k+15:16k] of
+``*_i`` and ``*_q``, bits [3k+2:3k] of ``*_ant`` and bit k of ``*_valid`` and
+``*_first``.
+
+=================== ===== ====== ================================================
+Port                Dir   Edge   Description
+=================== ===== ====== ================================================
+``fh_valid[3:0]``   in    west   fronthaul subcarrier valid, one bit a lane
+``fh_first[3:0]``   in    west   first subcarrier of a symbol for this antenna
+``fh_ant[11:0]``    in    west   antenna within the panel
+``fh_i[63:0]``      in    west   in-phase, Q1.15
+``fh_q[63:0]``      in    west   quadrature, Q1.15
+``fh_frame_strobe`` in    west   one-cycle pulse at each radio frame start
+``ifft_out_valid``  out   north  [3:0], rotated subcarrier to the iFFT
+``ifft_out_first``  out   north  [3:0]
+``ifft_out_ant``    out   north  [11:0]
+``ifft_out_i``      out   north  [63:0]
+``ifft_out_q``      out   north  [63:0]
+``ifft_in_valid``   in    north  [3:0], time-domain sample from the iFFT
+``ifft_in_ant``     in    north  [11:0]
+``ifft_in_i``       in    north  [63:0]
+``ifft_in_q``       in    north  [63:0]
+``cfr_valid``       out   east   [3:0], delayed sample to CFR
+``cfr_ant``         out   east   [11:0]
+``cfr_i``           out   east   [63:0]
+``cfr_q``           out   east   [63:0]
+``lb_valid``        in    south  loopback sample valid
+``lb_ant[4:0]``     in    south  global antenna of the loopback sample
+``lb_i[15:0]``      in    south  loopback in-phase
+``lb_q[15:0]``      in    south  loopback quadrature
+``apb_psel``        in    south  APB3 select
+``apb_penable``     in    south  APB3 enable
+``apb_pwrite``      in    south  APB3 write
+``apb_paddr[11:0]`` in    south  byte address, bits [1:0] ignored
+``apb_pwdata[31:0]`` in   south  write data
+``apb_prdata[31:0]`` out  south  read data
+``apb_pready``      out   south  transfer done
+``apb_pslverr``     out   south  transfer error
+``dfe_clk``         in    south  datapath clock
+``apb_clk``         in    south  APB clock
+``dfe_rst_n``       in    south  asynchronous reset of the ``dfe_clk`` domain
+``apb_rst_n``       in    south  asynchronous reset of the APB side
+``test_mode``       in    south  reset bypass and scan mode
+``scan_en``         in    south  scan shift enable, clock-gate test enable
+``scan_in[23:0]``   in    south  scan chain inputs
+``scan_out[23:0]``  out   south  scan chain outputs
+=================== ===== ====== ================================================
+
+Chains 0 to 15 run through the slices (chains 4k to 4k+3 through slice k),
+chains 16 to 19 through the engine and chains 20 to 23 through the top's own
+flip-flops.
+
+5 Panel slice
+=============
+
+5.1 Ports
+---------
+
+The slice has one lane of each stream on the same edge as at the top, and its
+control ports on the south edge.
+
+==================== ===== ====== ==============================================
+Port                 Dir   Edge   Description
+==================== ===== ====== ==============================================
+``fh_valid``         in    west
+``fh_first``         in    west
+``fh_ant[2:0]``      in    west
+``fh_i[15:0]``       in    west
+``fh_q[15:0]``       in    west
+``ifft_out_valid``   out   north
+``ifft_out_first``   out   north
+``ifft_out_ant[2:0]`` out  north
+``ifft_out_i[15:0]`` out   north
+``ifft_out_q[15:0]`` out   north
+``ifft_in_valid``    in    north
+``ifft_in_ant[2:0]`` in    north
+``ifft_in_i[15:0]``  in    north
+``ifft_in_q[15:0]``  in    north
+``cfr_valid``        out   east
+``cfr_ant[2:0]``     out   east
+``cfr_i[15:0]``      out   east
+``cfr_q[15:0]``      out   east
+``dfe_clk``          in    south
+``dfe_rst_n``        in    south  synchronous, active low
+``coef_valid``       in    south  one beat of a coefficient set
+``coef_beat[1:0]``   in    south  beat number, 0 to 2
+``coef_ant[2:0]``    in    south  antenna of the set
+``coef_data[31:0]``  in    south  beat payload
+``tbl_we``           in    south  sine table write
+``tbl_addr[7:0]``    in    south  sine table word
+``tbl_data[31:0]``   in    south  {cosine, sine}
+``ctl_fd_enable``    in    south  frequency-domain rotation on
+``ctl_td_enable``    in    south  time-domain delay on
+``ctl_fd_commit``    in    south  one-cycle pulse, frequency-domain commit
+``ctl_td_commit``    in    south  one-cycle pulse, time-domain commit
+``sts_tbl_drop``     out   south  one-cycle pulse, a table write was dropped
+``test_mode``        in    south
+``scan_en``          in    south
+``scan_in[3:0]``     in    south
+``scan_out[3:0]``    out   south  0 in the RTL, driven after scan insertion
+==================== ===== ====== ==============================================
+
+5.2 Coefficient sets
+--------------------
+
+Each antenna has a shadow set and an active set. A set holds the fields below.
+
+============== ====== ======== ===============================================
+Field          Bits   Format   Meaning
+============== ====== ======== ===============================================
+``d_int``      5      unsigned integer delay in samples
+``mu``         17     Q2.15    fractional delay, -0.25 to 1.25 in use
+``ramp``       32     turns    phase step from one subcarrier to the next
+``start``      32     turns    phase of the first subcarrier
+============== ====== ======== ===============================================
+
+A set is sent in three beats on ``coef_``. Beat 0 carries ``d_int`` in
+bits [21:17] and ``mu`` in bits [16:0], beat 1 carries ``ramp`` and beat 2
+carries ``start``. The slice collects beats 0 and 1 and writes all four fields
+into the antenna's shadow set on beat 2. A beat 2 whose antenna differs from
+the beats before it, or that has no beats 0 and 1 before it since the last
+beat 2, still writes the collected values. The top always sends the three
+beats in consecutive cycles, so this never happens in use.
+
+``ctl_fd_commit`` copies ``ramp`` and ``start`` of all eight shadow sets to the
+active sets. ``ctl_td_commit`` copies ``d_int`` and ``mu`` of all eight. A
+commit in the same cycle as a beat 2 copies the shadow as it was before that
+beat. All active and shadow fields reset to 0.
+
+The active values are read once, as a sample enters its path, and travel with
+the sample down the pipeline. A commit never changes a sample that has already
+entered.
+
+5.3 Frequency-domain path
+-------------------------
+
+Each antenna has a 32-bit phase accumulator. A valid sample with ``fh_first``
+set loads its antenna's accumulator with the active ``start``. Any other valid
+sample adds the active ``ramp`` to it. The sample is rotated by the phase
+after that update, so the first subcarrier of a symbol gets ``start`` and the
+n-th gets ``start`` + (n-1)\ ``ramp``, modulo a full turn. Subcarriers must be
+sent in ascending frequency with ``fh_first`` on the most negative one, so that
+a constant ``ramp`` is a constant delay across the band. The accumulators
+reset to 0.
+
+The phase p is looked up in a quarter-wave table of 256 words in the
+``fakeram7_256x32`` macro ``u_sine_table``. Word k holds cos(2 pi k/1024) in
+bits [31:16] and sin(2 pi k/1024) in bits [15:0], both Q1.15, with 1.0 written
+as 32767. The table index is p[29:22] and the quadrant is p[31:30]. The
+quadrant folds the table pair (c, s) into the rotation (C, S):
+
+======== ========= =========
+Quadrant C         S
+======== ========= =========
+0        c         s
+1        -s        c
+2        -c        -s
+3        s         -c
+======== ========= =========
+
+The rotated sample is I' = (I C - Q S), Q' = (I S + Q C), each product full
+precision, the sum rounded half up from 30 to 15 fraction bits and saturated
+to 16 bits. Negation of -32768 is not reached, since table entries lie in
+-32767 to 32767.
+
+With ``ctl_fd_enable`` low, samples pass unchanged with the same latency. The
+accumulators still update. The sine table can be written only while
+``ctl_fd_enable`` is low, because the path reads it in every cycle. A
+``tbl_we`` while ``ctl_fd_enable`` is high is dropped and pulses
+``sts_tbl_drop``.
+
+The pipeline has eight stages, so a sample on ``fh_`` appears on ``ifft_out_``
+eight cycles later. ``ifft_out_first`` and ``ifft_out_ant`` travel with the
+sample.
+
+=== =====================================================================
+#   Stage
+=== =====================================================================
+1   input register
+2   accumulator update, active set read, table address
+3   table read
+4   table register, quadrant fold
+5   products
+6   sums
+7   round and saturate, bypass select
+8   output register
+=== =====================================================================
+
+5.4 Time-domain path
+--------------------
+
+The path delays each antenna's samples by ``d_int`` + ``mu`` samples. The delay
+is counted from the Farrow filter's centre tap, which is tap c =
+``FARROW_TAPS``/2 - 1. A sample that enters at index n of its antenna leaves
+as y(n) = x(n - ``d_int`` - ``mu``), interpolated.
+
+The delay line keeps 32 samples of each antenna in the ``fakeregfile_128x64``
+macro ``u_delay_line``. Each antenna has a write slot w, 5 bits, which
+advances by one after each valid sample of that antenna. Word {a[1:0], s}
+holds slot s of antenna a in bits [31:0] when a[2] is 0 and in bits [63:32]
+when a[2] is 1, with {i, q} packed as {i[15:0], q[15:0]}. The write mask
+selects the half. A sample x(n) is written to slot w while the sample x(n - r)
+is read from slot w - r in the same cycle, where r = ``d_int`` - c, taken as 0
+when ``d_int`` is less than c. Read and write therefore meet in one word only
+when r is 0. The macro is then not read, and the input sample itself is used.
+
+Each antenna has a fill count that starts at 0 after reset and counts written
+samples up to 32. A read with r greater than the fill count before the write
+returns zero, because the macro is not cleared.
+
+The filter's taps are t0 = x(n - r), the sample just read, and the history
+t1 to t(T-1), which holds the previous T-1 values of t0 of that antenna (T =
+``FARROW_TAPS``). The history shifts on each valid sample and resets to zero.
+
+The four sub-filters give v_p = sum over k of h(p, k) t_k for p = 0 to 3. The
+coefficients are fixed. For T = 4 they are those of cubic Lagrange
+interpolation at delay 1 + ``mu`` across the four taps:
+
+=== ========== ========== ========== ==========
+p   k = 0      k = 1      k = 2      k = 3
+=== ========== ========== ========== ==========
+0   0          1          0          0
+1   -1/3       -1/2       1          -1/6
+2   1/2        -1         1/2        0
+3   -1/6       1/2        -1/2       1/6
+=== ========== ========== ========== ==========
+
+For T = 5 and 6 the model derives the cubic that fits the T taps by least
+squares, centred on the interval from tap c to tap c + 1. Each coefficient is
+held as an integer H(p, k) = round(h(p, k) 2^16). Each v_p is
+round(sum of H(p, k) t_k, 16 to 2 fraction bits), 24 bits.
+
+Horner's rule gives, with ``mu`` in Q2.15 and every intermediate 24 bits with
+2 fraction bits:
+
+- a3 = v3
+- a2 = round(a3 ``mu``, from 17 to 2 fraction bits) + v2
+- a1 = round(a2 ``mu``, from 17 to 2 fraction bits) + v1
+- a0 = round(a1 ``mu``, from 17 to 2 fraction bits) + v0
+
+Each sum wraps to 24 bits. The output is round(a0, from 2 to 0 fraction bits)
+saturated to 16 bits, for I and Q alike.
+
+With ``ctl_td_enable`` low, the filter is bypassed and the sample read from the
+delay line is passed with r = 0, that is, each input leaves unchanged after the
+pipeline.
+
+The pipeline has 14 stages. The constant latency, measured with an impulse at
+``mu`` = 0 and counted in cycles from the input of the sample that produces the
+impulse at the output, is 14 cycles. It is the same for every antenna and
+every slice. The limit is 18.
+
+=== ====================================================================
+#   Stage
+=== ====================================================================
+1   input register
+2   active set read, slot and address, delay-line write and read
+3   read register, fill check and bypass
+4   tap assembly, history update
+5   sub-filter products
+6   sub-filter sums and rounding
+7   a3 ``mu``
+8   a2
+9   a2 ``mu``
+10  a1
+11  a1 ``mu``
+12  a0
+13  round and saturate, bypass select
+14  output register
+=== ====================================================================
+
+A source that pauses a stream must first send 31 + T/2 zero samples of each
+antenna (33 for T = 4), so that the last real sample and the filter tail leave
+the delay line.
+
+6 Calibration engine
+====================
+
+6.1 Ports
+---------
+
+======================== ===== ====== =========================================
+Port                     Dir   Edge   Description
+======================== ===== ====== =========================================
+``lb_valid``             in    south  loopback sample valid
+``lb_ant[4:0]``          in    south  global antenna of the sample
+``lb_i[15:0]``           in    south
+``lb_q[15:0]``           in    south
+``dfe_clk``              in    south
+``dfe_rst_n``            in    south  synchronous, active low
+``test_mode``            in    south
+``scan_en``              in    south
+``scan_in[3:0]``         in    south
+``scan_out[3:0]``        out   south  0 in the RTL
+``cfg_frame``            in    north  one-cycle pulse, frame start
+``cfg_start``            in    north  one-cycle pulse, measure ``cfg_ant``
+``cfg_ant[4:0]``         in    north  antenna to measure
+``cfg_window[11:0]``     in    north  samples in a window
+``cfg_threshold[23:0]``  in    north  least CORDIC magnitude a tone
+``cfg_target[23:0]``     in    north  target arrival, Q8.16 samples
+``cfg_gain[3:0]``        in    north  loop gain shift g, 0 to 15
+``cfg_frac_time``        in    north  1: fraction in ``mu``, 0: in ``ramp``
+``cfg_fft_log2[3:0]``    in    north  log2 of the iFFT size, 8 to 13
+``cfg_first_bin[15:0]``  in    north  signed index of the first subcarrier
+``cfg_loop_delay[15:0]`` in    north  cycles from a commit to a usable window
+``cfg_commit``           in    north  one-cycle pulse, time-domain commit
+``cfg_seed_d_int[4:0]``  in    north  store's set of ``cfg_ant``
+``cfg_seed_mu[16:0]``    in    north
+``cfg_seed_ramp[31:0]``  in    north
+``cfg_seed_start[31:0]`` in    north
+``tbl_we``               in    north  tone table write
+``tbl_addr[7:0]``        in    north
+``tbl_data[31:0]``       in    north  {cosine, sine}
+``est_valid``            out   north  one-cycle pulse, new set
+``est_ant[4:0]``         out   north
+``est_d_int[4:0]``       out   north
+``est_mu[16:0]``         out   north
+``est_ramp[31:0]``       out   north
+``est_start[31:0]``      out   north
+``sts_busy``             out   north  a measurement is open
+``sts_done``             out   north  one-cycle pulse, measurement ended
+``sts_void[3:0]``        out   north  reasons, valid with ``sts_done``
+``sts_clamp``            out   north  the correction was saturated
+``sts_delay[23:0]``      out   north  measured delay, Q8.16
+``sts_phase[23:0]``      out   north  measured phase, turns
+======================== ===== ====== =========================================
+
+6.2 Tone references
+-------------------
+
+The tone set has eight tones at bins m = -7, -5, -3, -1, 1, 3, 5, 7 of a
+256-sample period, in that order. A tone-index counter n, 8 bits, is cleared
+by ``cfg_frame`` and advances on every ``lb_valid`` whatever the antenna.
+Every loopback sample carries the value of n at its arrival, so antennas
+measured in different windows share one time reference. The reference of tone
+k for a sample with index n is word (m_k n) mod 256 of the tone table
+``u_tone_table`` (``fakeram7_256x32``), which holds cos(2 pi j/256) in bits
+[31:16] and sin(2 pi j/256) in bits [15:0], Q1.15 with 1.0 as 32767.
+
+6.3 Measurement
+---------------
+
+``cfg_start`` opens a window for antenna ``cfg_ant`` unless one is open, in
+which case it is ignored. The window takes the next ``cfg_window`` samples with
+``lb_ant`` equal to that antenna. Samples enter an input FIFO of 8 entries
+with their tone index. A sample that finds the FIFO full is lost and marks
+the measurement as overrun. One tone is processed in each cycle, so a sample
+takes eight cycles.
+
+For each sample x = I + jQ and each tone, with reference (c, s), the
+correlation C_k accumulates x times the conjugate of the reference:
+Re += I c + Q s, Im += Q c - I s. Products are full precision and the two
+accumulators of a tone are 45 bits.
+
+After the last sample, a CORDIC in vectoring mode takes each tone in turn.
+Its inputs are X = C_k.re and Y = C_k.im, each shifted right arithmetically by
+21 to 24 bits. If X is negative, the vector is negated and the angle starts at
+half a turn, else at 0. Then for i = 0 to 15: if Y >= 0, X += Y >>> i,
+Y -= X >>> i (both from the old values) and the angle adds A_i, else X -= Y >>> i,
+Y += X >>> i and the angle subtracts A_i. A_i = round(atan(2^-i)/(2 pi) 2^24).
+The angle is 24 bits, in turns, and X is kept in 26 bits. The final X is the
+tone's magnitude, scaled by the CORDIC gain of about 1.647.
+
+The measurement is void, and no set is produced, when any of these holds:
+
+===== ===================================================================
+Bit   Reason
+===== ===================================================================
+0     a tone's magnitude is less than ``cfg_threshold``
+1     ``cfg_window`` is 0 (the window closes at once)
+2     the FIFO overran during the window
+3     a commit came inside the window, or the antenna's last set had not
+      been committed ``cfg_loop_delay`` cycles before the window opened
+===== ===================================================================
+
+The rule of bit 3 keeps the loop from counting one residual twice. An
+antenna's set is pending from the cycle its estimate leaves on ``est_`` until
+the next ``cfg_commit``. A window that opens while the antenna is pending, or
+less than ``cfg_loop_delay`` cycles after the last commit, is void.
+
+6.4 Fit
+-------
+
+The tone phases theta_k (24 bits, turns) are unwrapped in tone order into
+28-bit signed values: u_0 = theta_0 taken as signed, u_k = u_(k-1) +
+(theta_k - theta_(k-1)) taken as a signed 24-bit difference. The fit is
+
+- delay = round(sum of W_k u_k, from 36 to 16 fraction bits), 24 bits, Q8.16
+- phase = (sum of u_k) >>> 3, taken modulo a turn, 24 bits
+
+with W_k = round(-256 m_k / 168 2^12), the least-squares slope weight of the
+tone set scaled by 2^12. The table gives the weights.
+
+===== ===== ========
+k     m_k   W_k
+===== ===== ========
+0     -7    43691
+1     -5    31208
+2     -3    18725
+3     -1    6242
+4     1     -6242
+5     3     -18725
+6     5     -31208
+7     7     -43691
+===== ===== ========
+
+6.5 Tracking loop
+-----------------
+
+Each antenna has a state of 46 bits in the ``fakeram_32x46`` macro
+``u_track_state``: the delay correction D (22 bits, Q6.16, unsigned) in bits
+[45:24] and the phase correction P (24 bits, turns) in bits [23:0]. Each
+antenna also has a valid flag and its last issued ``d_int``, in registers, all
+cleared by reset.
+
+For a measurement that is not void, with residual e = ``cfg_target`` - delay
+(24 bits signed) and phase residual f = 0 - phase (24 bits, taken modulo a
+turn):
+
+- if the flag is clear, the state is seeded from the set that is active in the
+  store: D = ``cfg_seed_d_int`` + ``cfg_seed_mu`` + F(``cfg_seed_ramp``) + e and
+  P = ``cfg_seed_start`` + ``cfg_seed_ramp`` ``cfg_first_bin`` (upper 24 bits)
+  + f, and the flag is set;
+- otherwise D = D + round(e, g fraction bits dropped) and P = P + round(f, g
+  fraction bits dropped) modulo a turn.
+
+F(r) is the delay that a ramp r gives, -r 2^L / 2^32 samples with L =
+``cfg_fft_log2``, in Q.16. D is then saturated to the delay range, c to 32
+samples, and ``sts_clamp`` is set if it was.
+
+6.6 Split
+---------
+
+D is rounded to 15 fraction bits, giving R. If the antenna's flag was already
+set and R lies within -0.25 and +1.25 samples of the last issued ``d_int``, that
+``d_int`` is kept. Otherwise ``d_int`` = floor(R), at most 31. The fraction
+m = R - ``d_int`` (Q2.15) then lies in -0.25 to 1.25.
+
+With ``cfg_frac_time`` set, ``mu`` = m, ``ramp`` = 0 and ``start`` = P 2^8.
+Otherwise ``mu`` = 0, ``ramp`` = -m 2^(17-L) and ``start`` = P 2^8 -
+``ramp`` ``cfg_first_bin``, both modulo 2^32. The set leaves on ``est_`` with
+the antenna, and ``sts_delay`` and ``sts_phase`` show the fit.
+
+7 Top level
+===========
+
+7.1 APB bridge
+--------------
+
+The APB3 side runs on ``apb_clk``. An access raises a request to the
+``dfe_clk`` side with address, data and direction held stable while the
+request is high. The ``dfe_clk`` side performs the access in one cycle,
+captures read data and raises an acknowledge. The APB side completes the
+access with ``apb_pready`` when it sees the acknowledge, and drops the
+request. The ``dfe_clk`` side drops the acknowledge when it sees the request
+fall, and the APB side starts no new access until it sees the acknowledge low.
+Both directions pass two-stage synchronizers.
+
+While the APB side sees the ``dfe_clk`` domain in reset, every access
+completes in its access phase with ``apb_pslverr``, and an access that waits
+for an acknowledge is completed the same way. After either reset each side
+ignores the other until it has seen it idle. An access to an address that is
+not in the map completes with ``apb_pslverr`` and no effect.
+
+7.2 Registers
+-------------
+
+Registers are 32 bits, on ``dfe_clk``, at the byte addresses in
+doc/interface.rst. They hold the path enables, the commit arm, the sequencer's
+offset, length, period and time-domain commit delay, the engine's settings, a
+staging set, indirect access to the tables, estimate read-back and status.
+
+7.3 Coefficient store and broadcast
+-----------------------------------
+
+The store holds one set for each of the 32 antennas, with a dirty flag. It is
+written whole, by software through the staging set or by the engine on
+``est_`` while tracking is enabled. When both write the same antenna in one
+cycle, the software set is written last and wins. Each write sets the dirty
+flag.
+
+The broadcast takes the lowest dirty antenna, clears its flag and sends its
+set in three consecutive beats to the slice of that antenna. The beats pass
+two register stages after the store, and so do the commits, so a commit
+stays behind any beat sent before it. Broadcasts are held from a
+frequency-domain commit until the matching time-domain commit has been
+issued, so that both commits copy the same set. Sets written meanwhile stay
+dirty in the store.
+
+7.4 Occasion sequencer
+----------------------
+
+A frame counter counts ``fh_frame_strobe`` pulses. Frame f holds an occasion
+when f modulo the programmed period is 0. The occasion opens the programmed
+offset of cycles after the strobe and lasts the programmed length of cycles.
+
+When software has armed the commit, no occasion is open, no beat is in
+flight and no commit is pending, the sequencer issues the frequency-domain
+commit. The time-domain commit follows the programmed delay later, which covers
+the iFFT's latency and the delay line. The arm then clears. The time-domain
+commit is also sent to the engine on ``cfg_commit``.
+
+8 Memories
+==========
+
+The ten macros are the kit's fakeram views, each behind a wrapper.
+
+=================== ======================= ======================= =======
+Instance            Macro                   Use                     Power
+=================== ======================= ======================= =======
+``u_sine_table``    ``fakeram7_256x32``     quarter-wave table      4 mW
+``u_delay_line``    ``fakeregfile_128x64``  delay line              6 mW
+``u_tone_table``    ``fakeram7_256x32``     tone references         4 mW
+``u_track_state``   ``fakeram_32x46``       tracking-loop state     2 mW
+=================== ======================= ======================= =======
+
+A read returns data after the clock edge that takes the address, 218 ps at
+SS (240 ps with the 10% derate), so every macro output is registered before
+any arithmetic. Timing figures that rest on these abstract, typical-only views
+are estimates.
