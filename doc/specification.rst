@@ -641,3 +641,101 @@ A read returns data after the clock edge that takes the address, 218 ps at
 SS (240 ps with the 10% derate), so every macro output is registered before
 any arithmetic. Timing figures that rest on these abstract, typical-only views
 are estimates.
+
+9 Floorplan
+===========
+
+9.1 Outlines
+------------
+
+The die is a rectangle about 2.5 times as wide as tall. It holds five columns
+from west to east: slice 0, slice 1, a centre column, slice 2 and slice 3.
+Every slice spans the die's height, so its ``ifft_`` pins lie on its north
+edge under the die's iFFT pins. The centre column holds the engine at the
+south, next to the loopback and APB pins, and the top's own logic above it,
+so the broadcast reaches slices 1 and 2 and slices 0 and 3 over about equal
+distances. Channels between partitions and at the die edges are plain and at
+most 12 um wide. Top repeaters stand in the channels. Fronthaul enters on the
+west and is routed on M6 and M7 over the slices to each slice's west edge. CFR
+leaves each slice's east edge for the die's east edge the same way.
+
+The first estimate counts 0.36 um2 for each scan flip-flop and 0.10 um2 for
+every other cell. The outlines below come from that estimate and are resized
+from the first synthesis, as section 12 records. Utilization is the placed
+standard-cell and macro area over the core area, without fill or decap,
+measured on the routed database.
+
+=========== ================== ============ =============================
+Level       Core (um)          Utilization  Macros
+=========== ================== ============ =============================
+gde_slice   60 x 133           53%          sine table, delay line
+gde_cal     67 x 95            54%          tone table, state SRAM
+gde_top     367 x 145 die      n/a          four slices, one engine
+=========== ================== ============ =============================
+
+9.2 Inside the partitions
+-------------------------
+
+In a slice the sine table stands against the west edge in the north half,
+mirrored so that its pins face the logic, next to the fronthaul pins and the
+rotator. The delay line stands against the east edge in the north half, near
+the ``ifft_in_`` pins, with the Farrow filter south of it toward the CFR pins.
+Coefficient, control, clock, reset and scan pins lie on the south edge. In the
+engine the loopback pins lie on the south edge and ``cfg_``, ``tbl_``,
+``est_`` and ``sts_`` on the north edge. The tone table stands next to the
+correlator and the state SRAM next to the loop. Macro pins lie on one edge on
+M4.
+
+10 Clock tree and power
+=======================
+
+``dfe_clk`` enters at the south of the centre column. The neighbours balance
+their trees to the stated insertion delay, so every ``dfe_clk`` register and
+SRAM clock pin of the whole block must be reached between 495 and 595 ps
+after the top pin at SS, which also bounds the skew to 100 ps. The window is
+divided between the levels so that each level can be closed alone:
+
+============================= ============== ===================================
+Segment                       Window (SS)    Checked on
+============================= ============== ===================================
+top pin to partition pin      225 to 265 ps  the top's routed database
+partition pin to sink         270 to 330 ps  each partition's routed database
+top pin to any sink           495 to 595 ps  the flat design
+============================= ============== ===================================
+
+The sum of the first two rows lies within the third, whatever the spread of
+the partition pins. The top's own registers are reached within 495 to 595 ps
+directly. SRAM clock pins hang on the register tree, not on a macro tree.
+
+Partitions use M1 to M5 for signals and supply, with supply pins on M5. The
+top routes signals up to M7 and has its supply mesh on M8 and M9, joined to
+each partition's M5 straps by via stacks at most 10.8 um apart along each
+strap. Static IR drop is at most 2% of the supply per rail, shared as 0.5%
+inside a partition and 1.5% at the top. A partition's drop is computed with
+its supply fed only at the landing points, and the top is fed from a bump
+array modelled as source points on the M9 straps. Macro power is 6 mW for the
+delay line, 4 mW for each 256x32 table and 2 mW for the state SRAM.
+
+11 Budgets
+==========
+
+The Vt mix is LVT without limit and SLVT at most 28% of cells. The base stays
+at or under 24%, because the ECO may touch at most 4% of each partition's
+cells and each swap to SLVT adds to the share.
+
+Port budgets at the top count from the mean clock arrival at the registers,
+as shares of the period: fronthaul inputs 50%, iFFT ports 40% both ways, CFR
+outputs 40%, loopback inputs 45% and APB 50% of the ``apb_clk`` period. Every
+port is modelled as driven by ``BUFx4_ASAP7_75t_L`` and loaded with 10 fF.
+
+Each slice registers its stream inputs in the first stage and drives its
+stream outputs from registers. The fronthaul lane of slice 3 crosses about
+295 um of the die and the CFR lane of slice 0 the same, so the first split
+gives the slices input delays of 75% and output delays of 67% of the period
+and leaves the rest to the top's wires. The top placement confirms or moves
+this split.
+
+The design is pipelined for 893 ps. Synthesis, placement, clock tree and
+repair work against 893 ps while the base is signed off at 930 ps, and every
+base run reports its worst slack at 893 ps and the number of endpoints within
+40 ps of failing there.

@@ -1,0 +1,111 @@
+=========================
+Leafbird-GDE design review
+=========================
+
+1 Scope
+=======
+
+The plan was reviewed before design work, from the statement of work and the
+plan alone, and again from a second reading of the plan. Each finding below
+gives its failing case, its severity, the fix now in the specification and the
+test or run that covers it. Section 3 lists the status of each cover in this
+revision.
+
+2 Findings
+==========
+
+The table lists every finding. Severity is serious where the block would give a
+wrong delay or hang in normal use, moderate otherwise.
+
+===== ========================================== ========= ============================================= ==============================================
+ID    Failing case                               Severity  Fix                                           Covered by
+===== ========================================== ========= ============================================= ==============================================
+R1    One commit for both paths: the last        serious   frequency-domain commit between occasions,    bench run ``commits``: occasion ending with
+      symbol of an occasion is still in the                time-domain commit ``TD_DELAY`` cycles later   symbols in flight
+      iFFT and leaves CFR under the new set                (specification 7.4)
+R2    A commit between beats makes a             serious   beats collected and written to the shadow     bench run ``commits``: commit in every cycle
+      half-written set active (0.4 sample                  whole; commits armed and held while a beat     relative to the beats
+      lost for an occasion)                                is in flight (5.2, 7.4)
+R3    The loop filters measurements that         serious   the loop integrates the residual against a    bench run ``calibration``: two antennas of
+      already contain its correction and                   programmed target (6.5); a window with a       different delay converge to one arrival
+      leaves a spread                                      commit inside is void
+R4    Delay-line word shared by read and write   moderate  word {a[1:0], s} holds antennas a and a+4;    assertion in the slice RTL; bench runs at the
+      at d_int 1 and 31                                    read and write meet only at r = 0, bypassed    smallest and largest delay
+                                                           (5.4)
+R5    The Farrow filter's own delay breaks the   moderate  delay counted from the centre tap (5.4)       bench run ``impulse``: ``td_latency_cycles``
+      latency bound (22 cycles)                                                                          at smallest, middle and largest delay
+R6    A change of d_int drops or repeats a       moderate  quarter-sample hysteresis, signed ``mu`` over bench run ``commits``: delay drifting across
+      sample                                               -0.25 to 1.25, values travel with samples      an integer
+R7    The split wraps at 0 and 32 samples        serious   saturate to the delay range, round before the bench run ``calibration``: corrections just
+                                                           split, clamp flag (6.5, 6.6)                   below and above the range
+R8    A silent tone or empty window gives a      serious   void on low magnitude, zero window, overrun   bench run ``calibration``: one tone muted,
+      plausible estimate                                   (6.3)                                          all muted, window 0
+R9    An APB access hangs across a short         serious   waiting access aborted with ``apb_pslverr``;  bench run ``resets``: ``dfe_rst_n`` asserted
+      ``dfe_rst_n``                                        reset at least four ``apb_clk`` periods        in each cycle of the handshake
+R10   A stream pause strands the last samples    moderate  a source flushes 33 zero samples an antenna   bench run ``commits``: burst end and flush
+                                                           before a pause (interface 1)
+R11   Partitions leave reset in different        moderate  one synchronizer, equal register stages to    bench run ``resets``: transfers on E4 and E5
+      cycles                                               every partition (3.2, 3.3)                     on every lane
+R12   Linear averaging of phase across a half    moderate  phase residual taken modulo a turn (6.5)      bench run ``calibration``: estimates
+      turn                                                                                               alternating across a half turn
+R13   0.09 um2 a cell cannot hold the slice      serious   outline sized from 0.36 um2 a scan flip-flop  first synthesis of each level and the
+                                                           and 0.10 um2 a cell, then from synthesis       outline derivation (section 9 of the
+                                                                                                          specification)
+R14   A tree built only to the caps fails the    serious   every ``dfe_clk`` sink 495 to 595 ps after    insertion-delay script on each routed level
+      neighbours' port timing                              the top pin (10)                               and flat
+R15   The IR split counts a partition's M5       moderate  landings at most 10.8 um apart, partition     the partition's sign-off run with sources at
+      straps at neither level                              drop computed from those landings only         the landings
+R16   The 893 ps ECO is not provisioned          moderate  synthesis, placement and repair at 893 ps,    every base run reports slack at 893 ps and
+                                                           SLVT at most 24% in the base                   endpoints under 40 ps
+S1    Loopback windows have no common time       serious   one tone-index counter cleared by the frame   bench run ``calibration``: equal arrivals
+      reference, so equal arrivals measure                 strobe, advanced on every loopback sample,     measured in windows opened at unaligned
+      differently                                          stored with each sample (6.2)                  indices
+S2    The loop integrates one residual again     serious   a window is void while the antenna's set is   bench run ``calibration``: a second
+      while its correction is uncommitted                  pending or less than ``CAL_LOOP_DELAY``        measurement before the commit; seed from the
+                                                           cycles after the commit (6.3); the first       active set (6.5)
+                                                           state is seeded from the active set
+S3    A set broadcast between the two commits    serious   broadcasts held from the fd commit until the  bench run ``commits``: a set written between
+      mixes two sets in one antenna                        td commit; sets wait dirty in the store (7.3)  the commits
+S4    The phase ramp is right for one            moderate  bins sent in ascending frequency with         specification 5.3 and 6.6; model's unit test
+      subcarrier order only                                ``fh_first`` on the most negative; start       of the start phase
+                                                           phase from the first bin's index (6.6)
+S5    Software and engine writes of one set      serious   staging set written whole by ``STAGE_WRITE``; bench run ``calibration``: store read-back
+      can mix into a set that neither made                 engine sets written whole; software last in    after an estimate and a software write
+                                                           the same cycle (7.3, interface 4)
+S6    The partition clock window uses the        serious   window divided: 270 to 330 ps inside each     insertion-delay script, partition figure
+      whole skew budget, so pin spread of                  partition, 225 to 265 ps from the top pin to   checked before hardening
+      the top's tree breaks 495 to 595 ps                  each partition pin (10)
+===== ========================================== ========= ============================================= ==============================================
+
+3 Status of the covers
+======================
+
+The table gives the state of each cover in this revision. A cover that has not
+run is listed as open.
+
+===== ===========================================================================
+ID    Status
+===== ===========================================================================
+R1    open
+R2    open
+R3    open
+R4    open
+R5    open
+R6    open
+R7    open
+R8    open
+R9    open
+R10   open
+R11   open
+R12   open
+R13   open
+R14   open, clock trees are not built in this revision
+R15   open, no routed partition in this revision
+R16   open
+S1    open
+S2    open
+S3    open
+S4    open
+S5    open
+S6    open, clock trees are not built in this revision
+===== ===========================================================================
