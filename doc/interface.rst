@@ -36,12 +36,28 @@ transfers absorbed by the engine's FIFO.
 2 APB
 =====
 
-The APB port is APB3 on ``apb_clk``. Every access takes at least five
-``apb_clk`` cycles, because it crosses to ``dfe_clk`` and back. ``apb_pready``
-is low in the access phase until the access completes. Accesses are served in
-order, and back-to-back accesses are allowed: the next setup phase may follow
-the completing cycle at once and waits in its access phase until the bridge is
+The APB port is APB3 on ``apb_clk``. An access is taken from its setup
+phase, so ``apb_penable`` is not decoded. ``apb_pready`` is low in the access
+phase until the access completes. Accesses are served in order, and
+back-to-back accesses are allowed: the next setup phase may follow the
+completing cycle at once and waits in its access phase until the bridge is
 idle again.
+
+Every access crosses to ``dfe_clk`` and back. The table gives its length in
+``apb_clk`` cycles, setup phase included, with ``dfe_clk`` at 930 ps. In
+silicon each synchronizer can add one edge.
+
+============================================== ======
+Access                                         Cycles
+============================================== ======
+to an idle bridge                              5
+following the previous access at once          6
+while the ``dfe_clk`` domain is in reset       2
+============================================== ======
+
+A read of ``STORE_DELAY``, ``STORE_RAMP`` or ``STORE_START`` shares the
+store's read port with the broadcast and waits for the set being sent, so it
+can take one cycle more.
 
 ``apb_pslverr`` is set on a completing access in these cases, which have no
 effect on any register:
@@ -65,7 +81,7 @@ Address     Register               Type  Reset        Fields
                                                       [2] track_enable, [3] frac_time
 0x008       ``STATUS``             W1C   0            [0] tbl_drop, [1] cal_done, [2] cal_void,
                                                       [3] cal_clamp, [4] est_taken
-0x00C       ``COMMIT``             RW    0            [0] arm (write 1 arms, reads the arm),
+0x00C       ``COMMIT``             RW    0            [0] arm (write 1 arms, 0 is ignored),
                                                       [1] pending (RO, commits under way)
 0x010       ``SEQ_OFFSET``         RW    0            [23:0] cycles from frame strobe to opening
 0x014       ``SEQ_LENGTH``         RW    0            [23:0] occasion length in cycles
@@ -89,7 +105,7 @@ Address     Register               Type  Reset        Fields
 0x108       ``STAGE_START``        RW    0            [31:0] start
 0x10C       ``STAGE_WRITE``        W1P   0            [4:0] antenna, [8] write the staging set
 0x110       ``STORE_SEL``          RW    0            [4:0] antenna for store read-back
-0x114       ``STORE_DELAY``        RO    0            store's d_int and mu of STORE_SEL
+0x114       ``STORE_DELAY``        RO    0            [21:17] d_int, [16:0] mu of STORE_SEL
 0x118       ``STORE_RAMP``         RO    0            store's ramp of STORE_SEL
 0x11C       ``STORE_START``        RO    0            store's start of STORE_SEL
 0x200       ``SINE_ADDR``          RW    0            [7:0] word, [11:8] slice mask
@@ -99,6 +115,15 @@ Address     Register               Type  Reset        Fields
 0x20C       ``TONE_DATA``          W1P   0            [31:0] {cos, sin}, writes the word, then
                                                       TONE_ADDR[7:0] += 1
 =========== ====================== ===== ============ ==========================================
+
+``STATUS`` bits are set by these events and cleared by software:
+
+- tbl_drop, when a slice drops a sine table write;
+- cal_done, on every ``sts_done`` of the engine, and cal_void when it comes
+  with a void reason;
+- cal_clamp, when ``sts_clamp`` is set with ``sts_done`` or ``est_valid``;
+- est_taken, when the store takes an estimate, that is, on ``est_valid``
+  while track_enable is 1.
 
 4 Ordering rules
 ================
@@ -123,5 +148,16 @@ Beat of a set and a commit in one cycle       cannot meet at the slice: commits 
                                                beat is in flight
 Back-to-back APB accesses                     served in order, each after the previous one
                                                has completed its handshake
-``CAL_START`` while a window is open          ignored
+``CAL_START`` while a window is open          ignored, and CAL_STATUS keeps the antenna
+``CAL_`` setting or CTRL.frac_time written    written at once; the open measurement may use
+while a window is open                        either value, so software writes them first
+Software write and engine estimate for        both are written whole, the software set one
+different antennas in one cycle               cycle later
+A set written while its beats are sent        sent whole once more before the next commit
+Commit arm while a set is dirty               the fd commit waits until every dirty set has
+                                              been sent
+Read of ``STORE_*`` while a set is sent       waits for the set's last beat, and the next set
+                                              waits for the read
+W1C write to ``STATUS`` and an event that     the bit stays set
+sets the same bit, in one cycle
 ============================================= =================================================

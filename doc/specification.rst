@@ -39,7 +39,8 @@ fractions of a full turn (a 32-bit phase of 2^31 is half a turn). Rounding is
 half up: a value is rounded to k fraction bits by adding 2^(f-k-1) and
 shifting right arithmetically by f-k. Saturation to a signed width w clips to
 the range -2^(w-1) to 2^(w-1)-1. Sample values on every stream are 16-bit
-signed (Q1.15).
+signed (Q1.15). A cosine or sine x in a table word is written as round(2^15 x)
+limited to -32767 to 32767.
 
 An antenna index within a panel is ``ant`` (0 to 7). A global antenna index is
 ``4*8``-based: global antenna g is lane g[4:3], antenna g[2:0].
@@ -73,23 +74,26 @@ asserts at once and releases on the second edge of its own clock.
 ``test_mode`` bypasses both synchronizers. The synchronized ``dfe_clk`` reset
 then passes through two more register stages before it reaches the
 ``dfe_rst_n`` pin of every partition and the top's own ``dfe_clk`` logic, so
-that every lane leaves reset on the same edge. A partition's ``dfe_rst_n`` is
-synchronous. Every flip-flop except the two reset synchronizers has a
+that every lane leaves reset on the same edge. The stages delay only the
+release, because the synchronizer output also goes to the same pins directly
+and asserts the reset at once. A partition's ``dfe_rst_n`` is synchronous. Every flip-flop except the two reset synchronizers has a
 synchronous reset or none.
 
 The table gives each reset's minimum length and its effect.
 
-============= ============================ ===================================================
-Reset         Minimum low time             Effect
-============= ============================ ===================================================
+============= ============================= ===================================================
+Reset         Minimum low time              Effect
+============= ============================= ===================================================
 ``dfe_rst_n`` 4 ``apb_clk`` periods (40 ns) clears every ``dfe_clk`` register that has a
-                                           reset: paths, sequencer, store flags, engine.
-                                           SRAM contents are kept. The APB side completes
-                                           every access with ``apb_pslverr`` while it is low.
+                                            reset: paths, sequencer, store sets and flags,
+                                            engine. SRAM contents are kept. The APB side
+                                            completes every access with ``apb_pslverr``
+                                            while it is low.
 ``apb_rst_n`` 4 ``apb_clk`` periods (40 ns) clears the APB side of the bridge only. The
-                                           register file and every ``dfe_clk`` function keep
-                                           running. An access that was in flight is lost.
-============= ============================ ===================================================
+                                            register file and every ``dfe_clk`` function keep
+                                            running. An access that was in flight is lost,
+                                            though a write may already have taken effect.
+============= ============================= ===================================================
 
 The ``dfe_rst_n`` length covers the APB side's reset synchronizer, which must
 see the reset before it can abort an access. Both resets may be asserted
@@ -125,49 +129,49 @@ lane for each slice, and lane k of a packed vector is bits [16k+15:16k] of
 ``*_i`` and ``*_q``, bits [3k+2:3k] of ``*_ant`` and bit k of ``*_valid`` and
 ``*_first``.
 
-=================== ===== ====== ================================================
-Port                Dir   Edge   Description
-=================== ===== ====== ================================================
-``fh_valid[3:0]``   in    west   fronthaul subcarrier valid, one bit a lane
-``fh_first[3:0]``   in    west   first subcarrier of a symbol for this antenna
-``fh_ant[11:0]``    in    west   antenna within the panel
-``fh_i[63:0]``      in    west   in-phase, Q1.15
-``fh_q[63:0]``      in    west   quadrature, Q1.15
-``fh_frame_strobe`` in    west   one-cycle pulse at each radio frame start
-``ifft_out_valid``  out   north  [3:0], rotated subcarrier to the iFFT
-``ifft_out_first``  out   north  [3:0]
-``ifft_out_ant``    out   north  [11:0]
-``ifft_out_i``      out   north  [63:0]
-``ifft_out_q``      out   north  [63:0]
-``ifft_in_valid``   in    north  [3:0], time-domain sample from the iFFT
-``ifft_in_ant``     in    north  [11:0]
-``ifft_in_i``       in    north  [63:0]
-``ifft_in_q``       in    north  [63:0]
-``cfr_valid``       out   east   [3:0], delayed sample to CFR
-``cfr_ant``         out   east   [11:0]
-``cfr_i``           out   east   [63:0]
-``cfr_q``           out   east   [63:0]
-``lb_valid``        in    south  loopback sample valid
-``lb_ant[4:0]``     in    south  global antenna of the loopback sample
-``lb_i[15:0]``      in    south  loopback in-phase
-``lb_q[15:0]``      in    south  loopback quadrature
-``apb_psel``        in    south  APB3 select
-``apb_penable``     in    south  APB3 enable
-``apb_pwrite``      in    south  APB3 write
-``apb_paddr[11:0]`` in    south  byte address, bits [1:0] ignored
-``apb_pwdata[31:0]`` in   south  write data
-``apb_prdata[31:0]`` out  south  read data
-``apb_pready``      out   south  transfer done
-``apb_pslverr``     out   south  transfer error
-``dfe_clk``         in    south  datapath clock
-``apb_clk``         in    south  APB clock
-``dfe_rst_n``       in    south  asynchronous reset of the ``dfe_clk`` domain
-``apb_rst_n``       in    south  asynchronous reset of the APB side
-``test_mode``       in    south  reset bypass and scan mode
-``scan_en``         in    south  scan shift enable, clock-gate test enable
-``scan_in[23:0]``   in    south  scan chain inputs
-``scan_out[23:0]``  out   south  scan chain outputs
-=================== ===== ====== ================================================
+==================== ===== ====== ================================================
+Port                 Dir   Edge   Description
+==================== ===== ====== ================================================
+``fh_valid[3:0]``    in    west   fronthaul subcarrier valid, one bit a lane
+``fh_first[3:0]``    in    west   first subcarrier of a symbol for this antenna
+``fh_ant[11:0]``     in    west   antenna within the panel
+``fh_i[63:0]``       in    west   in-phase, Q1.15
+``fh_q[63:0]``       in    west   quadrature, Q1.15
+``fh_frame_strobe``  in    west   one-cycle pulse at each radio frame start
+``ifft_out_valid``   out   north  [3:0], rotated subcarrier to the iFFT
+``ifft_out_first``   out   north  [3:0]
+``ifft_out_ant``     out   north  [11:0]
+``ifft_out_i``       out   north  [63:0]
+``ifft_out_q``       out   north  [63:0]
+``ifft_in_valid``    in    north  [3:0], time-domain sample from the iFFT
+``ifft_in_ant``      in    north  [11:0]
+``ifft_in_i``        in    north  [63:0]
+``ifft_in_q``        in    north  [63:0]
+``cfr_valid``        out   east   [3:0], delayed sample to CFR
+``cfr_ant``          out   east   [11:0]
+``cfr_i``            out   east   [63:0]
+``cfr_q``            out   east   [63:0]
+``lb_valid``         in    south  loopback sample valid
+``lb_ant[4:0]``      in    south  global antenna of the loopback sample
+``lb_i[15:0]``       in    south  loopback in-phase
+``lb_q[15:0]``       in    south  loopback quadrature
+``apb_psel``         in    south  APB3 select
+``apb_penable``      in    south  APB3 enable
+``apb_pwrite``       in    south  APB3 write
+``apb_paddr[11:0]``  in    south  byte address, bits [1:0] ignored
+``apb_pwdata[31:0]`` in    south  write data
+``apb_prdata[31:0]`` out   south  read data
+``apb_pready``       out   south  transfer done
+``apb_pslverr``      out   south  transfer error
+``dfe_clk``          in    south  datapath clock
+``apb_clk``          in    south  APB clock
+``dfe_rst_n``        in    south  asynchronous reset of the ``dfe_clk`` domain
+``apb_rst_n``        in    south  asynchronous reset of the APB side
+``test_mode``        in    south  reset bypass and scan mode
+``scan_en``          in    south  scan shift enable, clock-gate test enable
+``scan_in[23:0]``    in    south  scan chain inputs
+``scan_out[23:0]``   out   south  scan chain outputs
+==================== ===== ====== ================================================
 
 Chains 0 to 15 run through the slices (chains 4k to 4k+3 through slice k),
 chains 16 to 19 through the engine and chains 20 to 23 through the top's own
@@ -223,6 +227,10 @@ Port                 Dir   Edge   Description
 ``scan_out[3:0]``    out   south  0 in the RTL, driven after scan insertion
 ==================== ===== ====== ==============================================
 
+Every input is registered on each rising edge at which ``dfe_rst_n`` is high,
+and every output is driven from a register. The data outputs of a stream hold
+their last value while its valid is low, and are 0 after reset.
+
 5.2 Coefficient sets
 --------------------
 
@@ -242,8 +250,11 @@ bits [21:17] and ``mu`` in bits [16:0], beat 1 carries ``ramp`` and beat 2
 carries ``start``. The slice collects beats 0 and 1 and writes all four fields
 into the antenna's shadow set on beat 2. A beat 2 whose antenna differs from
 the beats before it, or that has no beats 0 and 1 before it since the last
-beat 2, still writes the collected values. The top always sends the three
-beats in consecutive cycles, so this never happens in use.
+beat 2, still writes the collected values. It writes them into the shadow
+set of its own antenna, and the collected values are those of the latest
+beat 0 and beat 1 since reset. Bits [31:22] of beat 0 and a beat numbered 3
+are ignored. The top always sends the three beats in consecutive cycles, so
+this never happens in use.
 
 ``ctl_fd_commit`` copies ``ramp`` and ``start`` of all eight shadow sets to the
 active sets. ``ctl_td_commit`` copies ``d_int`` and ``mu`` of all eight. A
@@ -252,7 +263,11 @@ beat. All active and shadow fields reset to 0.
 
 The active values are read once, as a sample enters its path, and travel with
 the sample down the pipeline. A commit never changes a sample that has already
-entered.
+entered. ``ctl_fd_enable`` and ``ctl_td_enable`` are read with them and travel
+the same way. A sample enters in the cycle in which it is on ``fh_`` or
+``ifft_in_``. It takes the enable of that cycle and the active set left by the
+commits of earlier cycles, so a commit applies from the samples of the next
+cycle on.
 
 5.3 Frequency-domain path
 -------------------------
@@ -289,8 +304,9 @@ to 16 bits. Negation of -32768 is not reached, since table entries lie in
 With ``ctl_fd_enable`` low, samples pass unchanged with the same latency. The
 accumulators still update. The sine table can be written only while
 ``ctl_fd_enable`` is low, because the path reads it in every cycle. A
-``tbl_we`` while ``ctl_fd_enable`` is high is dropped and pulses
-``sts_tbl_drop``.
+``tbl_we`` while ``ctl_fd_enable`` is high in the same cycle is dropped, and
+``sts_tbl_drop`` is high two cycles later. A write that is taken is seen by
+every sample that enters in a later cycle.
 
 The pipeline has eight stages, so a sample on ``fh_`` appears on ``ifft_out_``
 eight cycles later. ``ifft_out_first`` and ``ifft_out_ant`` travel with the
@@ -366,7 +382,8 @@ saturated to 16 bits, for I and Q alike.
 
 With ``ctl_td_enable`` low, the filter is bypassed and the sample read from the
 delay line is passed with r = 0, that is, each input leaves unchanged after the
-pipeline.
+pipeline. The write slot, the fill count and the history advance as they do
+with the filter on, and the history takes t0 read at r = 0.
 
 The pipeline has 14 stages. The constant latency, measured with an impulse at
 ``mu`` = 0 and counted in cycles from the input of the sample that produces the
@@ -455,10 +472,11 @@ The tone set has eight tones at bins m = -7, -5, -3, -1, 1, 3, 5, 7 of a
 256-sample period, in that order. A tone-index counter n, 8 bits, is cleared
 by ``cfg_frame`` and advances on every ``lb_valid`` whatever the antenna.
 Every loopback sample carries the value of n at its arrival, so antennas
-measured in different windows share one time reference. The reference of tone
-k for a sample with index n is word (m_k n) mod 256 of the tone table
-``u_tone_table`` (``fakeram7_256x32``), which holds cos(2 pi j/256) in bits
-[31:16] and sin(2 pi j/256) in bits [15:0], Q1.15 with 1.0 as 32767.
+measured in different windows share one time reference. A sample that arrives
+with ``cfg_frame`` carries index 0, and the counter is 0 after reset. The
+reference of tone k for a sample with index n is word (m_k n) mod 256 of the
+tone table ``u_tone_table`` (``fakeram7_256x32``), which holds cos(2 pi j/256)
+in bits [31:16] and sin(2 pi j/256) in bits [15:0], Q1.15 with 1.0 as 32767.
 
 6.3 Measurement
 ---------------
@@ -469,6 +487,22 @@ which case it is ignored. The window takes the next ``cfg_window`` samples with
 with their tone index. A sample that finds the FIFO full is lost and marks
 the measurement as overrun. One tone is processed in each cycle, so a sample
 takes eight cycles.
+
+A ``cfg_start`` is taken in a cycle in which ``sts_busy`` is low, and
+``cfg_ant``, ``cfg_window`` and ``cfg_loop_delay`` are sampled with it.
+``sts_busy`` is high from the next cycle and low again in the cycle of
+``sts_done``, so a new ``cfg_start`` may come with ``sts_done``. The window
+takes samples from the cycle after ``cfg_start``. A sample lost to an overrun
+still counts toward ``cfg_window``. The other settings and the seed set are
+sampled once the window has closed. Every ``cfg_`` setting must be held from
+``cfg_start`` to ``sts_done``.
+
+The FIFO is timed as follows. Let a_j be the cycle in which sample j of the
+window is presented on ``lb_``. The correlator takes a kept sample out of the
+FIFO in cycle s_j = max(a_j + 2, s + 8), where s is the cycle in which it took
+the kept sample before. Sample j is lost when eight kept samples before it
+have s_i > a_j. A burst of eight samples in consecutive cycles into an empty
+FIFO is never lost.
 
 For each sample x = I + jQ and each tone, with reference (c, s), the
 correlation C_k accumulates x times the conjugate of the reference:
@@ -481,8 +515,9 @@ Its inputs are X = C_k.re and Y = C_k.im, each shifted right arithmetically by
 half a turn, else at 0. Then for i = 0 to 15: if Y >= 0, X += Y >>> i,
 Y -= X >>> i (both from the old values) and the angle adds A_i, else X -= Y >>> i,
 Y += X >>> i and the angle subtracts A_i. A_i = round(atan(2^-i)/(2 pi) 2^24).
-The angle is 24 bits, in turns, and X is kept in 26 bits. The final X is the
-tone's magnitude, scaled by the CORDIC gain of about 1.647.
+The angle is 24 bits, in turns, and X and Y are kept in 26 bits, which they
+never exceed. The final X is the tone's magnitude, scaled by the CORDIC gain
+of about 1.647.
 
 The measurement is void, and no set is produced, when any of these holds:
 
@@ -501,6 +536,18 @@ antenna's set is pending from the cycle its estimate leaves on ``est_`` until
 the next ``cfg_commit``. A window that opens while the antenna is pending, or
 less than ``cfg_loop_delay`` cycles after the last commit, is void.
 
+The window spans the cycles from ``cfg_start`` to the arrival of its last
+sample, both included, or the ``cfg_start`` cycle alone when ``cfg_window`` is
+0. An estimate and a ``cfg_commit`` in the same cycle leave the antenna
+pending. Bit 3 is set when the antenna is pending in the ``cfg_start`` cycle,
+when a ``cfg_commit`` comes in the window, or when the last ``cfg_commit``
+came fewer than ``cfg_loop_delay`` cycles before the ``cfg_start`` cycle.
+Reset clears every pending flag and counts as a commit long past.
+
+``sts_void`` shows every reason that holds. A void measurement still runs the
+CORDIC and the fit, so with ``cfg_window`` of 0 bit 0 is also set unless
+``cfg_threshold`` is 0.
+
 6.4 Fit
 -------
 
@@ -512,7 +559,8 @@ The tone phases theta_k (24 bits, turns) are unwrapped in tone order into
 - phase = (sum of u_k) >>> 3, taken modulo a turn, 24 bits
 
 with W_k = round(-256 m_k / 168 2^12), the least-squares slope weight of the
-tone set scaled by 2^12. The table gives the weights.
+tone set scaled by 2^12. The sum of W_k u_k is exact, and delay keeps the low
+24 bits of the rounded sum. The table gives the weights.
 
 ===== ===== ========
 k     m_k   W_k
@@ -542,7 +590,7 @@ turn):
 
 - if the flag is clear, the state is seeded from the set that is active in the
   store: D = ``cfg_seed_d_int`` + ``cfg_seed_mu`` + F(``cfg_seed_ramp``) + e and
-  P = ``cfg_seed_start`` + ``cfg_seed_ramp`` ``cfg_first_bin`` (upper 24 bits)
+  P = ``cfg_seed_start`` - ``cfg_seed_ramp`` ``cfg_first_bin`` (upper 24 bits)
   + f, and the flag is set;
 - otherwise D = D + round(e, g fraction bits dropped) and P = P + round(f, g
   fraction bits dropped) modulo a turn.
@@ -551,18 +599,45 @@ F(r) is the delay that a ramp r gives, -r 2^L / 2^32 samples with L =
 ``cfg_fft_log2``, in Q.16. D is then saturated to the delay range, c to 32
 samples, and ``sts_clamp`` is set if it was.
 
+The exact forms are these. ``cfg_target`` is signed, and e wraps to 24 bits.
+The seed sum ``cfg_seed_d_int`` 2^16 + 2 ``cfg_seed_mu`` + F + e is exact,
+with ``cfg_seed_mu`` signed. F takes r as signed and rounds half up, F = (2^15
+- r 2^L) >>> 16. The product ``cfg_seed_ramp`` ``cfg_first_bin`` is signed,
+and P takes bits [31:8] of ``cfg_seed_start`` minus that product modulo 2^32,
+without rounding. P is the phase at bin 0, where the tone set is centred,
+because subcarrier b is rotated by ``start`` + (b - ``cfg_first_bin``)
+``ramp``. In the update f is taken as signed, and round(x, g) adds
+2^(g-1) before the shift when g is not 0. Both sums for D are exact before the
+saturation, and both ends of the range, c 2^16 and 32 2^16, are kept. Values
+of ``cfg_fft_log2`` below 8 are used as 8 and values above 13 as 13. The state
+and the flag are written only for a measurement that is not void.
+
 6.6 Split
 ---------
 
 D is rounded to 15 fraction bits, giving R. If the antenna's flag was already
-set and R lies within -0.25 and +1.25 samples of the last issued ``d_int``, that
-``d_int`` is kept. Otherwise ``d_int`` = floor(R), at most 31. The fraction
-m = R - ``d_int`` (Q2.15) then lies in -0.25 to 1.25.
+set and R lies within -0.25 and +1.25 samples of the last issued ``d_int``,
+both limits included, that ``d_int`` is kept. Otherwise ``d_int`` = floor(R),
+at most 31. The fraction m = R - ``d_int`` (Q2.15) then lies in -0.25 to 1.25.
 
 With ``cfg_frac_time`` set, ``mu`` = m, ``ramp`` = 0 and ``start`` = P 2^8.
-Otherwise ``mu`` = 0, ``ramp`` = -m 2^(17-L) and ``start`` = P 2^8 -
+Otherwise ``mu`` = 0, ``ramp`` = -m 2^(17-L) and ``start`` = P 2^8 +
 ``ramp`` ``cfg_first_bin``, both modulo 2^32. The set leaves on ``est_`` with
-the antenna, and ``sts_delay`` and ``sts_phase`` show the fit.
+the antenna, and ``sts_delay`` and ``sts_phase`` show the fit. Every set that
+leaves updates the antenna's last issued ``d_int``.
+
+The results load in the cycle of ``sts_done`` as the table shows and hold
+until the next one. All of them reset to 0.
+
+=============================== ===================== =======================
+Output                          Void measurement      Valid measurement
+=============================== ===================== =======================
+``sts_void``                    the reasons that hold 0
+``sts_clamp``                   0                     D was saturated
+``sts_delay``, ``sts_phase``    the fit               the fit
+``est_valid``                   low                   high with ``sts_done``
+``est_ant`` and the set         held                  the new set
+=============================== ===================== =======================
 
 7 Top level
 ===========
@@ -572,8 +647,9 @@ the antenna, and ``sts_delay`` and ``sts_phase`` show the fit.
 
 The APB3 side runs on ``apb_clk``. An access raises a request to the
 ``dfe_clk`` side with address, data and direction held stable while the
-request is high. The ``dfe_clk`` side performs the access in one cycle,
-captures read data and raises an acknowledge. The APB side completes the
+request is high. The ``dfe_clk`` side takes the access in one cycle and
+performs it in the next, in which it captures read data and raises an
+acknowledge. The APB side completes the
 access with ``apb_pready`` when it sees the acknowledge, and drops the
 request. The ``dfe_clk`` side drops the acknowledge when it sees the request
 fall, and the APB side starts no new access until it sees the acknowledge low.
@@ -584,6 +660,13 @@ completes in its access phase with ``apb_pslverr``, and an access that waits
 for an acknowledge is completed the same way. After either reset each side
 ignores the other until it has seen it idle. An access to an address that is
 not in the map completes with ``apb_pslverr`` and no effect.
+
+The APB side learns of a ``dfe_clk`` reset through a reset synchronizer of its
+own on ``apb_clk``, fed by ``dfe_rst_n`` and followed by two register stages,
+so that no flip-flop of the bridge samples the synchronizer's asynchronous
+assertion. It sees a reset within three ``apb_clk`` edges and the release on
+the fourth edge after it. The ``dfe_clk`` side has left reset about four
+``dfe_clk`` cycles after the release, well before a new request can reach it.
 
 7.2 Registers
 -------------
@@ -610,18 +693,49 @@ frequency-domain commit until the matching time-domain commit has been
 issued, so that both commits copy the same set. Sets written meanwhile stay
 dirty in the store.
 
+An estimate is written in the cycle in which it arrives on ``est_``. A
+software write that meets an estimate of another antenna waits one cycle,
+since the staging set holds still, and gives way there to a new estimate of
+its own antenna. Reset clears every set and flag, as it clears the slices'
+sets, so the store and the slices agree after reset.
+
+The store has one read port. It serves the broadcast while a set is being
+sent, else a read of ``STORE_DELAY``, ``STORE_RAMP`` or ``STORE_START``, and in
+every other cycle the seed register. That register drives ``cfg_seed_*`` with
+the set of ``cfg_ant`` and holds while the port serves the others. A read of
+the store holds back the next set and waits for the beats of the set being
+sent. The beats read the store while they are sent, so a set that is written
+during its beats is dirty again and is sent whole once more before a commit
+can copy it.
+
 7.4 Occasion sequencer
 ----------------------
 
 A frame counter counts ``fh_frame_strobe`` pulses. Frame f holds an occasion
 when f modulo the programmed period is 0. The occasion opens the programmed
 offset of cycles after the strobe and lasts the programmed length of cycles.
+The first strobe after reset starts frame 0, and no occasion is open before
+it. Each strobe restarts the count of cycles, so an occasion ends at the next
+strobe at the latest, and with an offset of 0 it runs on if that frame holds
+one too.
 
-When software has armed the commit, no occasion is open, no beat is in
-flight and no commit is pending, the sequencer issues the frequency-domain
-commit. The time-domain commit follows the programmed delay later, which covers
-the iFFT's latency and the delay line. The arm then clears. The time-domain
-commit is also sent to the engine on ``cfg_commit``.
+When software has armed the commit, no occasion is open, no set is dirty,
+no beat is in flight and no commit is pending, the sequencer issues the
+frequency-domain commit. A pair that follows another at once therefore copies
+every set held back between the two commits of the first. The time-domain
+commit follows the programmed delay later, which covers the iFFT's latency and
+the delay line. With a delay of 0 both commits are issued in one cycle. The
+arm clears when the frequency-domain commit is issued, so an arm written while
+commits are pending starts the next pair. ``COMMIT.pending`` is high from then
+until the time-domain commit has reached the slices.
+
+Both commits reach the slices two cycles after they are issued, and a slice
+applies a commit from the samples of the next cycle on. The sequencer
+therefore checks the occasion three cycles ahead, and every sample presented
+on ``fh_`` during an occasion uses one set. This holds for an offset of 3
+cycles or more, since the strobe is seen only in its own cycle. The
+time-domain commit is also sent to the engine on ``cfg_commit``, which it
+reaches in the same cycle as the slices.
 
 8 Memories
 ==========

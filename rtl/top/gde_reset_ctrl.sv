@@ -1,0 +1,68 @@
+// ----------------------------------------------------------------------------
+// gde_reset_ctrl.sv : reset synchronizers and reset distribution
+// ----------------------------------------------------------------------------
+module gde_reset_ctrl (
+  input  logic dfe_clk,
+  input  logic apb_clk,
+  input  logic dfe_rst_n,
+  input  logic apb_rst_n,
+  input  logic test_mode,
+  output logic dfe_reset_n,
+  output logic apb_reset_n,
+  output logic apb_dfe_ready
+);
+
+  logic dfe_sync_n;
+  logic dfe_stage1_n;
+  logic dfe_stage2_n;
+  logic apb_view_n;
+  logic apb_view_stage1;
+  logic apb_view_stage2;
+
+  // dfe_clk domain
+  gde_reset_sync u_dfe_sync (
+    .clk      (dfe_clk),
+    .rst_n_in (dfe_rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(dfe_sync_n)
+  );
+
+  // Two plain stages after the synchronizer feed every partition and the top
+  // alike, so all of them leave reset on the same edge.
+  always_ff @(posedge dfe_clk) begin
+    dfe_stage1_n <= dfe_sync_n;
+    dfe_stage2_n <= dfe_stage1_n;
+  end
+
+  // The synchronizer output bypasses the stages on assertion. The stages
+  // have no reset, and without this they would hold an unknown or random
+  // value for the first two edges after power-up.
+  assign dfe_reset_n = dfe_stage2_n & dfe_sync_n;
+
+  // apb_clk domain
+  gde_reset_sync u_apb_sync (
+    .clk      (apb_clk),
+    .rst_n_in (apb_rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(apb_reset_n)
+  );
+
+  // dfe reset as seen on apb_clk
+  gde_reset_sync u_apb_dfe_sync (
+    .clk      (apb_clk),
+    .rst_n_in (dfe_rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(apb_view_n)
+  );
+
+  // The synchronizer output falls asynchronously. Two more stages give the
+  // bridge a clean level on both edges and hold the release back to the
+  // fourth apb_clk edge, well after the dfe_clk side has left reset.
+  always_ff @(posedge apb_clk) begin
+    apb_view_stage1 <= apb_view_n;
+    apb_view_stage2 <= apb_view_stage1;
+  end
+
+  assign apb_dfe_ready = apb_view_stage2;
+
+endmodule
