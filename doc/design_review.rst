@@ -75,6 +75,10 @@ S5    Software and engine writes of one set      serious   staging set written w
 S6    The partition clock window uses the        serious   window divided: 270 to 330 ps inside each     insertion-delay script, partition figure
       whole skew budget, so pin spread of                  partition, 225 to 265 ps from the top pin to   checked before hardening
       the top's tree breaks 495 to 595 ps                  each partition pin (10)
+S7    An estimate that leaves between the fd     serious   the fd commit also goes to the engine on      bench run ``calibration``: an estimate between
+      and td commits stays dirty, but the td               ``cfg_fd_commit``; the td commit ends the      the commits, a void window after the td commit
+      commit ends its pending state, so the                pending state only of antennas that the fd     and the loop delay, a valid one after the
+      next window counts the residual twice                commit took (6.1, 6.3, 7.4)                    next pair
 ===== ========================================== ========= ============================================= ==============================================
 
 3 Status of the covers
@@ -108,4 +112,5 @@ S3    open
 S4    open
 S5    open
 S6    open, clock trees are not built in this revision
+S7    passed, bench run ``calibration``; the same run fails without ``cfg_fd_commit``
 ===== ===========================================================================

@@ -138,12 +138,15 @@ Requests                                      Outcome
 the same antenna                               software set is written last and stays
 Engine estimate while tracking is off         the store is not written; CAL_STATUS and
                                                CAL_DELAY still show the measurement
-Sine table write while fd_enable is 1         dropped, STATUS.tbl_drop set
+Sine table write while fd_enable is 1         dropped, STATUS.tbl_drop set, and SINE_ADDR
+                                               still advances
 Tone table write during a measurement          written; the measurement may be wrong, so
                                                software writes the table before starting
 Commit arm while commits are pending          the arm is kept and starts the next pair
 A set written to the store between the        stays dirty and is sent after the td commit
 fd and td commits
+Engine estimate between the fd and td         stays dirty, and windows of its antenna are
+commits                                       void until the td commit of the next pair
 Beat of a set and a commit in one cycle       cannot meet at the slice: commits wait until no
                                                beat is in flight
 Back-to-back APB accesses                     served in order, each after the previous one

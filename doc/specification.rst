@@ -93,6 +93,8 @@ Reset         Minimum low time              Effect
                                             register file and every ``dfe_clk`` function keep
                                             running. An access that was in flight is lost,
                                             though a write may already have taken effect.
+                                            ``apb_pready`` is low from the first ``apb_clk``
+                                            edge after it falls until it rises.
 ============= ============================= ===================================================
 
 The ``dfe_rst_n`` length covers the APB side's reset synchronizer, which must
@@ -112,6 +114,10 @@ On the APB side the first access whose setup phase starts two ``apb_clk``
 edges after ``apb_rst_n`` rises is served. An access that starts while the
 ``dfe_clk`` side is in reset, or less than four ``apb_clk`` edges after
 ``dfe_rst_n`` rises, completes at once with ``apb_pslverr``.
+Edges are counted from the first rising edge of ``apb_clk`` after the reset
+rises, and an access starts on the edge after which ``apb_psel`` is first
+high. An access that starts on the first edge after ``apb_rst_n`` rises
+completes, and is either served or refused with ``apb_pslverr``.
 
 3.4 Modes
 ---------
@@ -443,6 +449,7 @@ Port                     Dir   Edge   Description
 ``cfg_fft_log2[3:0]``    in    north  log2 of the iFFT size, 8 to 13
 ``cfg_first_bin[15:0]``  in    north  signed index of the first subcarrier
 ``cfg_loop_delay[15:0]`` in    north  cycles from a commit to a usable window
+``cfg_fd_commit``        in    north  one-cycle pulse, frequency-domain commit
 ``cfg_commit``           in    north  one-cycle pulse, time-domain commit
 ``cfg_seed_d_int[4:0]``  in    north  store's set of ``cfg_ant``
 ``cfg_seed_mu[16:0]``    in    north
@@ -533,8 +540,19 @@ Bit   Reason
 
 The rule of bit 3 keeps the loop from counting one residual twice. An
 antenna's set is pending from the cycle its estimate leaves on ``est_`` until
-the next ``cfg_commit``. A window that opens while the antenna is pending, or
-less than ``cfg_loop_delay`` cycles after the last commit, is void.
+the ``cfg_commit`` of the first commit pair that copies it to the paths. A
+window that opens while the antenna is pending, or less than
+``cfg_loop_delay`` cycles after the last commit, is void.
+
+A ``cfg_fd_commit`` takes every pending antenna whose estimate left three or
+more cycles before it, and the next ``cfg_commit`` ends the pending state of
+those antennas only. The top decides the frequency-domain commit two cycles
+before the engine sees it and writes an estimate into the store in the cycle
+it leaves on ``est_``, so an estimate that leaves in the cycle of the
+``cfg_fd_commit`` or in the two cycles before it is not in the committed set.
+Such an estimate, like any later one, stays dirty in the store until the
+following pair, and its antenna stays pending until then. A ``cfg_fd_commit``
+and a ``cfg_commit`` in the same cycle act in that order.
 
 The window spans the cycles from ``cfg_start`` to the arrival of its last
 sample, both included, or the ``cfg_start`` cycle alone when ``cfg_window`` is
@@ -542,7 +560,8 @@ sample, both included, or the ``cfg_start`` cycle alone when ``cfg_window`` is
 pending. Bit 3 is set when the antenna is pending in the ``cfg_start`` cycle,
 when a ``cfg_commit`` comes in the window, or when the last ``cfg_commit``
 came fewer than ``cfg_loop_delay`` cycles before the ``cfg_start`` cycle.
-Reset clears every pending flag and counts as a commit long past.
+Reset clears every pending flag, takes no antenna and counts as a commit
+long past.
 
 ``sts_void`` shows every reason that holds. A void measurement still runs the
 CORDIC and the fit, so with ``cfg_window`` of 0 bit 0 is also set unless
@@ -734,8 +753,9 @@ applies a commit from the samples of the next cycle on. The sequencer
 therefore checks the occasion three cycles ahead, and every sample presented
 on ``fh_`` during an occasion uses one set. This holds for an offset of 3
 cycles or more, since the strobe is seen only in its own cycle. The
-time-domain commit is also sent to the engine on ``cfg_commit``, which it
-reaches in the same cycle as the slices.
+frequency-domain commit is also sent to the engine on ``cfg_fd_commit`` and
+the time-domain commit on ``cfg_commit``, and each reaches it in the same
+cycle as the slices.
 
 8 Memories
 ==========

@@ -269,9 +269,9 @@ class Case:
         self.waits += 1
         last = self.stamp()
         if self.window is not None and self.result is None:
-            self.sync(first, first, td=True)
             if not self.window.complete:
                 raise ValueError("%s: waitcal on a window that never closes" % self.name)
+            self.clear_of_estimate()
             self.finish_window()
         self.lines.append("waitcal")
         self.sync(last, last)
@@ -311,6 +311,24 @@ class Case:
         self.result = None
         if self.window.size == 0:
             self.finish_window()
+
+    def clear_of_estimate(self):
+        """The estimate leaves between the window's last sample and the end
+        of waitcal, and whether a commit comes before or after it decides
+        whether the antenna stays pending. Commits up to the last sample are
+        already applied, and the next one must come clearly after the
+        estimate."""
+        window = self.window
+        close = window.stamps[-1] if window.stamps else window.opened[1]
+        if self.td_pending is not None:
+            event = self.td_pending
+        elif self.armed is not None:
+            event = self.fd_event()
+        else:
+            return
+        if not event.after(close, guard=timeline.ESTIMATE + timeline.GUARD):
+            raise TimingError("%s: commit near the estimate of the window at %s"
+                              % (self.name, close))
 
     def arrivals(self, window):
         """Arrival cycles of the window's samples, the same for every

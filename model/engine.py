@@ -148,6 +148,7 @@ class Engine:
         self.delay_state = [0] * 32
         self.phase_state = [0] * 32
         self.pending = [False] * 32
+        self.taken = [False] * 32
         self.angles = cordic_angles()
 
     # loopback stream
@@ -159,8 +160,15 @@ class Engine:
         self.tone_index = (self.tone_index + 1) % 256
         return index
 
+    # The fd commit takes the sets that are in the store at that moment. An
+    # estimate that leaves after it stays pending through the td commit.
+    def fd_commit(self):
+        self.taken = list(self.pending)
+
     def commit(self):
-        self.pending = [False] * 32
+        self.pending = [pending and not taken
+                        for pending, taken in zip(self.pending, self.taken)]
+        self.taken = [False] * 32
 
     # measurement
     def measure(self, ant, samples, settings, seed, late_commit=False,
@@ -201,6 +209,7 @@ class Engine:
             return result
         result.clamp, result.estimate = self.update(ant, delay, phase, settings, seed)
         self.pending[ant] = True
+        self.taken[ant] = False
         return result
 
     def update(self, ant, delay, phase, settings, seed):

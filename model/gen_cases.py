@@ -17,7 +17,7 @@ import top as regs
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 
-PACKAGE = os.path.join(ROOT, "rtl", "slice", "gde_farrow_pkg.sv")
+PACKAGE = os.path.join(ROOT, "rtl", "common", "gde_farrow_pkg.sv")
 
 
 def package_taps(default=4):
@@ -345,6 +345,21 @@ def calibration():
     case.commit()
     assert measure(case, channel, 17).void == 8
     case.apbw(regs.CAL_LOOP_DELAY, 32)
+
+    # S7: the td commit must not end the pending state of an estimate that
+    # the fd commit did not take
+    case.comment("estimate that leaves between the fd and td commits")
+    case.apbw(regs.TD_DELAY, 3000)
+    case.apbw(regs.COMMIT, 1)
+    case.tick(64)
+    assert measure(case, channel, 9).void == 0
+    settle(case)
+    case.tick(case.top.regs[regs.CAL_LOOP_DELAY] + timeline.GUARD)
+    assert measure(case, channel, 9).void == 8
+    case.apbw(regs.TD_DELAY, 8)
+    case.commit()
+    assert measure(case, channel, 9).void == 0
+    case.commit()
 
     case.comment("fraction in the ramp")
     case.apbw(regs.CTRL, 0x4)

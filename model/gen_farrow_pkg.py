@@ -10,7 +10,7 @@ from panel import FARROW_TAPS
 from tables import farrow_integer_coefficients
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-DEFAULT_OUTPUT = os.path.join(ROOT, "rtl", "slice", "gde_farrow_pkg.sv")
+DEFAULT_OUTPUT = os.path.join(ROOT, "rtl", "common", "gde_farrow_pkg.sv")
 RULE = "// " + "-" * 76
 
 
@@ -40,13 +40,15 @@ def package_text(taps):
         "  localparam int FARROW_CENTRE     = FARROW_TAPS / 2 - 1;",
         "  localparam int FARROW_COEF_WIDTH = %d;" % width,
         "",
-        "  // H(p, k) = round(h(p, k) * 2^16), row p = power of mu, column k = tap",
+        "  // H(p, k) = round(h(p, k) * 2^16), row p = power of mu, column k = tap.",
+        "  // The engine reads only FARROW_CENTRE, so the table is unused there.",
+        "  /* verilator lint_off UNUSEDPARAM */",
         "  localparam logic signed [FARROW_COEF_WIDTH-1:0] FARROW_COEF [4][FARROW_TAPS] = '{",
     ]
     for p in range(4):
         entries = ", ".join(cell.rjust(column[k]) for k, cell in enumerate(cells[p]))
         lines.append("    '{ %s }%s" % (entries, "," if p < 3 else ""))
-    lines += ["  };", "", "endpackage", ""]
+    lines += ["  };", "  /* verilator lint_on UNUSEDPARAM */", "", "endpackage", ""]
     return "\n".join(lines)
 
 

@@ -80,6 +80,9 @@ class Player:
         self.frame_now = False
         self.arm_now = False
         if fd:
+            # The engine learns of the fd commit two or more cycles later, but
+            # takes the sets that the store held when the commit was decided.
+            self.top.engine.fd_commit()
             self.hold = True
             self.send_commit("fd")
         if td:

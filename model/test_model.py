@@ -253,6 +253,7 @@ def test_seed_then_track_reaches_target():
     est = result.estimate
     arrival = 2.3 + est.d_int + est.mu / 32768.0
     assert abs(arrival - 8.0) < 0.01
+    unit.fd_commit()
     unit.commit()
     result = unit.measure(3, tone_samples(arrival, 0.1 + est.start / 2.0 ** 32),
                           settings, est)
@@ -324,9 +325,26 @@ def test_void_reasons():
     assert result.phase == sum(tables.cordic_angles())
     assert unit.measure(0, tone_samples(6, 0), settings, seed).void == 0
     assert unit.measure(0, tone_samples(6, 0), settings, seed).void == 8
+    unit.fd_commit()
     unit.commit()
     assert unit.measure(0, tone_samples(6, 0), settings, seed, late_commit=True).void == 8
     assert unit.measure(0, tone_samples(6, 0), settings, seed, overrun=True).void == 4
+
+
+def test_estimate_between_the_commits_stays_pending():
+    settings = Settings(window=128, threshold=2000, target=8 << 16, frac_time=True)
+    unit = loaded_engine()
+    seed = CoefSet(4, 0, 0, 0)
+    assert unit.measure(0, tone_samples(6, 0), settings, seed).void == 0
+    unit.fd_commit()
+    assert unit.measure(1, tone_samples(6, 0), settings, seed).void == 0
+    unit.commit()
+    assert unit.measure(1, tone_samples(6, 0), settings, seed).void == 8
+    unit.fd_commit()
+    assert unit.measure(0, tone_samples(6, 0), settings, seed).void == 0
+    unit.commit()
+    assert unit.measure(0, tone_samples(6, 0), settings, seed).void == 8
+    assert unit.measure(1, tone_samples(6, 0), settings, seed).void == 0
 
 
 # ============================================================================

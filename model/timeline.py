@@ -13,6 +13,10 @@ APB_MAX = 200
 LATENCY = 12
 GUARD = 16
 
+# Cycles from the last sample of a window to its estimate. The engine takes
+# about 250 at most, with a full FIFO.
+ESTIMATE = 400
+
 UNBOUNDED = 1 << 40
 
 Stamp = namedtuple("Stamp", "ticks accesses waits")

@@ -245,6 +245,7 @@ class Top:
         self.arm = False
         for unit in self.slices:
             unit.fd_commit()
+        self.engine.fd_commit()
         self.hold = True
 
     def td_commit(self):

@@ -12,6 +12,7 @@ module gde_cal_input (
   input  logic [15:0] lb_q,
   // control
   input  logic        cfg_frame,
+  input  logic        cfg_fd_commit,
   input  logic        cfg_commit,
   input  logic        open,
   input  logic [4:0]  cfg_ant,
@@ -38,8 +39,10 @@ module gde_cal_input (
   logic [15:0] sample_i;
   logic [15:0] sample_q;
   logic        frame_seen;
+  logic        fd_seen;
   logic        commit_seen;
   logic        est_seen;
+  logic [1:0]  est_before;
   logic        open_seen;
 
   logic [7:0]  tone_index;
@@ -48,6 +51,9 @@ module gde_cal_input (
   logic [31:0] pending;
   logic [31:0] pending_now;
   logic [31:0] est_mask;
+  logic [31:0] est_recent;
+  logic [31:0] taken;
+  logic [31:0] taken_now;
   logic [15:0] since_commit;
   logic [15:0] since_commit_now;
 
@@ -82,12 +88,14 @@ module gde_cal_input (
     if (!rst_n) begin
       sample_valid <= 1'b0;
       frame_seen   <= 1'b0;
+      fd_seen      <= 1'b0;
       commit_seen  <= 1'b0;
       est_seen     <= 1'b0;
       open_seen    <= 1'b0;
     end else begin
       sample_valid <= lb_valid;
       frame_seen   <= cfg_frame;
+      fd_seen      <= cfg_fd_commit;
       commit_seen  <= cfg_commit;
       est_seen     <= est_valid;
       open_seen    <= open;
@@ -124,9 +132,15 @@ module gde_cal_input (
   // Commit guard
   // ==========================================================================
 
-  // An estimate and a commit in the same cycle leave the antenna pending.
+  // The fd commit takes the pending antennas and the td commit clears only
+  // those. The engine sees the fd commit two cycles after the top decided
+  // it, so an estimate of those two cycles or of the fd cycle itself is not
+  // in the committed set and is left out. Estimates are far more than three
+  // cycles apart, so est_ant names each of them.
   assign est_mask    = est_seen ? (32'd1 << est_ant) : 32'd0;
-  assign pending_now = (pending & {32{~commit_seen}}) | est_mask;
+  assign est_recent  = (est_seen | (|est_before)) ? (32'd1 << est_ant) : 32'd0;
+  assign taken_now   = fd_seen ? (pending & ~est_recent) : (taken & ~est_mask);
+  assign pending_now = (pending & ~(taken_now & {32{commit_seen}})) | est_mask;
 
   // Cycles since the last commit, held at the top of the range. Reset loads
   // the top, so that a window after reset does not wait.
@@ -142,9 +156,13 @@ module gde_cal_input (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      est_before   <= '0;
+      taken        <= '0;
       pending      <= '0;
       since_commit <= 16'hFFFF;
     end else begin
+      est_before   <= {est_before[0], est_seen};
+      taken        <= commit_seen ? 32'd0 : taken_now;
       pending      <= pending_now;
       since_commit <= since_commit_now;
     end

@@ -1,9 +1,7 @@
 // ----------------------------------------------------------------------------
 // gde_cal_loop.sv : per-antenna tracking loop and state
 // ----------------------------------------------------------------------------
-module gde_cal_loop #(
-  parameter int FARROW_TAPS = 4
-) (
+module gde_cal_loop (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
@@ -36,8 +34,7 @@ module gde_cal_loop #(
   output logic [4:0]         last_d_int
 );
 
-  localparam int Centre = FARROW_TAPS / 2 - 1;
-  localparam logic signed [31:0] DelayLow  = 32'(Centre) <<< 16;
+  localparam logic signed [31:0] DelayLow  = 32'(gde_farrow_pkg::FARROW_CENTRE) <<< 16;
   localparam logic signed [31:0] DelayHigh = 32'sd32 <<< 16;
 
   logic               work_clk;

@@ -97,6 +97,7 @@ module gde_top (
   logic [15:0] cal_loop_delay;
   logic        cal_start;
   logic [4:0]  cal_ant;
+  logic        cal_fd_commit;
   logic        cal_commit;
   logic        frame_pulse;
 
@@ -334,8 +335,9 @@ module gde_top (
     .frame_pulse (frame_pulse)
   );
 
-  // the engine sees the td commit in the cycle the slices do
-  assign cal_commit = td_commit;
+  // the engine sees both commits in the cycle the slices do
+  assign cal_fd_commit = fd_commit;
+  assign cal_commit    = td_commit;
 
   // ==========================================================================
   // Panel slices
@@ -525,6 +527,7 @@ module gde_top (
     .cfg_fft_log2   (cal_fft_log2),
     .cfg_first_bin  (cal_first_bin),
     .cfg_loop_delay (cal_loop_delay),
+    .cfg_fd_commit  (cal_fd_commit),
     .cfg_commit     (cal_commit),
     .cfg_seed_d_int (seed_set[85:81]),
     .cfg_seed_mu    (seed_set[80:64]),

@@ -7,12 +7,15 @@ package gde_farrow_pkg;
   localparam int FARROW_CENTRE     = FARROW_TAPS / 2 - 1;
   localparam int FARROW_COEF_WIDTH = 18;
 
-  // H(p, k) = round(h(p, k) * 2^16), row p = power of mu, column k = tap
+  // H(p, k) = round(h(p, k) * 2^16), row p = power of mu, column k = tap.
+  // The engine reads only FARROW_CENTRE, so the table is unused there.
+  /* verilator lint_off UNUSEDPARAM */
   localparam logic signed [FARROW_COEF_WIDTH-1:0] FARROW_COEF [4][FARROW_TAPS] = '{
     '{      18'sd0,  18'sd65536,      18'sd0,      18'sd0 },
     '{ -18'sd21845, -18'sd32768,  18'sd65536, -18'sd10923 },
     '{  18'sd32768, -18'sd65536,  18'sd32768,      18'sd0 },
     '{ -18'sd10923,  18'sd32768, -18'sd32768,  18'sd10923 }
   };
+  /* verilator lint_on UNUSEDPARAM */
 
 endpackage
