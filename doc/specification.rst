@@ -101,6 +101,12 @@ The ``dfe_rst_n`` length covers the APB side's reset synchronizer, which must
 see the reset before it can abort an access. Both resets may be asserted
 together, in any order and at any time.
 
+From any start state, every control output of a level is 0 or 1 from the
+first rising edge of its clock after the level's resets have fallen, and
+stays so after their release. Control outputs are all outputs except the
+stream data (``*_i``, ``*_q``), ``est_d_int``, ``est_mu``, ``est_ramp``,
+``est_start``, ``sts_delay``, ``sts_phase`` and ``apb_prdata``.
+
 3.3 First accepting cycle
 -------------------------
 
