@@ -800,18 +800,27 @@ west and is routed on M6 and M7 over the slices to each slice's west edge. CFR
 leaves each slice's east edge for the die's east edge the same way.
 
 The first estimate counts 0.36 um2 for each scan flip-flop and 0.10 um2 for
-every other cell. The outlines below come from that estimate and are resized
-from the first synthesis, as section 12 records. Utilization is the placed
+every other cell, and gave a slice core of 60 x 133 um, an engine core of
+67 x 95 um and a die of 367 x 145 um. Utilization is the placed
 standard-cell and macro area over the core area, without fill or decap,
 measured on the routed database.
 
-=========== ================== ============ =============================
-Level       Core (um)          Utilization  Macros
-=========== ================== ============ =============================
-gde_slice   60 x 133           53%          sine table, delay line
-gde_cal     67 x 95            54%          tone table, state SRAM
-gde_top     367 x 145 die      n/a          four slices, one engine
-=========== ================== ============ =============================
+The outlines were resized from the first synthesis and placement. A slice
+places 4,019 um2 of cells and 632 um2 of macros, 8,850 um2 of core at 53%,
+and the engine 2,543 um2 and 419 um2, 5,550 um2 at 54%. At the first
+estimate's height of 133 um the centre column cannot hold the engine and the
+top's own cells (about 2,100 um2 placed) above it, so the slices grow to
+137 um of core height and the column to 73 um of width. Every partition has a
+core margin of 1.08 um, and every channel is 8.1 um wide. The die is then
+2.51 times as wide as tall. The table gives the outlines.
+
+=========== =================== ============ =============================
+Level       Core (um)           Utilization  Macros
+=========== =================== ============ =============================
+gde_slice   64.53 x 137.16      53%          sine table, delay line
+gde_cal     72.90 x 76.14       54%          tone table, state SRAM
+gde_top     390.42 x 155.52 die n/a          four slices, one engine
+=========== =================== ============ =============================
 
 9.2 Inside the partitions
 -------------------------
@@ -874,6 +883,27 @@ stream outputs from registers. The fronthaul lane of slice 3 crosses about
 gives the slices input delays of 75% and output delays of 67% of the period
 and leaves the rest to the top's wires. The top placement confirms or moves
 this split.
+
+The other partition ports are registered on both sides of the boundary, the
+far side in the top's register file, coefficient store and two-stage
+broadcast. The longest of these routes, from the centre column to the south
+edge of slice 0 or slice 3, is about 250 um, so each side gets half of the
+period. The engine's loopback inputs lie a few um from the top's south pins,
+and the top's 45% grows to 50% with its input buffer. The partitions' budgets
+are these, as shares of the period from the mean clock arrival.
+
+========= ======================================================== ===== ======
+Level     Ports                                                    Dir   Budget
+========= ======================================================== ===== ======
+slice     ``fh_``, ``ifft_in_``                                    in    75%
+slice     ``ifft_out_``, ``cfr_``                                  out   67%
+slice     ``coef_``, ``tbl_``, ``ctl_``                            in    50%
+slice     ``sts_``                                                 out   50%
+engine    ``lb_``, ``cfg_``, ``tbl_``                              in    50%
+engine    ``est_``, ``sts_``                                       out   50%
+both      ``dfe_rst_n``, ``test_mode``, ``scan_en``, ``scan_in``   in    50%
+both      ``scan_out``                                             out   50%
+========= ======================================================== ===== ======
 
 The design is pipelined for 893 ps. Synthesis, placement, clock tree and
 repair work against 893 ps while the base is signed off at 930 ps, and every
