@@ -282,6 +282,25 @@ class Case:
         self.lines.append("drain %d" % count)
         self.ticks += count
 
+    def reset(self):
+        """dfe_rst_n pulse. The paths must be drained and the commits and
+        any window finished, since the reset drops what is under way."""
+        self.flush_cycle()
+        if not self.lines[-1].startswith("drain"):
+            raise TimingError("%s: reset without a drain before it" % self.name)
+        if not self.quiet_pair():
+            raise TimingError("%s: reset while a commit pair is under way" % self.name)
+        if self.window is not None and self.result is None:
+            raise TimingError("%s: reset inside a calibration window" % self.name)
+        self.accesses += 1
+        self.top.reset()
+        self.last_td = None
+        self.frame_number = None
+        self.occasion = None
+        self.window = None
+        self.result = None
+        self.lines.append("reset")
+
     def figure(self, name):
         self.flush_cycle()
         self.lines.append("figure " + name)

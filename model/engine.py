@@ -142,14 +142,19 @@ class Engine:
     def __init__(self, taps=4):
         self.centre = farrow_centre(taps)
         self.tone_table = [None] * 256
+        self.delay_state = [0] * 32
+        self.phase_state = [0] * 32
+        self.angles = cordic_angles()
+        self.reset()
+
+    def reset(self):
+        # The tone table and the loop state are SRAMs and keep their words,
+        # but a cleared flag makes the next estimate seed the state again.
         self.tone_index = 0
         self.flag = [False] * 32
         self.last_d_int = [0] * 32
-        self.delay_state = [0] * 32
-        self.phase_state = [0] * 32
         self.pending = [False] * 32
         self.taken = [False] * 32
-        self.angles = cordic_angles()
 
     # loopback stream
     def frame(self):

@@ -85,6 +85,16 @@ def traffic(case, cycles, fd=True, td=True, antennas=None, lanes=range(4),
         case.tick()
 
 
+def every_antenna(case, rounds):
+    """Traffic that gives every antenna of every lane samples on both paths."""
+    for number in range(rounds):
+        for position in range(8):
+            for lane in range(4):
+                case.fh(lane, position, number == 0, *case.random_sample())
+                case.ifft(lane, (position + lane) % 8, *case.random_sample())
+            case.tick()
+
+
 def flush(case, lanes=range(4)):
     for _ in range(FLUSH):
         orders = {lane: case.rng.sample(range(8), 8) for lane in lanes}
@@ -229,12 +239,7 @@ def arrival_error(case, channel, ant):
     return delay - case.top.regs[regs.CAL_TARGET] / 65536.0
 
 
-def calibration():
-    case = Case("calibration", seed=303, taps=TAPS)
-    case.comment("loopback measurements, tracking loop and void rules")
-    case.apbr(regs.ID)
-    sequencer(case)
-    case.load_tone()
+def engine_settings(case):
     case.apbw(regs.CAL_WINDOW, 128)
     case.apbw(regs.CAL_THRESHOLD, 2000)
     case.apbw(regs.CAL_TARGET, 8 << 16)
@@ -243,6 +248,15 @@ def calibration():
     case.apbw(regs.CAL_FIRST_BIN, -1638 & 0xFFFF)
     case.apbw(regs.CAL_LOOP_DELAY, 32)
     case.apbw(regs.CTRL, 0xC)
+
+
+def calibration():
+    case = Case("calibration", seed=303, taps=TAPS)
+    case.comment("loopback measurements, tracking loop and void rules")
+    case.apbr(regs.ID)
+    sequencer(case)
+    case.load_tone()
+    engine_settings(case)
 
     channel = Channel(case)
     start_set = CoefSet(4, 0x2000, 0, 0)
@@ -410,6 +424,27 @@ def calibration():
         assert bool(result.void & 4) == (burst > 8), result.void
         case.read_store(ant)
         case.commit()
+    case.apbw(regs.CAL_WINDOW, 128)
+
+    # The tone table and the loop states are kept, but the flags are not, so
+    # the first estimate of a tracked antenna is seeded from the store again.
+    case.comment("reset with an antenna pending and others tracked")
+    assert measure(case, channel, 12).void == 0
+    case.drain(16)
+    case.reset()
+    sequencer(case)
+    engine_settings(case)
+    case.frame()
+    case.tick(FRAME_GAP + 4)
+    assert measure(case, channel, 12).void == 0
+    case.read_store(12)
+    case.commit()
+    case.write_set(3, start_set)
+    case.commit()
+    for _ in range(2):
+        assert measure(case, channel, 3).void == 0
+        case.read_store(3)
+        case.commit()
 
     case.drain(16)
     return case
@@ -529,6 +564,20 @@ def commits():
     case.apbw(regs.STATUS, 1)
     case.apbr(regs.STATUS, mask=1)
     traffic(case, 16, td=False)
+
+    # The active sets hold the last commit and the shadows newer sets. Both
+    # must read 0 after the reset, before and after the next commit.
+    case.comment("reset with sets in the shadows that no commit copied")
+    for ant in range(32):
+        case.write_set(ant, random_set(case.rng, 2, 29))
+    case.drain(64)
+    case.reset()
+    case.read_store(18)
+    case.apbw(regs.CTRL, 3)
+    every_antenna(case, 4)
+    case.commit()
+    every_antenna(case, 4)
+    case.drain(64)
 
     case.comment("accesses that end in an error")
     case.apbe(regs.ID)

@@ -83,18 +83,22 @@ class Slice:
         self.taps = taps
         self.centre = farrow_centre(taps)
         self.coefficients = farrow_integer_coefficients(taps)
+        self.sine_table = [None] * 256
+        self.line = [[None] * LINE_SLOTS for _ in range(ANTENNAS)]
+        self.reset()
+
+    def reset(self):
+        # The sine table and the delay line are SRAMs and keep their words.
         self.shadow = [CoefSet() for _ in range(ANTENNAS)]
         self.active = [CoefSet() for _ in range(ANTENNAS)]
         self.collected = [0, 0]
         self.collected_ant = 0
         self.fd_enable = False
         self.td_enable = False
-        self.sine_table = [None] * 256
         self.accumulator = [0] * ANTENNAS
-        self.line = [[None] * LINE_SLOTS for _ in range(ANTENNAS)]
         self.slot = [0] * ANTENNAS
         self.fill = [0] * ANTENNAS
-        self.history = [[(0, 0)] * (taps - 1) for _ in range(ANTENNAS)]
+        self.history = [[(0, 0)] * (self.taps - 1) for _ in range(ANTENNAS)]
 
     # coefficient port
     def beat(self, number, ant, data):

@@ -30,7 +30,6 @@ class Player:
         self.rng = random.Random(seed)
         self.apb = apb
         self.top = Top(taps)
-        self.sequencer = Sequencer()
         self.cycle = 0
         self.actions = collections.defaultdict(list)
         self.expected = {"ifft": [collections.deque() for _ in range(4)],
@@ -43,6 +42,10 @@ class Player:
         self.loopback_stages = self.rng.randint(1, 3)
         self.frame_stages = self.rng.randint(1, 3)
         self.estimate_latency = self.rng.randint(20, 300)
+        self.clear()
+
+    def clear(self):
+        self.sequencer = Sequencer()
 
         # broadcast
         self.dirty = [False] * 32
@@ -96,6 +99,17 @@ class Player:
         for _ in range(count):
             self.step()
 
+    def reset(self):
+        """dfe_rst_n at some point of the time that the bench takes for it.
+        Whatever is still scheduled is dropped, as the block drops it."""
+        duration = self.rng.randint(*self.apb)
+        low = self.rng.randint(1, duration - 1)
+        self.run(low)
+        self.actions.clear()
+        self.top.reset()
+        self.clear()
+        self.run(duration - low)
+
     # ========================================================================
     # Store, broadcast and commits
     # ========================================================================
@@ -139,7 +153,7 @@ class Player:
         if not queue:
             raise Mismatch("cycle %d: %s output on lane %d with no expectation %s"
                            % (self.cycle, kind, lane, value))
-        head = queue.popleft()
+        _, head = queue.popleft()
         if head != value:
             raise Mismatch("cycle %d: %s lane %d gave %s, expected %s"
                            % (self.cycle, kind, lane, value, head))
@@ -271,16 +285,17 @@ class Player:
     def play(self, text):
         lines = [line.split() for line in text.splitlines()
                  if line.strip() and not line.startswith("#")]
-        for words in lines:
+        for number, words in enumerate(lines):
             if words[0] == "exp_ifft":
                 lane, ant, first, i, q = (int(w, 16) for w in words[1:])
-                self.expected["ifft"][lane].append((ant, first, wrap(i, 16), wrap(q, 16)))
+                self.expected["ifft"][lane].append(
+                    (number, (ant, first, wrap(i, 16), wrap(q, 16))))
             elif words[0] == "exp_cfr":
                 lane, ant, i, q = (int(w, 16) for w in words[1:])
-                self.expected["cfr"][lane].append((ant, wrap(i, 16), wrap(q, 16)))
+                self.expected["cfr"][lane].append((number, (ant, wrap(i, 16), wrap(q, 16))))
 
         streams = []
-        for words in lines:
+        for number, words in enumerate(lines):
             command = words[0]
             if command.startswith("exp_") or command in ("figure", "endfigure"):
                 continue
@@ -303,12 +318,14 @@ class Player:
             if command == "tick":
                 pass
             elif command == "drain":
+                # only the expectations above the drain must have been met
                 self.run(int(words[1]))
                 for kind, queues in self.expected.items():
                     for lane, queue in enumerate(queues):
-                        if queue:
+                        missing = sum(1 for above, _ in queue if above < number)
+                        if missing:
                             raise Mismatch("drain: %d %s outputs missing on lane %d"
-                                           % (len(queue), kind, lane))
+                                           % (missing, kind, lane))
             elif command == "apbw":
                 error = self.access(int(words[1], 16), int(words[2], 16), True)
                 if error:
@@ -323,6 +340,8 @@ class Player:
                 if value & mask != data:
                     raise Mismatch("cycle %d: apbr %03x read %x, expected %x mask %x"
                                    % (self.cycle, address, value, data, mask))
+            elif command == "reset":
+                self.reset()
             elif command == "waitcal":
                 for _ in range(1000):
                     if not self.access(regs.CAL_STATUS, 0, False) & 1:

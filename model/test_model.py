@@ -406,6 +406,34 @@ def test_store_write_between_commits_is_held():
     assert chip.active(10) == CoefSet(7, 0, 0, 0)
 
 
+def test_reset_clears_sets_and_flags_and_keeps_memories():
+    chip = Top()
+    chip.write(regs.TONE_DATA, 0x7FFF0000)
+    chip.write(regs.SINE_ADDR, 0x100)
+    chip.write(regs.SINE_DATA, 0x7FFF0000)
+    chip.write(regs.STAGE_DELAY, (9 << 17) | 300)
+    chip.write(regs.STAGE_RAMP, 0x1234)
+    chip.write(regs.STAGE_WRITE, 0x100 | 2)
+    chip.fd_commit()
+    chip.td_commit()
+    chip.write(regs.STAGE_START, 0x5678)
+    chip.write(regs.STAGE_WRITE, 0x100 | 2)
+    chip.write(regs.CTRL, 0x3)
+    chip.engine.flag[2] = True
+    chip.engine.pending[2] = True
+    chip.engine.delay_state[2] = 5 << 16
+    chip.slices[0].td_sample(2, 100, 100)
+    chip.reset()
+    unit = chip.slices[0]
+    assert unit.active[2] == CoefSet() and unit.shadow[2] == CoefSet()
+    assert chip.store[2] == CoefSet() and not any(chip.dirty)
+    assert not unit.fd_enable and chip.read(regs.CTRL) == 0 and chip.read(regs.CAL_FFT) == 12
+    assert unit.fill[2] == 0 and unit.history[2] == [(0, 0)] * 3
+    assert unit.sine_table[0] == 0x7FFF0000 and chip.engine.tone_table[0] == 0x7FFF0000
+    assert not chip.engine.flag[2] and not chip.engine.pending[2]
+    assert chip.engine.delay_state[2] == 5 << 16
+
+
 def test_register_file_behaviour():
     chip = Top()
     assert chip.read(regs.ID) == 0x47440001

@@ -138,6 +138,16 @@ class Top:
     def __init__(self, taps=4):
         self.slices = [Slice(taps) for _ in range(4)]
         self.engine = Engine(taps)
+        self.reset_registers()
+
+    def reset(self):
+        """dfe_rst_n: every register clears and the memories keep their words."""
+        for unit in self.slices:
+            unit.reset()
+        self.engine.reset()
+        self.reset_registers()
+
+    def reset_registers(self):
         self.regs = {address: RESET_VALUE.get(address, 0) for address in WRITE_MASK}
         self.store = [CoefSet() for _ in range(32)]
         self.dirty = [False] * 32
