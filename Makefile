@@ -1,0 +1,225 @@
+# ----------------------------------------------------------------------------
+# Makefile : synthesis, placement and checks of every level
+# ----------------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+BUILD     ?= build
+THREADS   ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON    ?= python3
+
+ROOT       := $(abspath .)
+OUT        := $(abspath $(BUILD))
+PARTITIONS := gde_slice gde_cal
+LEVELS     := $(PARTITIONS) gde_top
+
+include tools/tools.mk
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LIB_DIR      = $(PLATFORM_DIR)/lib/NLDM
+
+.PHONY: all synth place early check-floorplan check-floorplan-bad equiv ci clean
+all: place
+
+# ============================================================================
+# Libraries
+# ============================================================================
+
+# Slow corner, LVT and SLVT; standard cells first, since the first library
+# sets the units
+SYNTH_LIBS = $(foreach vt,LVT SLVT,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
+             $(foreach macro,fakeram7_256x32 fakeregfile_128x64 fakeram_32x46,$(LIB_DIR)/$(macro).lib)
+SYNTH_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(foreach macro,fakeram7_256x32 fakeregfile_128x64 fakeram_32x46,$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# RTL of a level, as its design file lists it
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+design_rtl   = $(filter-out rtl/models/%,$(call design_files,$(1)))
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+synth: $(foreach level,$(LEVELS),synth-$(level))
+
+gde_slice_RESETS = dfe_rst_n
+gde_cal_RESETS   = dfe_rst_n
+gde_top_RESETS   = dfe_rst_n apb_rst_n
+gde_top_BOXES    = gde_slice gde_cal
+
+define synth_level
+.PHONY: synth-$(1)
+synth-$(1): $(OUT)/$(1)/synth/$(1).v
+
+$(OUT)/$(1)/synth/$(1).v: designs/$(1).json constraints/$(1).sdc tools/synth.tcl $$(call design_rtl,$(1))
+	@mkdir -p $$(@D)
+	GDE_SYNTH_TOP=$(1) GDE_SYNTH_OUT=$$(@D) GDE_SYNTH_THREADS=$(THREADS) \
+	GDE_SYNTH_RTL='$$(addprefix $(ROOT)/,$$(call design_rtl,$(1)))' \
+	GDE_SYNTH_BOXES='$$($(1)_BOXES)' GDE_SYNTH_RESETS='$$($(1)_RESETS)' \
+	GDE_SYNTH_LIBS='$$(SYNTH_LIBS)' GDE_SYNTH_LEFS='$$(SYNTH_LEFS)' \
+	GDE_SYNTH_SDC=$(ROOT)/constraints/$(1).sdc GDE_DFE_PERIOD_PS=893 \
+	$$(call synth_run,$(1),$$(@D))
+	$(PYTHON) scripts/check_size.py $$@ $(1) | tee $$(@D)/size.txt
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_level,$(level))))
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+place: $(foreach level,$(LEVELS),place-$(level))
+
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# The stock flow on the synthesized netlist, one step at a time: its steps
+# share files, so they must not run side by side under make -j.
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk GDE_ROOT=$(ROOT) GDE_OUT=$(OUT) \
+  WORK_HOME=$(OUT)/$(1) FLOW_VARIANT=base NUM_CORES=$(THREADS) \
+  SYNTH_NETLIST_FILES=$(OUT)/$(1)/synth/$(1).v \
+  OPENROAD_EXE=$(PNR_EXE) YOSYS_EXE=$(shell command -v yosys) \
+  DONT_USE_CELLS='$(DONT_USE)'
+
+results = $(OUT)/$(1)/results/asap7/$(1)/base
+
+# the layout scripts of flow/ run in the level's build folder
+in_level = cd $(OUT)/$(1) && GDE_LEVEL=$(1) GDE_RESULTS=$(call results,$(1)) GDE_ROOT=$(ROOT) \
+  GDE_OUT=$(OUT) FLOW_HOME=$(FLOW_HOME)
+
+FLOW_SCRIPTS = $(wildcard flow/*.tcl flow/*.mk)
+
+# through the first global placement, as CI runs it
+GP_STEPS    = do-yosys-canonicalize do-yosys do-1_synth do-floorplan \
+              do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+PLACE_STEPS = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+define place_level
+.PHONY: gp-$(1) place-$(1) cts-$(1) report-$(1) picture-$(1)
+gp-$(1): $(OUT)/$(1)/gp.done
+place-$(1): $(OUT)/$(1)/$(1)_placed.def $(OUT)/$(1)/report.txt $(OUT)/$(1)/$(1)_placed.png
+
+$(OUT)/$(1)/gp.done: $(OUT)/$(1)/synth/$(1).v $(FLOW_SCRIPTS) $$(wildcard flow/$(1)/*) constraints/$(1).sdc
+	$$(call orfs,$(1)) $(GP_STEPS)
+	$$(call in_level,$(1)) $(PNR_CHECK) $(ROOT)/tools/check_gp.tcl > check_gp.log 2>&1 || (tail -20 check_gp.log; exit 1)
+	$$(call in_level,$(1)) GDE_STAGE=3_3_place_gp GDE_NAME=gp \
+	  $(PNR_RUN) $(ROOT)/flow/export.tcl > export_gp.log 2>&1 || (tail -20 export_gp.log; exit 1)
+	touch $$@
+
+$(OUT)/$(1)/$(1)_placed.def: $(OUT)/$(1)/gp.done
+	$$(call orfs,$(1)) $(PLACE_STEPS)
+	$$(call in_level,$(1)) $(PNR_RUN) $(ROOT)/flow/export.tcl > export.log 2>&1 || (tail -20 export.log; exit 1)
+
+# The clock tree and its repair, beyond the judged placement
+cts-$(1): $(OUT)/$(1)/$(1)_placed.def
+	$$(call orfs,$(1)) do-cts
+	$$(call in_level,$(1)) GDE_STAGE=4_cts GDE_NAME=cts \
+	  $(PNR_RUN) $(ROOT)/flow/export.tcl > export_cts.log 2>&1 || (tail -20 export_cts.log; exit 1)
+
+report-$(1): $(OUT)/$(1)/report.txt
+$(OUT)/$(1)/report.txt: $(OUT)/$(1)/$(1)_placed.def flow/report_place.tcl
+	$$(call in_level,$(1)) $(PNR_RUN) $(ROOT)/flow/report_place.tcl > report.log 2>&1 || (tail -20 report.log; exit 1)
+	cat $$@
+
+picture-$(1): $(OUT)/$(1)/$(1)_placed.png
+$(OUT)/$(1)/$(1)_placed.png: $(OUT)/$(1)/$(1)_placed.def flow/picture.tcl
+	$$(call in_level,$(1)) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit $(ROOT)/flow/picture.tcl > picture.log 2>&1 || (tail -20 picture.log; exit 1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call place_level,$(level))))
+
+# The top takes each partition's LEF and timing views from its placement.
+define views_partition
+.PHONY: views-$(1)
+views-$(1): $(OUT)/$(1)/$(1).lef
+$(OUT)/$(1)/$(1).lef: $(OUT)/$(1)/$(1)_placed.def flow/write_views.tcl
+	for corner in FF TT SS; do \
+	  ($$(call in_level,$(1)) GDE_CORNER=$$$$corner $(PNR_RUN) $(ROOT)/flow/write_views.tcl > views_$$$$corner.log 2>&1) || (tail -20 $(OUT)/$(1)/views_$$$$corner.log; exit 1); \
+	done
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call views_partition,$(level))))
+
+$(OUT)/gde_top/gp.done: $(foreach level,$(PARTITIONS),$(OUT)/$(level)/$(level).lef)
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+
+# The last netlist of the flow against the RTL, with scan held off. The
+# checker refuses links in its path, so it runs in the real folder.
+EQUIV_DIR = $(OUT)/equiv/gde_slice
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+equiv: equiv-gde_slice
+
+.PHONY: equiv-gde_slice
+equiv-gde_slice: $(OUT)/gde_slice/gp.done
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(call synth_reference,gde_slice,$(addprefix $(ROOT)/,$(call design_rtl,gde_slice)),$(EQUIV_DIR)/in/reference.v,scan_out,)
+	cp -r $(OUT)/gde_slice/synth/stages $(EQUIV_DIR)/in/stages
+	$(PYTHON) scripts/strip_scan.py $(OUT)/gde_slice/gde_slice_gp.v $(EQUIV_DIR)/in/netlist.v
+	sed -e "s|@LIBS@|$(subst $(space),$(comma) ,$(patsubst %,'%',$(SYNTH_LIBS)))|" $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_RUN) job.yaml > equiv.log 2>&1 || (tail -30 equiv.log; exit 1)
+	tail -5 $(EQUIV_DIR)/equiv.log
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+# STAGE picks the layout that the checks read: placed, or gp where a level
+# has only gone through global placement, as in CI.
+STAGE ?= placed
+
+# Early sign-off on the level's DEF, or on its netlist where it has none. The
+# top takes its partitions' views where they are placed.
+early_input = $(if $(wildcard $(OUT)/$(1)/$(1)_$(STAGE).def),$(OUT)/$(1)/$(1)_$(STAGE).def,$(OUT)/$(1)/synth/$(1).v)
+early_views = $(if $(wildcard $(foreach level,$(PARTITIONS),$(OUT)/$(level)/$(level)_slow.lib)),$(OUT),none)
+
+early: $(foreach level,$(LEVELS),early-$(level))
+
+define early_level
+.PHONY: early-$(1)
+early-$(1): synth-$(1)
+	signoff run signoff/$(1).toml -D build=$(OUT) $(if $(filter gde_top,$(1)),-D views=$$(early_views)) \
+	  --early $$(call early_input,$(1))
+endef
+$(foreach level,$(LEVELS),$(eval $(call early_level,$(level))))
+
+check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
+
+define check_level
+.PHONY: check-floorplan-$(1)
+check-floorplan-$(1):
+	$(PYTHON) scripts/check_floorplan.py --level $(1) --stage $(STAGE) --def $(OUT)/$(1)/$(1)_$(STAGE).def \
+	  --config flow/$(1)/config.mk --scan $(OUT)/$(1)/scan_chains_$(STAGE).txt \
+	  $(if $(filter gde_top,$(1)),--lef $(foreach level,$(PARTITIONS),$(OUT)/$(level)/$(level).lef))
+endef
+$(foreach level,$(LEVELS),$(eval $(call check_level,$(level))))
+
+# The checker must refuse a placement that breaks the targets.
+check-floorplan-bad:
+	! $(PYTHON) scripts/check_floorplan.py --level gde_slice --def tests/cases/gde_slice_bad.def \
+	  --config flow/gde_slice/config.mk --scan tests/cases/gde_slice_bad_chains.txt
+
+# ============================================================================
+# CI
+# ============================================================================
+
+# The slice is the main partition: CI takes it through global placement, and
+# the other levels through synthesis.
+ci:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -D build=$(OUT) --only lock,design,bench,mutants || exit 1; \
+	done
+	$(MAKE) gp-gde_slice synth-gde_cal synth-gde_top
+	$(MAKE) equiv-gde_slice
+	$(MAKE) check-floorplan-gde_slice STAGE=gp
+	$(MAKE) check-floorplan-bad
+	$(MAKE) early STAGE=gp
+
+clean:
+	rm -rf $(OUT)/*

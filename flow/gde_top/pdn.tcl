@@ -1,0 +1,40 @@
+# ----------------------------------------------------------------------------
+# pdn.tcl : top level power grid, M8 and M9 mesh
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ============================================================================
+# Core grid
+# ============================================================================
+
+# Rails and M5 straps serve the top's own cells in the channels and above the
+# engine. The mesh runs on M8 and M9 over everything, and its M8 straps land
+# on the partitions' M5 straps every 10.8 um.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+# V6 cuts of the stack need 45 nm spacing, which the default arrays break.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ============================================================================
+# Partitions
+# ============================================================================
+
+# Each partition's M5 straps are its supply pins, reached from the mesh's M8
+# straps that cross them.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {gde_slice gde_cal} \
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078

@@ -1,0 +1,57 @@
+# Calibration engine partition
+include = "signoff/gde_cal.limits.toml"
+design  = "designs/gde_cal.json"
+patience = 2
+
+[vars]
+build = "build"
+
+[files]
+synth = "$build/gde_cal/synth/gde_cal.v"
+def   = "$build/gde_cal/gde_cal_placed.def"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/gde_cal_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/gde_cal_shift.sdc"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeram_32x46"
+model = ["rtl/models/fakeram_32x46.sv"]
+
+# in the rest of the design, which the top's bench runs around it
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched by location after the first global placement"
+
+# ============================================================================
+# Port budgets, split from the top's (specification, section 11)
+# ============================================================================
+
+# loopback, settings, tables, reset and test in
+[[timing.port]]
+name      = ["lb_*", "cfg_*", "tbl_*", "dfe_rst_n", "test_mode", "scan_en", "scan_in*"]
+input_pct = [0.0, 50.0]
+
+# estimates, status and scan out
+[[timing.port]]
+name       = ["est_*", "sts_*", "scan_out*"]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0

@@ -1,0 +1,67 @@
+# Panel slice partition
+include = "signoff/gde_slice.limits.toml"
+design  = "designs/gde_slice.json"
+patience = 2
+
+[vars]
+build = "build"
+
+[files]
+synth = "$build/gde_slice/synth/gde_slice.v"
+def   = "$build/gde_slice/gde_slice_placed.def"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/gde_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/gde_slice_shift.sdc"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+# in the rest of the design, which the top's bench runs around it
+[[macro]]
+name  = "fakeram_32x46"
+model = ["rtl/models/fakeram_32x46.sv"]
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched by location after the first global placement"
+
+# ============================================================================
+# Port budgets, split from the top's (specification, section 11)
+# ============================================================================
+
+# fronthaul and iFFT samples in
+[[timing.port]]
+name      = ["fh_*", "ifft_in_*"]
+input_pct = [0.0, 75.0]
+
+# rotated subcarriers and delayed samples out
+[[timing.port]]
+name       = ["ifft_out_*", "cfr_*"]
+output_pct = [0.0, 67.0]
+
+# coefficients, tables, control, reset and test in
+[[timing.port]]
+name      = ["coef_*", "tbl_*", "ctl_*", "dfe_rst_n", "test_mode", "scan_en", "scan_in*"]
+input_pct = [0.0, 50.0]
+
+# status and scan out
+[[timing.port]]
+name       = ["sts_*", "scan_out*"]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0

@@ -1,0 +1,121 @@
+# Top level: own logic, four slices and the calibration engine
+include  = "signoff/gde_top.limits.toml"
+design   = "designs/gde_top.json"
+patience = 4
+
+[vars]
+build = "build"
+views = "build"
+
+[files]
+synth = "$build/gde_top/synth/gde_top.v"
+def   = "$build/gde_top/gde_top_placed.def"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/gde_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/gde_top_shift.sdc"]
+
+# The partitions are hardened blocks, by the views of their own runs. Where
+# they are not placed yet, views = none leaves the views out.
+[[macro]]
+name   = "gde_slice"
+lef    = "$views/gde_slice/gde_slice.lef"
+gds    = "$build/gde_slice/results/asap7/gde_slice/base/6_final.gds"
+lib    = { slow = "$views/gde_slice/gde_slice_slow.lib", typical = "$views/gde_slice/gde_slice_typical.lib", fast = "$views/gde_slice/gde_slice_fast.lib" }
+report = "$build/signoff/gde_slice/report.json"
+
+[[macro]]
+name   = "gde_cal"
+lef    = "$views/gde_cal/gde_cal.lef"
+gds    = "$build/gde_cal/results/asap7/gde_cal/base/6_final.gds"
+lib    = { slow = "$views/gde_cal/gde_cal_slow.lib", typical = "$views/gde_cal/gde_cal_typical.lib", fast = "$views/gde_cal/gde_cal_fast.lib" }
+report = "$build/signoff/gde_cal/report.json"
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram_32x46"
+model = ["rtl/models/fakeram_32x46.sv"]
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched by location after the first global placement"
+
+# ============================================================================
+# Port budgets beside the locked ones
+# ============================================================================
+
+# scan chains, every mode; chain 23 on apb_clk, the others on dfe_clk
+[[timing.port]]
+name      = ["scan_in*"]
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name       = ["scan_out*"]
+output_pct = [0.0, 50.0]
+
+# the functional budgets, held in shift mode too
+[[timing.port]]
+name      = ["fh_*"]
+modes     = ["shift"]
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name       = ["ifft_*"]
+modes      = ["shift"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name       = ["cfr_*"]
+modes      = ["shift"]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name      = ["lb_*"]
+modes     = ["shift"]
+input_pct = [0.0, 45.0]
+
+[[timing.port]]
+name       = ["apb_p*"]
+modes      = ["shift"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["dfe_rst_n", "apb_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each released by its own two-stage reset synchronizer in every domain that it reaches"
+
+[[crossing]]
+scheme = "other"
+from   = ["dfe_rst_n", "apb_rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the pins drive the resets directly while scan shifts"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_bridge.request*", "u_apb_bridge.ack"]
+reason = "request and acknowledge of the four-phase handshake, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.hold_*", "u_apb_bridge.ack_rdata*", "u_apb_bridge.ack_error"]
+reason = "held stable while the request is high and read only once the synchronized request or acknowledge is seen"
