@@ -211,7 +211,7 @@ check-floorplan-bad:
 
 # The slice is the main partition: CI takes it through global placement, and
 # the other levels through synthesis.
-ci:
+ci: model-check xprop
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -D build=$(OUT) --only lock,design,bench,mutants || exit 1; \
 	done
@@ -220,6 +220,23 @@ ci:
 	$(MAKE) check-floorplan-gde_slice STAGE=gp
 	$(MAKE) check-floorplan-bad
 	$(MAKE) early STAGE=gp
+
+# ============================================================================
+# Model and four-state checks
+# ============================================================================
+
+# The case files are generated, so they must come out of the model as
+# committed.
+.PHONY: model-check xprop
+model-check:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/gen_cases.py
+	$(PYTHON) model/gen_farrow_pkg.py
+	git diff --exit-code -- tests/cases rtl/common/gde_farrow_pkg.sv
+
+xprop:
+	BUILD=$(OUT) scripts/check_xprop.sh
+	BUILD=$(OUT) scripts/check_xprop.sh --bad
 
 clean:
 	rm -rf $(OUT)/*

@@ -65,7 +65,9 @@
       "+test=registers",
       "+test=resets",
       "+test=traffic",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=resets +seed=2",
+      "+test=random +seed=3 +verilator+rand+reset+2"
     ],
     "instance": "dut.u_cal"
   },
