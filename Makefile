@@ -240,3 +240,18 @@ xprop:
 
 clean:
 	rm -rf $(OUT)/*
+
+# ============================================================================
+# Committed pictures
+# ============================================================================
+
+# Scaled copies of the placed levels' pictures for the documents; ImageMagick
+# is needed here only.
+PICTURE_WIDTH_gde_top   = 900
+PICTURE_WIDTH_gde_slice = 360
+PICTURE_WIDTH_gde_cal   = 420
+
+.PHONY: pictures
+pictures:
+	mkdir -p doc/layout
+	$(foreach level,$(LEVELS),convert $(OUT)/$(level)/$(level)_placed.png -resize $(PICTURE_WIDTH_$(level))x -strip -colors 64 doc/layout/$(level)_placed.png &&) true

@@ -1,6 +1,6 @@
-=========================
+==========================
 Leafbird-GDE design review
-=========================
+==========================
 
 1 Scope
 =======
@@ -84,33 +84,40 @@ S7    An estimate that leaves between the fd     serious   the fd commit also go
 3 Status of the covers
 ======================
 
-The table gives the state of each cover in this revision. A cover that has not
-run is listed as open.
+The table gives the state of each cover in this revision. A bench run counts
+as passed when the sign-off command's bench check passes with it. A cover that
+has not run is listed as open.
 
 ===== ===========================================================================
 ID    Status
 ===== ===========================================================================
-R1    open
-R2    open
-R3    open
-R4    open
-R5    open
-R6    open
-R7    open
-R8    open
-R9    open
-R10   open
-R11   open
-R12   open
-R13   open
+R1    passed, bench run ``commits``
+R2    passed in part, bench run ``commits`` sweeps the occasion end over the held
+      beats; a commit swept against an APB-timed staging write has no exact
+      expectation and is not covered
+R3    passed, bench run ``calibration``
+R4    passed, assertion ``delay_line_ports_apart`` in every bench run and bench
+      run ``impulse`` at d_int 1 and 31
+R5    passed, bench run ``impulse``, 14 cycles at every delay
+R6    passed, bench run ``commits``
+R7    passed, bench run ``calibration``
+R8    passed, bench run ``calibration``
+R9    passed, bench run ``resets``
+R10   passed, bench run ``commits``
+R11   passed, bench run ``resets``, E4 dropped and E5 accepted on every lane and
+      path
+R12   passed, bench run ``calibration``
+R13   passed, runs r01 and r02, outlines in section 9 of the specification
 R14   open, clock trees are not built in this revision
 R15   open, no routed partition in this revision
-R16   open
-S1    open
-S2    open
-S3    open
-S4    open
-S5    open
+R16   reported at placement in run r03; the slice has 109 endpoints within 40 ps
+      at 893 ps
+S1    passed, bench run ``calibration``
+S2    passed, bench run ``calibration``
+S3    passed, bench run ``commits``
+S4    passed, model unit test of a ramp-mode set against a time-domain set of the
+      same arrival
+S5    passed, bench runs ``calibration`` and ``registers``
 S6    open, clock trees are not built in this revision
 S7    passed, bench run ``calibration``; the same run fails without ``cfg_fd_commit``
 ===== ===========================================================================

@@ -1,6 +1,6 @@
-==========================================
+===========================================
 Leafbird-GDE transmit group-delay equalizer
-==========================================
+===========================================
 
 1 Design
 ========
@@ -198,46 +198,46 @@ flip-flops.
 The slice has one lane of each stream on the same edge as at the top, and its
 control ports on the south edge.
 
-==================== ===== ====== ==============================================
-Port                 Dir   Edge   Description
-==================== ===== ====== ==============================================
-``fh_valid``         in    west
-``fh_first``         in    west
-``fh_ant[2:0]``      in    west
-``fh_i[15:0]``       in    west
-``fh_q[15:0]``       in    west
-``ifft_out_valid``   out   north
-``ifft_out_first``   out   north
-``ifft_out_ant[2:0]`` out  north
-``ifft_out_i[15:0]`` out   north
-``ifft_out_q[15:0]`` out   north
-``ifft_in_valid``    in    north
-``ifft_in_ant[2:0]`` in    north
-``ifft_in_i[15:0]``  in    north
-``ifft_in_q[15:0]``  in    north
-``cfr_valid``        out   east
-``cfr_ant[2:0]``     out   east
-``cfr_i[15:0]``      out   east
-``cfr_q[15:0]``      out   east
-``dfe_clk``          in    south
-``dfe_rst_n``        in    south  synchronous, active low
-``coef_valid``       in    south  one beat of a coefficient set
-``coef_beat[1:0]``   in    south  beat number, 0 to 2
-``coef_ant[2:0]``    in    south  antenna of the set
-``coef_data[31:0]``  in    south  beat payload
-``tbl_we``           in    south  sine table write
-``tbl_addr[7:0]``    in    south  sine table word
-``tbl_data[31:0]``   in    south  {cosine, sine}
-``ctl_fd_enable``    in    south  frequency-domain rotation on
-``ctl_td_enable``    in    south  time-domain delay on
-``ctl_fd_commit``    in    south  one-cycle pulse, frequency-domain commit
-``ctl_td_commit``    in    south  one-cycle pulse, time-domain commit
-``sts_tbl_drop``     out   south  one-cycle pulse, a table write was dropped
-``test_mode``        in    south
-``scan_en``          in    south
-``scan_in[3:0]``     in    south
-``scan_out[3:0]``    out   south  0 in the RTL, driven after scan insertion
-==================== ===== ====== ==============================================
+====================== ===== ====== ==============================================
+Port                   Dir   Edge   Description
+====================== ===== ====== ==============================================
+``fh_valid``           in    west
+``fh_first``           in    west
+``fh_ant[2:0]``        in    west
+``fh_i[15:0]``         in    west
+``fh_q[15:0]``         in    west
+``ifft_out_valid``     out   north
+``ifft_out_first``     out   north
+``ifft_out_ant[2:0]``  out   north
+``ifft_out_i[15:0]``   out   north
+``ifft_out_q[15:0]``   out   north
+``ifft_in_valid``      in    north
+``ifft_in_ant[2:0]``   in    north
+``ifft_in_i[15:0]``    in    north
+``ifft_in_q[15:0]``    in    north
+``cfr_valid``          out   east
+``cfr_ant[2:0]``       out   east
+``cfr_i[15:0]``        out   east
+``cfr_q[15:0]``        out   east
+``dfe_clk``            in    south
+``dfe_rst_n``          in    south  synchronous, active low
+``coef_valid``         in    south  one beat of a coefficient set
+``coef_beat[1:0]``     in    south  beat number, 0 to 2
+``coef_ant[2:0]``      in    south  antenna of the set
+``coef_data[31:0]``    in    south  beat payload
+``tbl_we``             in    south  sine table write
+``tbl_addr[7:0]``      in    south  sine table word
+``tbl_data[31:0]``     in    south  {cosine, sine}
+``ctl_fd_enable``      in    south  frequency-domain rotation on
+``ctl_td_enable``      in    south  time-domain delay on
+``ctl_fd_commit``      in    south  one-cycle pulse, frequency-domain commit
+``ctl_td_commit``      in    south  one-cycle pulse, time-domain commit
+``sts_tbl_drop``       out   south  one-cycle pulse, a table write was dropped
+``test_mode``          in    south
+``scan_en``            in    south
+``scan_in[3:0]``       in    south
+``scan_out[3:0]``      out   south  0 in the RTL, driven after scan insertion
+====================== ===== ====== ==============================================
 
 Every input is registered on each rising edge at which ``dfe_rst_n`` is high,
 and every output is driven from a register. The data outputs of a stream hold
@@ -909,3 +909,63 @@ The design is pipelined for 893 ps. Synthesis, placement, clock tree and
 repair work against 893 ps while the base is signed off at 930 ps, and every
 base run reports its worst slack at 893 ps and the number of endpoints within
 40 ps of failing there.
+
+12 Size
+=======
+
+The first synthesis of each level counted the cells below, at 893 ps with
+LVT and SLVT cells and every register kept (run r01).
+
+=========== ========== ============ =======
+Level       Cells      Planned      Ratio
+=========== ========== ============ =======
+gde_slice   22,238     24,000       0.93
+gde_cal     15,357     21,000       0.73
+gde_top     7,340      9,000 own    0.81
+=========== ========== ============ =======
+
+Trial syntheses of the slice with 5 and 6 Farrow taps gave 28,443 and 29,174
+cells, against 21,144 with 4 taps in the same trial, so ``FARROW_TAPS`` is 4,
+the length nearest the planned slice. The engine and the top's own logic stay
+under their estimates, because each shares one multiplier or one store read
+port between several steps. No logic was added to reach the estimates.
+
+13 Verification
+===============
+
+A bit-exact reference model (``model/``) is written from this specification.
+It derives the Farrow coefficients, the fit weights, the CORDIC angles and
+the table contents, and writes the case files of the top-level testbench
+(``tests/cases/``). The testbench ``tb/gde_tb.sv`` drives the top's ports
+only and checks every output transfer against the model's expectations, in
+order for each lane. Each partition is tested where it stands, inside the top.
+
+The runs below make up the bench.
+
+=================== ==================================================================
+Run                 Covers
+=================== ==================================================================
+``workload``        every lane and both paths valid in every cycle for at least 1,000 cycles,
+                    ``FIGURE samples_per_cycle``, activity for power
+``impulse``         impulses on every antenna at the smallest, a middle and the
+                    largest delay, ``FIGURE td_latency_cycles`` and
+                    ``FIGURE fd_latency_cycles``, equal on every antenna and lane
+``calibration``     convergence of two antennas to one arrival, half-turn phase
+                    estimates, corrections at the range ends, muted tones, empty
+                    window, unaligned windows, pending antennas, reset of the engine
+``commits``         occasions ending with symbols in flight, commits against the
+                    beats, sets written between the commits, delay edges and integer
+                    crossings, stream pause and flush, reset of the sets
+``registers``       every field, reset values, refused addresses, store read-back,
+                    windows started in every phase of the CORDIC's step count
+``resets``          each reset alone in mid-traffic, transfers and accesses around
+                    each release, minimum-length resets alone and together, a reset
+                    in every cycle of an APB handshake (run again with seed 2)
+``traffic``         full-rate bypass traffic with register accesses alongside
+``random``          reset from a random start state (seeds 2 and 3)
+=================== ==================================================================
+
+The project's own scripts add a four-state reset check of every level
+(``scripts/check_xprop.sh``) and the floorplan check
+(``scripts/check_floorplan.py``). The sign-off command runs the bench on the
+RTL and the netlists, and judges coverage and mutants.

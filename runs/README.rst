@@ -1,0 +1,46 @@
+====
+Runs
+====
+
+1 Run table
+===========
+
+Each row is one run of the flow that decided something, failed runs
+included. Slacks are at SS in the ``func`` mode at 930 ps, from the placement
+estimate with ideal clocks unless the stage says otherwise. Hold, overflow and
+DRC need a clock tree and routing, and read "not run" before those stages.
+Area is the placed standard-cell area without macros.
+
+===== ======= ========= ================ ======== ======== ======== ======== ======== ========= ==========
+Run   Commit  Level     Stage reached    WNS 930  TNS 930  WNS 893  Hold     Overflow DRC       Area (um2)
+===== ======= ========= ================ ======== ======== ======== ======== ======== ========= ==========
+r01   n/a     all       synthesis        n/a      n/a      n/a      not run  not run  not run   n/a
+r02-1 n/a     gde_slice placement        n/r      n/r      +7.0     not run  not run  not run   n/r
+r02-1 n/a     gde_cal   global placement n/r      n/r      n/r      not run  not run  not run   n/r
+r02-2 n/a     gde_slice placement        n/r      n/r      +8.8     not run  not run  not run   n/r
+r02-2 n/a     gde_cal   placement        n/r      n/r      +18.9    not run  not run  not run   n/r
+r02-3 n/a     gde_top   placement        -575.6   n/r      n/r      not run  not run  not run   n/r
+r02-4 n/a     all       invalid          n/a      n/a      n/a      not run  not run  not run   n/a
+r02-5 n/a     gde_top   placement        +2.1     n/r      -16.4    not run  not run  not run   n/r
+r02-6 n/a     gde_top   placement        +61.1    0        +42.6    not run  not run  not run   n/r
+r03   3046ee2 gde_slice placement        +52.0    0        +15.0    not run  not run  not run   4,019.1
+r03   3046ee2 gde_cal   placement        +81.0    0        +44.0    not run  not run  not run   2,577.2
+r03   3046ee2 gde_top   placement        +68.1    0        +49.6    not run  not run  not run   2,139.3
+===== ======= ========= ================ ======== ======== ======== ======== ======== ========= ==========
+
+Slacks are in ps. "n/r" marks a figure that the run did not record. Run
+r02-1 of the engine stopped at the check after global placement, with the
+state SRAM 0.04 um outside the core, and run r02-4 is void because the
+stock steps ran side by side.
+
+Runs r01 and r02 were made on working trees before the flow was committed,
+so they name no commit. Their records give the settings that differed.
+
+2 Records
+=========
+
+- ``r01_first_synthesis.rst``: cell counts against the estimates and the
+  Farrow length.
+- ``r02_first_placements.rst``: outline resizing, the engine's macro on the
+  core edge, the scan port clock and the constraints lost in the scan swap.
+- ``r03_placement.rst``: every level placed from the committed flow.
