@@ -132,6 +132,8 @@ completes, and is either served or refused with ``apb_pslverr``.
 ``test_mode`` = 1 and ``scan_en`` = 1, with both clocks at 100 MHz. Scan is
 full, with muxed-D flip-flops. Clock gates are integrated clock-gating cells
 behind the wrapper ``gde_clock_gate``, with their test enable on ``scan_en``.
+In ``shift`` both reset pins are held high, and every chain must shift
+whatever the other inputs carry.
 
 4 Top ports
 ===========
