@@ -33,6 +33,16 @@ PNR_RUN  = $(LAYPNR) -no_init -exit -threads $(THREADS)
 # guess, and ends by the checks that it names.
 PNR_CHECK = $(LAYPNR) --no-guess -no_init -exit -threads $(THREADS)
 
+# Judgement of a global route from the tool's log and the stage reports
+# $(call grt_check,log,report_stem)
+GRT_CHECK = tools/check_grt.py
+grt_check = $(PYTHON) $(GRT_CHECK) --log $(1) --report $(2)_SS.txt --report $(2)_FF.txt
+
+# The detailed router's last count of violations must be 0.
+# $(call route_check,log)
+route_check = grep "Number of violations" $(1) | tail -1 | grep -q "= 0\.$$" || \
+  { echo "detailed route left violations: $$(grep 'Number of violations' $(1) | tail -1)"; exit 1; }
+
 # ============================================================================
 # Equivalence
 # ============================================================================
