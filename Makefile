@@ -20,7 +20,7 @@ include tools/tools.mk
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 LIB_DIR      = $(PLATFORM_DIR)/lib/NLDM
 
-.PHONY: all synth place early check-floorplan check-floorplan-bad equiv ci clean
+.PHONY: all synth place route final early check-floorplan check-floorplan-bad equiv ci clean
 all: place
 
 # ============================================================================
@@ -89,7 +89,11 @@ results = $(OUT)/$(1)/results/asap7/$(1)/base
 in_level = cd $(OUT)/$(1) && GDE_LEVEL=$(1) GDE_RESULTS=$(call results,$(1)) GDE_ROOT=$(ROOT) \
   GDE_OUT=$(OUT) FLOW_HOME=$(FLOW_HOME)
 
-FLOW_SCRIPTS = $(wildcard flow/*.tcl flow/*.mk)
+# Scripts of the tree redo the steps from the tree on, and the checks and
+# reports after placement redo nothing.
+ROUTE_SCRIPTS = flow/pre_cts.tcl flow/post_cts.tcl
+CHECK_SCRIPTS = flow/check_clock.tcl flow/report_stage.tcl flow/write_views.tcl flow/extract.tcl
+FLOW_SCRIPTS  = $(filter-out $(ROUTE_SCRIPTS) $(CHECK_SCRIPTS),$(wildcard flow/*.tcl flow/*.mk))
 
 # through the first global placement, as CI runs it
 GP_STEPS    = do-yosys-canonicalize do-yosys do-1_synth do-floorplan \
@@ -97,7 +101,7 @@ GP_STEPS    = do-yosys-canonicalize do-yosys do-1_synth do-floorplan \
 PLACE_STEPS = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 define place_level
-.PHONY: gp-$(1) place-$(1) cts-$(1) report-$(1) picture-$(1)
+.PHONY: gp-$(1) place-$(1) report-$(1) picture-$(1)
 gp-$(1): $(OUT)/$(1)/gp.done
 place-$(1): $(OUT)/$(1)/$(1)_placed.def $(OUT)/$(1)/report.txt $(OUT)/$(1)/$(1)_placed.png
 
@@ -112,12 +116,6 @@ $(OUT)/$(1)/$(1)_placed.def: $(OUT)/$(1)/gp.done
 	$$(call orfs,$(1)) $(PLACE_STEPS)
 	$$(call in_level,$(1)) $(PNR_RUN) $(ROOT)/flow/export.tcl > export.log 2>&1 || (tail -20 export.log; exit 1)
 
-# The clock tree and its repair, beyond the judged placement
-cts-$(1): $(OUT)/$(1)/$(1)_placed.def
-	$$(call orfs,$(1)) do-cts
-	$$(call in_level,$(1)) GDE_STAGE=4_cts GDE_NAME=cts \
-	  $(PNR_RUN) $(ROOT)/flow/export.tcl > export_cts.log 2>&1 || (tail -20 export_cts.log; exit 1)
-
 report-$(1): $(OUT)/$(1)/report.txt
 $(OUT)/$(1)/report.txt: $(OUT)/$(1)/$(1)_placed.def flow/report_place.tcl
 	$$(call in_level,$(1)) $(PNR_RUN) $(ROOT)/flow/report_place.tcl > report.log 2>&1 || (tail -20 report.log; exit 1)
@@ -130,13 +128,89 @@ $(OUT)/$(1)/$(1)_placed.png: $(OUT)/$(1)/$(1)_placed.def flow/picture.tcl
 endef
 $(foreach level,$(LEVELS),$(eval $(call place_level,$(level))))
 
-# The top takes each partition's LEF and timing views from its placement.
+# ============================================================================
+# Clock tree, routing and final layout
+# ============================================================================
+
+route: $(foreach level,$(LEVELS),route-$(level))
+final: $(foreach level,$(LEVELS),final-$(level))
+
+# $(call stage_report,level,stage): setup at SS and hold at FF, each corner in
+# a session of its own
+stage_report = for corner in SS FF; do \
+    ($(call in_level,$(1)) GDE_STAGE=$(2) GDE_CORNER=$$corner \
+      $(PNR_RUN) $(ROOT)/flow/report_stage.tcl > report_$(2)_$$corner.log 2>&1) || \
+    { tail -20 $(OUT)/$(1)/report_$(2)_$$corner.log; exit 1; }; \
+  done; cat $(OUT)/$(1)/report_$(2)_SS.txt $(OUT)/$(1)/report_$(2)_FF.txt
+
+# $(call clock_check,level,stage): insertion delay and skew against the window
+clock_check = $(call in_level,$(1)) GDE_STAGE=$(2) \
+  $(PNR_RUN) $(ROOT)/flow/check_clock.tcl > clock_$(2).log 2>&1 || { tail -12 clock_$(2).log; exit 1; }; \
+  cat $(OUT)/$(1)/clock_$(2).txt
+
+# $(call export_stage,level,stage,name): DEF, netlist and scan chains
+export_stage = $(call in_level,$(1)) GDE_STAGE=$(2) GDE_NAME=$(3) \
+  $(PNR_RUN) $(ROOT)/flow/export.tcl > export_$(3).log 2>&1 || (tail -20 export_$(3).log; exit 1)
+
+# $(call draw,level,name): picture of an exported DEF
+draw = $(call in_level,$(1)) GDE_NAME=$(2) QT_QPA_PLATFORM=offscreen \
+  openroad -no_init -no_splash -exit $(ROOT)/flow/picture.tcl > picture_$(2).log 2>&1 || (tail -20 picture_$(2).log; exit 1)
+
+define route_level
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1)
+cts-$(1): $(OUT)/$(1)/$(1)_cts.def
+grt-$(1): $(OUT)/$(1)/grt.done
+route-$(1): $(OUT)/$(1)/$(1)_route.def
+final-$(1): $(OUT)/$(1)/$(1)_final.def
+
+# The tree, its root padding and the repair after it. The clock check here
+# reads estimates, about 10 to 15 ps slower than the routed tree, so only the
+# routed and final checks stop the run.
+$(OUT)/$(1)/$(1)_cts.def: $(OUT)/$(1)/$(1)_placed.def $(ROUTE_SCRIPTS)
+	$$(call orfs,$(1)) do-cts
+	$$(call export_stage,$(1),4_cts,cts)
+	$$(call stage_report,$(1),4_cts)
+	-$$(call clock_check,$(1),4_cts)
+
+# Global routing stops on overflow. The judgement reads its slack too, so
+# that a run far from closing never reaches the detailed router.
+$(OUT)/$(1)/grt.done: $(OUT)/$(1)/$(1)_cts.def $(GRT_CHECK)
+	$$(call orfs,$(1)) do-5_1_grt
+	$$(call stage_report,$(1),5_1_grt)
+	$$(call grt_check,$(OUT)/$(1)/logs/asap7/$(1)/base/5_1_grt.log,$(OUT)/$(1)/report_5_1_grt)
+	touch $$@
+
+# The detailed router must end clean.
+$(OUT)/$(1)/$(1)_route.def: $(OUT)/$(1)/grt.done
+	$$(call orfs,$(1)) do-5_2_route
+	$$(call route_check,$(OUT)/$(1)/logs/asap7/$(1)/base/5_2_route.log)
+	$$(call orfs,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc
+	$$(call export_stage,$(1),5_route,route)
+	$$(call clock_check,$(1),5_route)
+
+# Final report, GDS with the register file's empty layout allowed, and the
+# DEF and netlist for sign-off
+$(OUT)/$(1)/$(1)_final.def: $(OUT)/$(1)/$(1)_route.def
+	$$(call orfs,$(1)) do-finish do-gds
+	$$(call export_stage,$(1),6_final,final)
+	$$(call stage_report,$(1),6_final)
+	$$(call clock_check,$(1),6_final)
+	$$(call draw,$(1),final)
+endef
+$(foreach level,$(LEVELS),$(eval $(call route_level,$(level))))
+
+# The top takes each partition's LEF and timing views from its final layout
+# (VIEWS_FROM = final) or, for an early top, from its placement (placed).
+VIEWS_FROM ?= final
+views_stage = $(if $(filter placed,$(VIEWS_FROM)),3_place,6_final)
+
 define views_partition
 .PHONY: views-$(1)
 views-$(1): $(OUT)/$(1)/$(1).lef
-$(OUT)/$(1)/$(1).lef: $(OUT)/$(1)/$(1)_placed.def flow/write_views.tcl
+$(OUT)/$(1)/$(1).lef: $(OUT)/$(1)/$(1)_$(VIEWS_FROM).def flow/write_views.tcl
 	for corner in FF TT SS; do \
-	  ($$(call in_level,$(1)) GDE_CORNER=$$$$corner $(PNR_RUN) $(ROOT)/flow/write_views.tcl > views_$$$$corner.log 2>&1) || (tail -20 $(OUT)/$(1)/views_$$$$corner.log; exit 1); \
+	  ($$(call in_level,$(1)) GDE_CORNER=$$$$corner GDE_STAGE=$(views_stage) \
+	    $(PNR_RUN) $(ROOT)/flow/write_views.tcl > views_$$$$corner.log 2>&1) || { tail -20 $(OUT)/$(1)/views_$$$$corner.log; exit 1; }; \
 	done
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call views_partition,$(level))))
@@ -200,10 +274,27 @@ check-floorplan-$(1):
 endef
 $(foreach level,$(LEVELS),$(eval $(call check_level,$(level))))
 
+# The clock check must refuse the slice's routed tree against a window that
+# it cannot meet.
+.PHONY: check-clock-bad
+check-clock-bad: $(OUT)/gde_slice/gde_slice_final.def
+	! ($(call in_level,gde_slice) GDE_STAGE=6_final GDE_CLOCK_WINDOW="330 400" \
+	  $(PNR_RUN) $(ROOT)/flow/check_clock.tcl > clock_bad.log 2>&1)
+	cat $(OUT)/gde_slice/clock_6_final_trial.txt
+
 # The checker must refuse a placement that breaks the targets.
 check-floorplan-bad:
 	! $(PYTHON) scripts/check_floorplan.py --level gde_slice --def tests/cases/gde_slice_bad.def \
 	  --config flow/gde_slice/config.mk --scan tests/cases/gde_slice_bad_chains.txt
+
+# Scan shift through every chain of every level, on the netlists of STAGE.
+# The deliberate cut must fail on the chain that holds it and on no other.
+.PHONY: check-scan check-scan-bad
+check-scan:
+	THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/check_scan.py --build $(OUT) --stage $(STAGE) $(LEVELS)
+
+check-scan-bad:
+	THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/check_scan.py --build $(OUT) --stage $(STAGE) --bad
 
 # ============================================================================
 # CI
@@ -255,3 +346,57 @@ PICTURE_WIDTH_gde_cal   = 420
 pictures:
 	mkdir -p doc/layout
 	$(foreach level,$(LEVELS),convert $(OUT)/$(level)/$(level)_placed.png -resize $(PICTURE_WIDTH_$(level))x -strip -colors 64 doc/layout/$(level)_placed.png &&) true
+
+# ============================================================================
+# Threshold mix
+# ============================================================================
+
+# $(STAGE) picks the layout netlist: placed, cts, route or final
+.PHONY: check-vt check-vt-bad
+check-vt:
+	$(PYTHON) scripts/check_vt.py $(foreach level,$(LEVELS),$(level)=$(OUT)/$(level)/$(level)_$(STAGE).v)
+
+check-vt-bad:
+	! $(PYTHON) scripts/check_vt.py gde_slice=tests/cases/check_vt_bad.v
+
+# ============================================================================
+# Flat timing
+# ============================================================================
+
+# The top with every partition's final netlist and sign-off parasitics, each
+# mode and corner in a session of its own. FLAT_STAGE=placed NO_SPEF=1 times
+# the placed netlists with ideal clocks and no wires, which is no sign-off.
+STA        ?= sta
+FLAT_STAGE ?= final
+NO_SPEF    ?=
+FLAT_DIR    = $(OUT)/flat
+FLAT_RUNS   = func_SS func_FF shift_SS shift_FF
+FLAT_ROW    = %-6s %-6s %9s %11s %9s %11s %9s %7s %7s %7s %7s  %s\n
+
+.PHONY: flat-timing $(addprefix flat-,$(FLAT_RUNS))
+flat-timing: $(addprefix flat-,$(FLAT_RUNS))
+	cd $(FLAT_DIR) && { \
+	  echo "Flat timing of gde_top from the $(FLAT_STAGE) netlists, $(if $(NO_SPEF),with no SPEF: wires are not annotated and this is no flat sign-off,with the sign-off parasitics)"; \
+	  echo; \
+	  printf "$(FLAT_ROW)" mode corner setup setup_tns hold hold_tns at_893 under40 clk_min clk_max annot verdict; \
+	  for run in $(FLAT_RUNS); do \
+	    cat $$run.txt 2>/dev/null || printf "%-6s %-6s FAIL (no result, see %s.log)\n" $${run%_*} $${run#*_} $$run; \
+	  done; \
+	  echo; \
+	  echo "Slack and insertion in ps. at_893 and under40 are the worst setup slack and the endpoints under 40 ps"; \
+	  echo "with dfe_clk at 893 ps. clk_min and clk_max bound dfe_clk at every register without derates. annot is"; \
+	  echo "the least share of drivers annotated (%), over the top and each partition copy."; \
+	} > summary.txt
+	cat $(FLAT_DIR)/summary.txt
+	! grep -q FAIL $(FLAT_DIR)/summary.txt
+
+# A session that stops still leaves its row, which the summary judges.
+define flat_session
+flat-$(1)_$(2):
+	@mkdir -p $(FLAT_DIR)
+	rm -f $(FLAT_DIR)/$(1)_$(2).txt
+	cd $(FLAT_DIR) && GDE_ROOT=$(ROOT) GDE_OUT=$(OUT) FLOW_HOME=$(FLOW_HOME) GDE_MODE=$(1) GDE_CORNER=$(2) \
+	  GDE_FLAT_STAGE=$(FLAT_STAGE) GDE_FLAT_SPEF=$(if $(NO_SPEF),none,signoff) \
+	  $(STA) -no_init -threads $(THREADS) -exit $(ROOT)/flow/flat_timing.tcl > $(1)_$(2).log 2>&1 || tail -3 $(1)_$(2).log
+endef
+$(foreach mode,func shift,$(foreach corner,SS FF,$(eval $(call flat_session,$(mode),$(corner)))))

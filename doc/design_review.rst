@@ -44,8 +44,8 @@ R9    An APB access hangs across a short         serious   waiting access aborte
       ``dfe_rst_n``                                        reset at least four ``apb_clk`` periods        in each cycle of the handshake
 R10   A stream pause strands the last samples    moderate  a source flushes 33 zero samples an antenna   bench run ``commits``: burst end and flush
                                                            before a pause (interface 1)
-R11   Partitions leave reset in different        moderate  one synchronizer, equal register stages to    bench run ``resets``: transfers on E4 and E5
-      cycles                                               every partition (3.2, 3.3)                     on every lane
+R11   Partitions leave reset in different        moderate  one four-stage synchronizer drives the reset  bench run ``resets``: transfers on E4 and E5
+      cycles                                               pins of every partition (3.2, 3.3)             on every lane
 R12   Linear averaging of phase across a half    moderate  phase residual taken modulo a turn (6.5)      bench run ``calibration``: estimates
       turn                                                                                               alternating across a half turn
 R13   0.09 um2 a cell cannot hold the slice      serious   outline sized from 0.36 um2 a scan flip-flop  first synthesis of each level and the

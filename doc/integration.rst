@@ -58,3 +58,24 @@ Scan is full, with 24 chains between ``scan_in[23:0]`` and
 ``scan_out[23:0]``. The shift mode holds ``test_mode`` and ``scan_en`` at 1 and
 runs both clocks at 100 MHz. ``test_mode`` bypasses the reset synchronizers,
 so both resets are under pin control in test.
+
+6 Flat timing
+=============
+
+Sign-off times the top with each partition's Liberty view, which leaves out
+the paths inside a partition and its real clock latency under the top's tree.
+``make flat-timing`` times the whole block as one network instead. It links
+the final netlists of the top and both partitions, reads the parasitics that
+sign-off extracted for the top and for each partition copy (``u_slice0`` to
+``u_slice3`` and ``u_cal``), and applies the top's committed SDC of each mode
+with propagated clocks. Each mode is timed at SS with maximum RC and at FF with
+minimum RC, in a session of its own, and setup and hold are judged in every
+session. The SRAMs inside the partitions keep their 10% derate, which only the
+partitions' own SDCs carry. The functional session at SS also gives the worst
+slack and the number of endpoints within 40 ps of failing with ``dfe_clk`` at
+893 ps and every budget taken at that period, and the earliest and latest
+``dfe_clk`` arrival at any register of the block. The table is written to
+``build/flat/summary.txt``, and the run fails on a negative slack, a missing
+input or parasitics that annotate too few drivers (section 13 of the
+specification). ``FLAT_STAGE=placed NO_SPEF=1`` times the placed netlists with
+ideal clocks and no wires, which only tries out the script and is no sign-off.

@@ -69,15 +69,14 @@ typical only.
 ----------
 
 ``dfe_rst_n`` and ``apb_rst_n`` are active low and asynchronous at the top's
-pins. Each is synchronized once, by a two-stage reset synchronizer that
-asserts at once and releases on the second edge of its own clock.
-``test_mode`` bypasses both synchronizers. The synchronized ``dfe_clk`` reset
-then passes through two more register stages before it reaches the
-``dfe_rst_n`` pin of every partition and the top's own ``dfe_clk`` logic, so
-that every lane leaves reset on the same edge. The stages delay only the
-release, because the synchronizer output also goes to the same pins directly
-and asserts the reset at once. A partition's ``dfe_rst_n`` is synchronous. Every flip-flop except the two reset synchronizers has a
-synchronous reset or none.
+pins. Each is synchronized once, by a reset synchronizer that asserts at once
+and releases on its last stage's edge. The ``dfe_clk`` synchronizer has four
+stages, and its output drives the ``dfe_rst_n`` pin of every partition and
+the top's own ``dfe_clk`` logic directly, so that every lane leaves reset on
+the same edge. The ``apb_clk`` synchronizer has two stages. ``test_mode``
+bypasses both. A partition's ``dfe_rst_n`` is synchronous, and every
+flip-flop except those of the reset synchronizers has a synchronous reset or
+none.
 
 The table gives each reset's minimum length and its effect.
 
@@ -857,6 +856,11 @@ top pin to any sink           495 to 595 ps  the flat design
 The sum of the first two rows lies within the third, whatever the spread of
 the partition pins. The top's own registers are reached within 495 to 595 ps
 directly. SRAM clock pins hang on the register tree, not on a macro tree.
+Insertion delay is the arrival of the rising edge at SS on the extracted
+database, without the on-chip-variation derates, and the earliest and latest
+sinks must both lie in the window. The flat figure adds to each partition
+pin's arrival the earliest and latest arrival inside that partition, as its
+own routed database gives them.
 
 Partitions use M1 to M5 for signals and supply, with supply pins on M5. The
 top routes signals up to M7 and has its supply mesh on M8 and M9, joined to
@@ -969,5 +973,9 @@ Run                 Covers
 
 The project's own scripts add a four-state reset check of every level
 (``scripts/check_xprop.sh``) and the floorplan check
-(``scripts/check_floorplan.py``). The sign-off command runs the bench on the
-RTL and the netlists, and judges coverage and mutants.
+(``scripts/check_floorplan.py``). Flat timing (``flow/flat_timing.tcl``)
+times the top with the final netlist and extracted parasitics of every
+partition copy in place, in both modes at SS and at FF. It passes when no
+setup or hold slack is negative and the parasitics annotate at least 95% of
+the drivers of the top and of each copy. The sign-off command runs the bench on
+the RTL and the netlists, and judges coverage and mutants.

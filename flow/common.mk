@@ -57,3 +57,22 @@ export PRE_CTS_TCL            = $(GDE_ROOT)/flow/pre_cts.tcl
 export POST_CTS_TCL           = $(GDE_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0
+
+# A partition's sinks sit 270 to 330 ps behind its clock pin at SS. The
+# tree builder gives about 200, and post_cts.tcl pads the root up to the
+# window's centre. The aim lies 10 ps above the centre because the routed,
+# extracted tree came out 10 to 15 ps faster than the estimate at the tree.
+export GDE_CLOCK_SINKS     ?= registers
+export GDE_CLOCK_TARGET_PS ?= 310
+export GDE_CLOCK_PAD_CELL  ?= BUFx4_ASAP7_75t_L
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Every level routed clean within 10 iterations, so a run that still has
+# violations after 24 is stopped rather than left to grind.
+export DETAILED_ROUTE_END_ITERATION = 24

@@ -13,7 +13,35 @@ proc inst_centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# leaf nets: clock nets that reach flip-flop clock pins
+# A net is ungated when the buffers and inverters above it lead to a port
+# without a clock gate. The SRAMs run on every edge, so only such a leaf may
+# feed them.
+proc ungated {net} {
+  while {$net ne "NULL"} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 1
+    }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      return 0
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+# leaf nets: ungated clock nets whose driver is a buffer of the tree and whose
+# loads are flip-flop clock pins
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -28,28 +56,214 @@ foreach net [$block getNets] {
       incr sinks
     }
   }
-  if {$driver ne "NULL" && $sinks > 0} {
-    lappend leaves [list $net {*}[inst_centre $driver]]
+  if {$driver ne "NULL" && $sinks > 0 && [string match BUF* [[$driver getMaster] getName]] &&
+      [ungated [[$driver findITerm A] getNet]]} {
+    lappend leaves [list $net $driver {*}[inst_centre $driver]]
   }
 }
 
+# A macro's clock pins load a leaf heavily, so each macro gets a buffer of
+# its own, a copy of the nearest leaf's driver on that driver's input net.
+# Its pins then sit at the depth of the registers around it.
+set macro_pins [dict create]
 foreach iterm $::gde_macro_clocks {
-  set pin  [$iterm getBBox]
+  dict lappend macro_pins [$iterm getInst] $iterm
+}
+dict for {inst iterms} $macro_pins {
+  set pin  [[lindex $iterms 0] getBBox]
   set px   [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set py   [expr {([$pin yMin] + [$pin yMax]) / 2}]
   set best ""
   set least 0
   foreach leaf $leaves {
-    lassign $leaf net x y
+    lassign $leaf net driver x y
     set distance [expr {abs($x - $px) + abs($y - $py)}]
     if {$best eq "" || $distance < $least} {
-      set best  $net
+      set best  $leaf
       set least $distance
     }
   }
-  $iterm connect $best
-  puts "post_cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
+  if {$best eq ""} {
+    error "post_cts: no ungated leaf of the clock tree for [$inst getName]"
+  }
+  lassign $best net driver
+  set feed [[$driver findITerm A] getNet]
+  set names {}
+  foreach iterm $iterms {
+    $iterm connect $feed
+    lappend names "[$inst getName]/[[$iterm getMTerm] getName]"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer [insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins [get_pins $names] \
+    -location [list [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]] \
+    -buffer_name clock_macro -net_name clock_macro]
+  set_dont_touch $buffer
+  puts "post_cts: [join $names { }] on a copy of [$driver getName], fed by [$feed getName]"
 }
+
+# ============================================================================
+# Root padding
+# ============================================================================
+
+# The tree builder reaches about 200 ps, and the neighbours are balanced to
+# the window of the specification. Buffers go in between the clock pin and
+# the tree's root, one at a time, until the mean arrival at the sinks is
+# within half a buffer of the window's centre. They add the same delay on
+# every branch, so the skew stays the tree's own.
+proc sink_arrivals {kind} {
+  set times {}
+  if {$kind eq "partitions"} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match gde_* [[$inst getMaster] getName]]} {
+        lappend times [get_property [get_pins [$inst getName]/dfe_clk] arrival_max_rise]
+      }
+    }
+    return $times
+  }
+  foreach pin [all_registers -clock_pins -clock dfe_clk] {
+    if {![string match gde_* [[[sta::sta_to_db_inst [$pin instance]] getMaster] getName]]} {
+      lappend times [get_property $pin arrival_max_rise]
+    }
+  }
+  return $times
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# Pads the loads given by the script in front of them, one buffer at a time
+# on each, while that brings the mean arrival of the sinks nearer the aim.
+proc pad_branches {kind target loads_script location_script} {
+  set pad $::env(GDE_CLOCK_PAD_CELL)
+  set added {}
+  estimate_parasitics -placement
+  set arrival [mean [sink_arrivals $kind]]
+  set step 0.0
+  puts [format "post_cts: mean arrival at the %s %.1f ps, aim %.1f ps" $kind $arrival $target]
+  while {$arrival + $step / 2 < $target && [llength $added] < 12 * [llength [uplevel #0 $loads_script]]} {
+    foreach entry [uplevel #0 $loads_script] {
+      lassign $entry net pins
+      set cell [insert_buffer -buffer_cell $pad {*}[expr {[llength $pins] ? [list -load_pins $pins] : [list -net $net]}] \
+        -location [uplevel #0 [list {*}$location_script $entry]] -buffer_name clock_pad -net_name clock_pad]
+      lappend added $cell
+    }
+    estimate_parasitics -placement
+    set before $arrival
+    set arrival [mean [sink_arrivals $kind]]
+    set step [expr {$arrival - $before}]
+    puts [format "post_cts: %d pads, mean arrival at the %s %.1f ps" [llength $added] $kind $arrival]
+  }
+  if {[llength $added]} {
+    set_dont_touch $added
+  }
+}
+
+set port [lindex [[$block findBTerm dfe_clk] getBPins] 0]
+set dbu  [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set ::gde_port_location [list [expr {[[$port getBBox] xCenter] / double($dbu)}] \
+  [expr {max([[$port getBBox] yCenter], [$core yMin]) / double($dbu) + 0.54}]]
+
+proc root_net {} {
+  list [list [[[ord::get_db_block] findBTerm dfe_clk] getNet] {}]
+}
+
+proc at_port {entry} {
+  return $::gde_port_location
+}
+
+unset_timing_derate
+pad_branches $::env(GDE_CLOCK_SINKS) $::env(GDE_CLOCK_TARGET_PS) root_net at_port
+
+# ============================================================================
+# Register branches of the top
+# ============================================================================
+
+# At the top the tree builder reaches the partition pins some 250 ps before
+# the top's own registers, about 50 ps short of the partitions' own trees.
+# The branches that lead to registers alone get pads of their own where they
+# leave the partitions' way, so the registers come into their window while
+# the partition pins stay put.
+proc tree_cell {inst} {
+  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+
+proc leads_to_partition {net} {
+  if {[dict exists $::gde_leads [$net getId]]} {
+    return [dict get $::gde_leads [$net getId]]
+  }
+  set found 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match gde_* [[$inst getMaster] getName]]} {
+      set found 1
+    } elseif {[tree_cell $inst]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [leads_to_partition [$out getNet]]} {
+          set found 1
+        }
+      }
+    }
+  }
+  dict set ::gde_leads [$net getId] $found
+  return $found
+}
+
+# {net {load pins}} where a branch to registers alone leaves a net that
+# leads to a partition
+proc register_branches {} {
+  set ::gde_leads [dict create]
+  set entries {}
+  set nets [list [[[ord::get_db_block] findBTerm dfe_clk] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match gde_* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set onward "NULL"
+      if {[tree_cell $inst]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal]} {
+            set onward [$out getNet]
+          }
+        }
+      }
+      if {$onward ne "NULL" && [leads_to_partition $onward]} {
+        lappend nets $onward
+      } else {
+        lappend loads [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    if {[llength $loads]} {
+      lappend entries [list $net $loads]
+    }
+  }
+  return $entries
+}
+
+proc near_loads {entry} {
+  lassign $entry net pins
+  set inst [sta::sta_to_db_inst [[lindex $pins 0] instance]]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [inst_centre $inst] x y
+  list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+}
+
+if {$::env(GDE_CLOCK_SINKS) eq "partitions"} {
+  puts "post_cts: [llength [register_branches]] register branches leave the partitions' way"
+  pad_branches registers $::env(GDE_CLOCK_REGISTER_TARGET_PS) register_branches near_loads
+}
+unset -nocomplain ::gde_leads
 
 # ============================================================================
 # Port budgets from the built tree

@@ -1,15 +1,17 @@
 # ----------------------------------------------------------------------------
-# write_views.tcl : LEF and timing views of a placed partition
+# write_views.tcl : LEF and timing views of a partition
 # ----------------------------------------------------------------------------
 
 source $::env(GDE_ROOT)/flow/libraries.tcl
+source $::env(GDE_ROOT)/flow/extract.tcl
 
 set level   $::env(GDE_LEVEL)
 set results $::env(GDE_RESULTS)
 set corner  $::env(GDE_CORNER)
+set stage   [expr {[info exists ::env(GDE_STAGE)] ? $::env(GDE_STAGE) : "3_place"}]
 set view    [dict get {SS slow TT typical FF fast} $corner]
 
-read_db $results/3_place.odb
+read_db $results/$stage.odb
 
 # One corner a session: with both loaded, the fast view would take the slow
 # corner's clock-to-output and hide hold misses at the top.
@@ -19,8 +21,16 @@ source_wire_rc $level
 # Without the port driver, which write_timing_model would count into every
 # arc of the view.
 set gde_views 1
-read_sdc $::env(GDE_ROOT)/constraints/$level.sdc
-estimate_parasitics -placement
+if {$stage eq "3_place"} {
+  read_sdc $::env(GDE_ROOT)/constraints/$level.sdc
+  estimate_parasitics -placement
+} else {
+  # the routed tree, extracted, so that the view carries its delay
+  set ::clock_tree_built 1
+  read_sdc $::env(GDE_ROOT)/constraints/$level.sdc
+  set_propagated_clock [all_clocks]
+  read_extracted views_$corner
+}
 
 write_timing_model -library_name ${level}_$view ${level}_$view.lib
 

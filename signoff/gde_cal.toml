@@ -8,7 +8,8 @@ build = "build"
 
 [files]
 synth = "$build/gde_cal/synth/gde_cal.v"
-def   = "$build/gde_cal/gde_cal_placed.def"
+def   = "$build/gde_cal/gde_cal_final.def"
+gds   = "$build/gde_cal/results/asap7/gde_cal/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -55,3 +56,12 @@ output_pct = [0.0, 50.0]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the partition's reset pin is already synchronous and bypassed by test_mode at the top, so the partition has no test logic of its own to select; the pin stays so that every partition carries the same test ports"

@@ -9,7 +9,8 @@ views = "build"
 
 [files]
 synth = "$build/gde_top/synth/gde_top.v"
-def   = "$build/gde_top/gde_top_placed.def"
+def   = "$build/gde_top/gde_top_final.def"
+gds   = "$build/gde_top/results/asap7/gde_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -119,3 +120,12 @@ reason = "request and acknowledge of the four-phase handshake, each into a two-s
 scheme = "qualified"
 from   = ["u_apb_bridge.hold_*", "u_apb_bridge.ack_rdata*", "u_apb_bridge.ack_error"]
 reason = "held stable while the request is high and read only once the synchronized request or acknowledge is seen"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "registers are word-aligned, so the byte address bits are ignored; the bridge starts a transfer from its setup phase and tracks the phases itself, and APB3 always follows a setup phase with an access phase, so apb_penable adds nothing"

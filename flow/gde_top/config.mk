@@ -8,10 +8,18 @@ export PLATFORM        = asap7
 export GDE_MACROS      =
 
 # The partitions enter as blocks, with the LEF and timing views written from
-# their placed databases.
+# their final databases, and their GDS is merged into the top's.
 export ADDITIONAL_LEFS     = $(GDE_OUT)/gde_slice/gde_slice.lef $(GDE_OUT)/gde_cal/gde_cal.lef
+export ADDITIONAL_GDS      = $(GDE_OUT)/gde_slice/results/asap7/gde_slice/base/6_final.gds \
+                             $(GDE_OUT)/gde_cal/results/asap7/gde_cal/base/6_final.gds
 export GDE_SLOW_BLOCK_LIBS = $(GDE_OUT)/gde_slice/gde_slice_slow.lib $(GDE_OUT)/gde_cal/gde_cal_slow.lib
 export GDE_FAST_BLOCK_LIBS = $(GDE_OUT)/gde_slice/gde_slice_fast.lib $(GDE_OUT)/gde_cal/gde_cal_fast.lib
+
+# The top's tree reaches each partition pin 225 to 265 ps after the top pin,
+# and its own registers 495 to 595 ps after it.
+export GDE_CLOCK_SINKS              = partitions
+export GDE_CLOCK_TARGET_PS          = 250
+export GDE_CLOCK_REGISTER_TARGET_PS = 550
 
 include $(GDE_ROOT)/flow/common.mk
 

@@ -26,7 +26,10 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # V6 cuts of the stack need 45 nm spacing, which the default arrays break.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# At most six rows of cuts keep the stack's M6 pads 0.44 um tall, under the
+# 0.64 um limit on M6 width, where a full array under a 1.6 um M8 strap gave
+# 1.54 um pads.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ============================================================================
@@ -37,4 +40,4 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # straps that cross them.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {gde_slice gde_cal} \
   -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078 -max_rows 6

@@ -12,32 +12,21 @@ module gde_reset_ctrl (
   output logic apb_dfe_ready
 );
 
-  logic dfe_sync_n;
-  logic dfe_stage1_n;
-  logic dfe_stage2_n;
   logic apb_view_n;
   logic apb_view_stage1;
   logic apb_view_stage2;
 
   // dfe_clk domain
-  gde_reset_sync u_dfe_sync (
+  // Four stages release every partition and the top's own logic on the same
+  // edge, and the assertion reaches them at once from the stages' clear.
+  gde_reset_sync #(
+    .STAGES(4)
+  ) u_dfe_sync (
     .clk      (dfe_clk),
     .rst_n_in (dfe_rst_n),
     .test_mode(test_mode),
-    .rst_n_out(dfe_sync_n)
+    .rst_n_out(dfe_reset_n)
   );
-
-  // Two plain stages after the synchronizer feed every partition and the top
-  // alike, so all of them leave reset on the same edge.
-  always_ff @(posedge dfe_clk) begin
-    dfe_stage1_n <= dfe_sync_n;
-    dfe_stage2_n <= dfe_stage1_n;
-  end
-
-  // The synchronizer output bypasses the stages on assertion. The stages
-  // have no reset, and without this they would hold an unknown or random
-  // value for the first two edges after power-up.
-  assign dfe_reset_n = dfe_stage2_n & dfe_sync_n;
 
   // apb_clk domain
   gde_reset_sync u_apb_sync (
