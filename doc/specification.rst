@@ -100,6 +100,10 @@ The ``dfe_rst_n`` length covers the APB side's reset synchronizer, which must
 see the reset before it can abort an access. Both resets may be asserted
 together, in any order and at any time.
 
+With ``test_mode`` at 1, ``dfe_rst_n`` low over a single ``dfe_clk`` edge is a
+complete ``dfe_clk`` reset. It clears every ``dfe_clk`` register that has a
+reset on that edge, and no stream transfer taken before it leaves the block.
+
 From any start state, every control output of a level is 0 or 1 from the
 first rising edge of its clock after the level's resets have fallen, and
 stays so after their release. Control outputs are all outputs except the

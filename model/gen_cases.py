@@ -7,9 +7,10 @@ import math
 import os
 import re
 
-from arith import unsigned
+from arith import round_shift, unsigned
 from casefile import FRAME_GAP, Case
 from panel import CoefSet
+from tables import split_word
 import timeline
 from timeline import span
 import top as regs
@@ -149,6 +150,25 @@ def workload():
     return case
 
 
+def carry_pair(factor, other, bit=3):
+    """Operands x, y for which x * other + y * factor lies exactly on a
+    rounding point and y times the low byte of factor has the given bit set,
+    so that a lost bit of that partial product lowers the rounded result."""
+    if other % 2 == 0:
+        return None
+    inverse = pow(other, -1, 1 << 15)
+    for magnitude in range(1, 1 << 12):
+        for y in (magnitude, -magnitude):
+            if not (y * (factor & 0xFF) >> bit) & 1:
+                continue
+            x = (-(y * factor + (1 << 14)) * inverse) % (1 << 15)
+            if x >= 1 << 14:
+                x -= 1 << 15
+            if abs(round_shift(x * other + y * factor, 15)) < 32767:
+                return x, y
+    return None
+
+
 # ============================================================================
 # Impulse
 # ============================================================================
@@ -186,6 +206,56 @@ def impulse():
                 case.ifft(lane, orders[lane][position], *value)
             case.tick()
     case.endfigure()
+
+    # The low accumulator and ramp bits reach the table index only through a
+    # carry, so each start phase sits 12 LSBs under a boundary.
+    case.comment("start phases just under an index boundary and a small ramp")
+    for ant in range(32):
+        old = case.top.store[ant]
+        start = unsigned(((37 * ant + 1) % 1024 << 22) - 12, 32)
+        case.write_set(ant, CoefSet(old.d_int, old.mu, 8, start))
+    case.commit()
+    for number in range(4):
+        for position in range(8):
+            for lane in range(4):
+                case.fh(lane, position, number == 0, 0x4000, 0x2000)
+            case.tick()
+
+    case.comment("products that sum exactly to a rounding point")
+    table = case.top.slices[0].sine_table
+    operands = {}
+    for ant in range(32):
+        index = (5 + 29 * ant) % 256
+        while True:
+            cosine, sine = split_word(table[index])
+            on_q = carry_pair(cosine, sine)
+            on_i = carry_pair(cosine, -sine)
+            if on_q and on_i:
+                break
+            index = (index + 1) % 256
+        operands[ant] = [on_q, (on_i[1], on_i[0])]
+        old = case.top.store[ant]
+        case.write_set(ant, CoefSet(old.d_int, old.mu, 0, index << 22))
+    case.commit()
+    for number in range(2):
+        for position in range(8):
+            for lane in range(4):
+                case.fh(lane, position, number == 0, *operands[8 * lane + position][number])
+            case.tick()
+
+    # Every accumulator holds a phase away from 0 here, and after the reset a
+    # sample that is not first must add the cleared ramp to a cleared phase.
+    case.comment("reset, then samples that continue the accumulators")
+    for slice_model in case.top.slices:
+        assert all(value >> 22 for value in slice_model.accumulator)
+    case.drain(64)
+    case.reset()
+    case.apbw(regs.CTRL, 3)
+    for number in range(2):
+        for position in range(8):
+            for lane in range(4):
+                case.fh(lane, position, 0, 0x4000, -0x2000)
+            case.tick()
     case.drain(64)
     return case
 
