@@ -9,7 +9,9 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("--log", required=True)
 parser.add_argument("--report", action="append", default=[])
-parser.add_argument("--least-setup", type=float, default=-25.0,
+# The top read 20 to 40 ps worse at global route than once routed and
+# extracted (-23 ps became +17), so a miss of up to 40 ps may go on.
+parser.add_argument("--least-setup", type=float, default=-40.0,
                     help="worst setup slack at 893 ps that detailed routing may start from, ps")
 parser.add_argument("--least-hold", type=float, default=0.0,
                     help="worst hold slack at FF, ps")
