@@ -66,6 +66,7 @@ foreach net [$block getNets] {
 # its own, a copy of the nearest leaf's driver on that driver's input net.
 # Its pins then sit at the depth of the registers around it.
 set macro_pins [dict create]
+set ::gde_macro_buffers {}
 foreach iterm $::gde_macro_clocks {
   dict lappend macro_pins [$iterm getInst] $iterm
 }
@@ -97,7 +98,7 @@ dict for {inst iterms} $macro_pins {
   set buffer [insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins [get_pins $names] \
     -location [list [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]] \
     -buffer_name clock_macro -net_name clock_macro]
-  set_dont_touch $buffer
+  lappend ::gde_macro_buffers [list $buffer [lindex $names 0]]
   puts "post_cts: [join $names { }] on a copy of [$driver getName], fed by [$feed getName]"
 }
 
@@ -134,12 +135,14 @@ proc mean {values} {
 
 # Pads the loads given by the script in front of them, one buffer at a time
 # on each, while that brings the mean arrival of the sinks nearer the aim.
+# The first step is taken as long as the last one measured.
+set ::gde_pad_step 0.0
 proc pad_branches {kind target loads_script location_script} {
   set pad $::env(GDE_CLOCK_PAD_CELL)
   set added {}
   estimate_parasitics -placement
   set arrival [mean [sink_arrivals $kind]]
-  set step 0.0
+  set step $::gde_pad_step
   puts [format "post_cts: mean arrival at the %s %.1f ps, aim %.1f ps" $kind $arrival $target]
   while {$arrival + $step / 2 < $target && [llength $added] < 12 * [llength [uplevel #0 $loads_script]]} {
     foreach entry [uplevel #0 $loads_script] {
@@ -152,6 +155,7 @@ proc pad_branches {kind target loads_script location_script} {
     set before $arrival
     set arrival [mean [sink_arrivals $kind]]
     set step [expr {$arrival - $before}]
+    set ::gde_pad_step $step
     puts [format "post_cts: %d pads, mean arrival at the %s %.1f ps" [llength $added] $kind $arrival]
   }
   if {[llength $added]} {
@@ -174,49 +178,105 @@ proc at_port {entry} {
 }
 
 unset_timing_derate
-pad_branches $::env(GDE_CLOCK_SINKS) $::env(GDE_CLOCK_TARGET_PS) root_net at_port
+
+# At the top the root takes only what both the partition pins and the
+# registers still lack, and the branches of the group that lags get the rest.
+set root_target $::env(GDE_CLOCK_TARGET_PS)
+if {$::env(GDE_CLOCK_SINKS) eq "partitions"} {
+  estimate_parasitics -placement
+  set partition_gap [expr {$root_target - [mean [sink_arrivals partitions]]}]
+  set register_gap  [expr {$::env(GDE_CLOCK_REGISTER_TARGET_PS) - [mean [sink_arrivals registers]]}]
+  set root_target   [expr {$root_target - max(0.0, $partition_gap - $register_gap)}]
+}
+pad_branches $::env(GDE_CLOCK_SINKS) $root_target root_net at_port
 
 # ============================================================================
-# Register branches of the top
+# SRAM clock pins to the registers' arrival
 # ============================================================================
 
-# At the top the tree builder reaches the partition pins some 250 ps before
-# the top's own registers, about 50 ps short of the partitions' own trees.
-# The branches that lead to registers alone get pads of their own where they
-# leave the partitions' way, so the registers come into their window while
-# the partition pins stay put.
+# Most registers of the engine sit behind clock gates, so an ungated leaf
+# stands higher in the tree than they do, and its copy reached the SRAMs
+# some 60 ps early. Pads in front of each copy bring its SRAM to within half
+# a buffer of the registers' mean arrival.
+proc register_mean {} {
+  set times {}
+  foreach pin [all_registers -clock_pins -clock dfe_clk] {
+    if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      lappend times [get_property $pin arrival_max_rise]
+    }
+  }
+  mean $times
+}
+
+foreach entry $::gde_macro_buffers {
+  lassign $entry buffer pin
+  set location [list {*}[lmap value [inst_centre $buffer] {expr {$value / double($dbu)}}]]
+  set pads {}
+  estimate_parasitics -placement
+  set aim [register_mean]
+  set arrival [get_property [get_pins $pin] arrival_max_rise]
+  set step 0.0
+  while {$arrival + $step / 2 < $aim && [llength $pads] < 6} {
+    lappend pads [insert_buffer -buffer_cell $::env(GDE_CLOCK_PAD_CELL) \
+      -load_pins [get_pins [$buffer getName]/A] -location $location -buffer_name clock_pad -net_name clock_pad]
+    estimate_parasitics -placement
+    set before $arrival
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    set step [expr {$arrival - $before}]
+  }
+  set_dont_touch [list $buffer {*}$pads]
+  puts [format "post_cts: %s at %.1f ps after %d pads, registers at %.1f ps" $pin $arrival [llength $pads] $aim]
+}
+
+# ============================================================================
+# Branches of the top
+# ============================================================================
+
+# At the top the tree builder balances the partition pins against the clock
+# tree path in their views, and the gap to the registers came out 265 to
+# 335 ps where the partitions' own trees take about 300. The group that lags
+# gets pads on the branches that lead to it alone, where they leave the
+# other group's way, so the other group stays put.
 proc tree_cell {inst} {
   regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
 }
 
-proc leads_to_partition {net} {
-  if {[dict exists $::gde_leads [$net getId]]} {
-    return [dict get $::gde_leads [$net getId]]
+proc partition_cell {inst} {
+  string match gde_* [[$inst getMaster] getName]
+}
+
+# the groups, partitions and registers, that a clock net reaches
+proc reaches {net} {
+  if {[dict exists $::gde_reach [$net getId]]} {
+    return [dict get $::gde_reach [$net getId]]
   }
-  set found 0
+  set found {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
     }
     set inst [$iterm getInst]
-    if {[string match gde_* [[$inst getMaster] getName]]} {
-      set found 1
+    if {[partition_cell $inst]} {
+      lappend found partitions
     } elseif {[tree_cell $inst]} {
       foreach out [$inst getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [leads_to_partition [$out getNet]]} {
-          set found 1
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend found {*}[reaches [$out getNet]]
         }
       }
+    } else {
+      lappend found registers
     }
   }
-  dict set ::gde_leads [$net getId] $found
+  set found [lsort -unique $found]
+  dict set ::gde_reach [$net getId] $found
   return $found
 }
 
-# {net {load pins}} where a branch to registers alone leaves a net that
-# leads to a partition
-proc register_branches {} {
-  set ::gde_leads [dict create]
+# {net {load pins}} where a branch to the given group alone leaves a net
+# that reaches both
+proc branches_to {group} {
+  set ::gde_reach [dict create]
   set entries {}
   set nets [list [[[ord::get_db_block] findBTerm dfe_clk] getNet]]
   while {[llength $nets]} {
@@ -227,9 +287,6 @@ proc register_branches {} {
         continue
       }
       set inst [$iterm getInst]
-      if {[string match gde_* [[$inst getMaster] getName]]} {
-        continue
-      }
       set onward "NULL"
       if {[tree_cell $inst]} {
         foreach out [$inst getITerms] {
@@ -238,14 +295,38 @@ proc register_branches {} {
           }
         }
       }
-      if {$onward ne "NULL" && [leads_to_partition $onward]} {
-        lappend nets $onward
+      if {$onward ne "NULL"} {
+        set reached [reaches $onward]
+      } elseif {[partition_cell $inst]} {
+        set reached partitions
       } else {
+        set reached registers
+      }
+      if {$reached eq $group} {
         lappend loads [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      } elseif {[llength $reached] > 1} {
+        lappend nets $onward
       }
     }
     if {[llength $loads]} {
       lappend entries [list $net $loads]
+    }
+  }
+  return $entries
+}
+
+proc register_branches {} {
+  branches_to registers
+}
+
+# Each partition pin gets its own pad beside it: one buffer for all five
+# would drive wires across the die and add 75 ps at once.
+proc partition_branches {} {
+  set entries {}
+  foreach entry [branches_to partitions] {
+    lassign $entry net pins
+    foreach pin $pins {
+      lappend entries [list $net [list $pin]]
     }
   }
   return $entries
@@ -260,10 +341,11 @@ proc near_loads {entry} {
 }
 
 if {$::env(GDE_CLOCK_SINKS) eq "partitions"} {
-  puts "post_cts: [llength [register_branches]] register branches leave the partitions' way"
+  puts "post_cts: [llength [register_branches]] register and [llength [partition_branches]] partition branches"
   pad_branches registers $::env(GDE_CLOCK_REGISTER_TARGET_PS) register_branches near_loads
+  pad_branches partitions $::env(GDE_CLOCK_TARGET_PS) partition_branches near_loads
 }
-unset -nocomplain ::gde_leads
+unset -nocomplain ::gde_reach
 
 # ============================================================================
 # Port budgets from the built tree
