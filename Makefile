@@ -342,10 +342,12 @@ PICTURE_WIDTH_gde_top   = 900
 PICTURE_WIDTH_gde_slice = 360
 PICTURE_WIDTH_gde_cal   = 420
 
+PICTURE_STAGE ?= final
+
 .PHONY: pictures
 pictures:
 	mkdir -p doc/layout
-	$(foreach level,$(LEVELS),convert $(OUT)/$(level)/$(level)_placed.png -resize $(PICTURE_WIDTH_$(level))x -strip -colors 64 doc/layout/$(level)_placed.png &&) true
+	$(foreach level,$(LEVELS),convert $(OUT)/$(level)/$(level)_$(PICTURE_STAGE).png -resize $(PICTURE_WIDTH_$(level))x -strip -colors 64 doc/layout/$(level)_$(PICTURE_STAGE).png &&) true
 
 # ============================================================================
 # Threshold mix

@@ -8,8 +8,8 @@ Leafbird-GDE design review
 The plan was reviewed before design work, from the statement of work and the
 plan alone, and again from a second reading of the plan. Each finding below
 gives its failing case, its severity, the fix now in the specification and the
-test or run that covers it. Section 3 lists the status of each cover in this
-revision.
+test or run that covers it. Findings S8 and S9 come from the layout and
+sign-off runs of this revision. Section 3 lists the status of each cover.
 
 2 Findings
 ==========
@@ -79,6 +79,17 @@ S7    An estimate that leaves between the fd     serious   the fd commit also go
       and td commits stays dirty, but the td               ``cfg_fd_commit``; the td commit ends the      the commits, a void window after the td commit
       commit ends its pending state, so the                pending state only of antennas that the fd     and the loop delay, a valid one after the
       next window counts the residual twice                commit took (6.1, 6.3, 7.4)                    next pair
+S8    The fronthaul lane of slice 3 crosses the  serious   none yet: a register stage on every fronthaul the top's sign-off slack check (run r05)
+      die through 13 repeaters (300 ps) and                lane in the top's channels (8 to 9 cycles,
+      misses setup by 47 ps at 930 ps, since the           still equal on every lane) or pins beside the
+      slice keeps 75% of the period and its                sine table with a new budget split
+      fronthaul pins sit in the south half of
+      its west edge
+S9    The reset synchronizer's output reaches    moderate  none yet: a plain register stage after the    the top's sign-off crossings check (run r05)
+      the synchronous reset logic of every                 synchronizer, so that the assertion is
+      partition as it asserts, asynchronously,             synchronous, with the specification and the
+      so a flip-flop can go metastable on the              bench moved to its later assertion
+      assertion edge
 ===== ========================================== ========= ============================================= ==============================================
 
 3 Status of the covers
@@ -108,16 +119,22 @@ R11   passed, bench run ``resets``, E4 dropped and E5 accepted on every lane and
       path
 R12   passed, bench run ``calibration``
 R13   passed, runs r01 and r02, outlines in section 9 of the specification
-R14   open, clock trees are not built in this revision
-R15   open, no routed partition in this revision
-R16   reported at placement in run r03; the slice has 109 endpoints within 40 ps
-      at 893 ps
+R14   passed on the routed levels of run r04: partitions 273 to 324 ps, top pin
+      to partition pins 234 to 251 ps, flat 514 to 564 ps
+      (``flow/check_clock.tcl``)
+R15   open: the top lands via stacks every 10.8 um, but the partitions' sign-off
+      drop is still computed from their M5 pins, and the slice misses 0.5% even
+      so (run r05)
+R16   reported in runs r03 and r04; the routed slice has +1.3 ps at 893 ps and
+      the top -60.3 ps
 S1    passed, bench run ``calibration``
 S2    passed, bench run ``calibration``
 S3    passed, bench run ``commits``
 S4    passed, model unit test of a ramp-mode set against a time-domain set of the
       same arrival
 S5    passed, bench runs ``calibration`` and ``registers``
-S6    open, clock trees are not built in this revision
+S6    passed in run r04, each level inside its part of the window
 S7    passed, bench run ``calibration``; the same run fails without ``cfg_fd_commit``
+S8    open, signoff/pending
+S9    open, signoff/pending
 ===== ===========================================================================

@@ -9,6 +9,8 @@ Each row is one run of the flow that decided something, failed runs
 included. Slacks are at SS in the ``func`` mode at 930 ps, from the placement
 estimate with ideal clocks unless the stage says otherwise. Hold, overflow and
 DRC need a clock tree and routing, and read "not run" before those stages.
+From r04 on, slacks are read on the extracted final databases with
+propagated clocks, hold is at FF and DRC is the detailed router's count.
 Area is the placed standard-cell area without macros.
 
 ===== ======= ========= ================ ======== ======== ======== ======== ======== ========= ==========
@@ -26,6 +28,10 @@ r02-6 n/a     gde_top   placement        +61.1    0        +42.6    not run  not
 r03   3046ee2 gde_slice placement        +52.0    0        +15.0    not run  not run  not run   4,019.1
 r03   3046ee2 gde_cal   placement        +81.0    0        +44.0    not run  not run  not run   2,577.2
 r03   3046ee2 gde_top   placement        +68.1    0        +49.6    not run  not run  not run   2,139.3
+r04   n/a     gde_top   final            +35.7    0        +16.6    +12.2    0        0         2,618.3
+r04   a8ebdb5 gde_slice final            +14.4    0        +1.3     +8.9     0        0         4,442.4
+r04   a8ebdb5 gde_cal   final            +62.9    0        +25.9    +11.9    0        0         2,910.3
+r04   a8ebdb5 gde_top   final            -41.7    -41.7    -60.3    +9.8     0        0         2,591.2
 ===== ======= ========= ================ ======== ======== ======== ======== ======== ========= ==========
 
 Slacks are in ps. "n/r" marks a figure that the run did not record. Run
@@ -44,3 +50,5 @@ so they name no commit. Their records give the settings that differed.
 - ``r02_first_placements.rst``: outline resizing, the engine's macro on the
   core edge, the scan port clock and the constraints lost in the scan swap.
 - ``r03_placement.rst``: every level placed from the committed flow.
+- ``r04_clock_tree_and_routing.rst``: clock trees to the divided window,
+  routing and GDS, the SRAM clock leaves and the top's fronthaul miss.

@@ -5,20 +5,25 @@ r04 Clock trees, routing and GDS
 1 Result
 ========
 
-Every level reached GDS with a clean detailed route. The partitions were
-routed first and their views written from the final databases, one corner a
-session. The top was then placed, routed and merged on those views. The
-table gives the final figures, read on the extracted databases. Setup is at
+Every level reached GDS. The partitions were routed first and their views
+written from the final databases, one corner a session. The top was then
+placed, routed and merged on those views. The table gives the final figures
+of the flow at commit a8ebdb5, read on the extracted databases. Setup is at
 SS and hold at FF, both in the functional mode.
 
-========== ======== ======== ======== ========= ======== ===== ========= =====
-Level      WNS 893  WNS 930  TNS 893  hold FF   overflow DRC   cell area util
-           (ps)     (ps)     (ps)     (ps)      (GRT)          (um2)     (%)
-========== ======== ======== ======== ========= ======== ===== ========= =====
-gde_slice  +1.3     +14.4    0        +8.9      0        0     4442.4    57.8
-gde_cal    +16.4    +53.4    0        +12.2     0        0     2894.2    60.1
-gde_top    +16.6    +35.7    0        +12.2     0        0     2618.3    77.0
-========== ======== ======== ======== ========= ======== ===== ========= =====
+========== ======== ======== ======== ========= ======== ========= =====
+Level      WNS 893  WNS 930  TNS 893  hold FF   overflow cell area util
+           (ps)     (ps)     (ps)     (ps)      (GRT)    (um2)     (%)
+========== ======== ======== ======== ========= ======== ========= =====
+gde_slice  +1.3     +14.4    0        +8.9      0        4442.4    57.8
+gde_cal    +25.9    +62.9    0        +11.9     0        2910.3    60.4
+gde_top    -60.3    -41.7    -66.1    +9.8      0        2591.2    77.0
+========== ======== ======== ======== ========= ======== ========= =====
+
+The top misses setup on one endpoint, ``fh_i[48]`` into ``u_slice3``, and is
+not closed (section 2.7). Its global route was refused by the judgement and
+routed past it by hand for these figures, so ``make final`` stops at the
+top's global route until the path is mended.
 
 The clock check on the final databases gave these insertion delays at SS,
 without derates.
@@ -28,35 +33,21 @@ Level      Group        Min     Max     Skew   Window     Result
                         (ps)    (ps)    (ps)   (ps)
 ========== ============ ======= ======= ====== ========== ======
 gde_slice  sinks        273.3   312.5   39.2   270..330   PASS
-gde_cal    sinks        290.8   321.4   30.6   270..330   PASS
-gde_top    partitions   233.7   253.8   20.1   225..265   PASS
-gde_top    registers    509.3   549.1   39.7   495..595   PASS
-gde_top    flat         507.0   566.3   59.3   495..595   PASS
+gde_cal    sinks        290.1   324.3   34.3   270..330   PASS
+gde_top    partitions   234.3   251.0   16.7   225..265   PASS
+gde_top    registers    520.7   553.6   32.9   495..595   PASS
+gde_top    flat         514.2   563.9   49.7   495..595   PASS
 ========== ============ ======= ======= ====== ========== ======
 
 The top's M8 straps land on every M5 strap of every partition with via
-stacks 10.8 um apart.
+stacks 10.8 um apart. The whole sign-off runs on these layouts are recorded
+in r05.
 
-The sign-off command was run on these layouts for the checks that read them
-alone. The table gives its verdicts and figures (setup at 930 ps, every
-mode and corner).
-
-========== ================================== ============ ============
-Level      Checks passed                      setup (ps)   hold (ps)
-========== ================================== ============ ============
-gde_slice  slack, clocks, electrical,         +10.3        +8.9
-           placement, macros, grid, routing,
-           drc
-gde_cal    slack, clocks, electrical,         +59.1        +11.8
-           placement, macros, grid, routing,
-           drc
-gde_top    slack, clocks, electrical,         +34.6        +11.4
-           placement, macros, grid, routing,
-           corners
-========== ================================== ============ ============
-
-Antenna is not applicable, since the kit has no antenna rules. Power, drop,
-LVS, the function checks and the top's DRC were not run here.
+On the working tree before the four-stage reset synchronizer and the
+ungated SRAM leaves, which names no commit, the top closed at +16.6 ps at 893 ps and +35.7 ps at
+930 ps with hold at +12.2 ps, and the sign-off command passed slack, clocks,
+electrical, placement, macros, grid and routing on all three levels and DRC
+on both partitions.
 
 2 Runs
 ======
@@ -132,6 +123,48 @@ gde_top    final     +16.6        +35.7        +12.2
 
 ``make final -j2`` from an empty build folder reproduced every figure above
 exactly, in about ten minutes.
+
+2.6 New reset synchronizer, ungated SRAM leaves and the top's via stacks
+-------------------------------------------------------------------------
+
+The RTL then took a four-stage reset synchronizer, and the SRAM clocks were
+limited to leaves with no clock gate above them. In the engine most
+registers sit behind clock gates, so the nearest ungated leaf stands higher
+in the tree, and its copy reached the SRAMs at 243 and 251 ps against 303 to
+322 ps for the registers. The routed tree read 235.7 to 322.0 ps and the
+check stopped the run. Pads now go in front of each SRAM's own buffer until
+it is within half a buffer of the registers' mean: the engine then read
+290.1 to 324.3 ps routed.
+
+On the new partition views the top's tree builder set the registers about
+335 ps behind the partition pins (265 before). Padded to 250 ps at the
+partition pins, the registers read 546.8 to 577.9 ps, and global route read
+-88.2 ps on the fronthaul inputs of slice 3, whose budget counts from the
+registers' mean arrival. The root now takes only what both groups lack, and
+the group that lags gets pads on its own branches, one beside each
+partition pin. A first try padded all five partition pins behind one buffer
+and added 75 ps at once.
+
+A partial DRC run of the top (27 of 128 windows) showed M6.W.2 markers,
+M6 wider than 0.64 um, at every via stack from M5 to M8: the stack's M6 pads
+were 1.54 um tall under a 1.6 um strap. At most six rows of cuts give pads
+of 0.44 um.
+
+2.7 Where the top stands
+------------------------
+
+With the registers aimed at 550 ps on the estimate, global route read -11.4
+ps, but the routed registers came to 491.0 to 522.6 ps, 4 ps early for the
+window: the routed register tree was 28 ps faster than the estimate. Aimed
+at 570 ps, the windows hold on the final database (partition pins 234.3 to
+251.0 ps, registers 520.7 to 553.6 ps, flat 514.2 to 563.9 ps), but global
+route read -88.2 ps on ``fh_i[48]`` into slice 3 and the judgement stopped
+the run. Routed past it by hand, the final database reads -60.3 ps at 893 ps
+and -41.7 ps at 930 ps on that one endpoint (TNS equal to WNS), with hold at
++9.8 ps. The path crosses the die through 13 repeaters (300 ps), against the
+top's quarter of the period, and the new slice view's setup at that pin is
+152 ps where the earlier one gave 133 ps. The top is not closed on the
+current RTL.
 
 3 Notes
 =======
