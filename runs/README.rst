@@ -52,3 +52,5 @@ so they name no commit. Their records give the settings that differed.
 - ``r03_placement.rst``: every level placed from the committed flow.
 - ``r04_clock_tree_and_routing.rst``: clock trees to the divided window,
   routing and GDS, the SRAM clock leaves and the top's fronthaul miss.
+- ``r05_signoff.rst``: whole sign-off runs of every level on the r04
+  layouts.
