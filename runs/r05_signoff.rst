@@ -14,7 +14,8 @@ Level       Passed   Failed                                        Verdict
 =========== ======== ============================================= ===============
 gde_slice   26       ir, record                                    SIGNOFF FAIL
 gde_cal     25       gatesim, ir, record                           SIGNOFF FAIL
-gde_top     TOP_PASSED TOP_FAILED                                  TOP_VERDICT
+gde_top     23       slack, crossings; drc, mutants, levels and    not finished
+                     record had not ended when the record was made
 =========== ======== ============================================= ===============
 
 Every failed item stands in ``signoff/pending`` with its figure. The main
@@ -29,6 +30,9 @@ gde_slice   +10.3      +8.9      25.7      4,442.4      123,920
 gde_cal     +67.9      +11.5     12.8      2,910.3      82,109
 gde_top     -47.0      n/r       n/r       2,591.2      n/r
 =========== ========== ========= ========= ============ ===========
+
+The top's static drop passed, but fed over its 36 M9 pin shapes rather than
+from bump sites, so it says little yet.
 
 2 Failures
 ==========
