@@ -53,10 +53,22 @@ set outside [at_mean_arrival dfe_clk]
 # Streams
 # ============================================================================
 
-# fronthaul in, west edge, and iFFT samples in, north edge
-set stream_inputs [get_ports {fh_* ifft_in_*}]
-set_input_delay {*}$outside -max [expr {0.75 * $dfe_period}] $stream_inputs
-set_input_delay {*}$outside -min 0 $stream_inputs
+# fronthaul in, west edge
+# The lane to slice 3 crosses the die through about 280 ps of repeaters, so
+# the slice keeps 17% of the period for its pin-to-register path. Hold
+# buffers would not fit in that, so the top delays every lane by at least 6%
+# of the period, which its long lanes give by their wires alone.
+set fronthaul [get_ports {fh_*}]
+set_input_delay {*}$outside -max [expr {0.83 * $dfe_period}] $fronthaul
+set_input_delay {*}$outside -min [expr {0.06 * $dfe_period}] $fronthaul
+
+# iFFT samples in, north edge
+# The top's lane from the die's north pins is a few um long, so the top
+# delays it by at least 3% of the period in place of the slice's own hold
+# buffers, which crowd the pins between the two macros.
+set ifft_inputs [get_ports {ifft_in_*}]
+set_input_delay {*}$outside -max [expr {0.75 * $dfe_period}] $ifft_inputs
+set_input_delay {*}$outside -min [expr {0.03 * $dfe_period}] $ifft_inputs
 
 # rotated subcarriers out, north edge, and delayed samples out, east edge
 set stream_outputs [get_ports {ifft_out_* cfr_*}]

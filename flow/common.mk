@@ -60,10 +60,10 @@ export SETUP_SLACK_MARGIN     = 0
 
 # A partition's sinks sit 270 to 330 ps behind its clock pin at SS. The
 # tree builder gives about 200, and post_cts.tcl pads the root up to the
-# window's centre. The aim lies 10 ps above the centre because the routed,
-# extracted tree came out 10 to 15 ps faster than the estimate at the tree.
+# window's centre. The aim lies 15 ps above the centre because the routed,
+# extracted tree came out 10 to 18 ps faster than the estimate at the tree.
 export GDE_CLOCK_SINKS     ?= registers
-export GDE_CLOCK_TARGET_PS ?= 310
+export GDE_CLOCK_TARGET_PS ?= 315
 export GDE_CLOCK_PAD_CELL  ?= BUFx4_ASAP7_75t_L
 
 # ============================================================================

@@ -16,8 +16,11 @@ write_verilog ${level}_$name.v
 # Scan chains, in order, for the floorplan check
 # ============================================================================
 
-# The next scan input, output port or partition pin behind a net, through
-# the buffers and inverters that placement and repair put on the way.
+# The next scan input, scan output port or partition scan pin behind a net,
+# through the buffers and inverters that placement and repair put on the
+# way. A flop's output also feeds its function, and the hold buffers of the
+# shift path can put its next scan input behind a functional output port, so
+# only scan ports end a chain.
 proc next_in_chain {net} {
   set seen {}
   set nets [list $net]
@@ -28,7 +31,7 @@ proc next_in_chain {net} {
     }
     dict set seen [$net getId] 1
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
         return [list port [$bterm getName]]
       }
     }

@@ -32,3 +32,16 @@ add_pdn_connect -grid core -layers {M2 M5}
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
   -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid macros -layers {M4 M5}
+
+# ============================================================================
+# Pin faces
+# ============================================================================
+
+# The keep-outs in front of the macros' pins are made here, once the tap
+# cells at the row ends stand, so that they can stay outside.
+source $::env(GDE_ROOT)/flow/util.tcl
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    pin_face_keepout $inst
+  }
+}

@@ -65,6 +65,34 @@ foreach net [$block getNets] {
 # A macro's clock pins load a leaf heavily, so each macro gets a buffer of
 # its own, a copy of the nearest leaf's driver on that driver's input net.
 # Its pins then sit at the depth of the registers around it.
+
+# The copy draws the largest current of any cell, and at the macro's pins it
+# sat at the far end of rails that stop at the macro, where the static drop
+# was worst. It stands under the nearest supply strap outside the halo.
+proc strap_beside {macro px} {
+  set box [$macro getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set halo [expr {round(2.0 * $dbu)}]
+  set best ""
+  foreach swire [[[ord::get_db_block] findNet VDD] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} {
+        continue
+      }
+      set x [expr {([$wire xMin] + [$wire xMax]) / 2}]
+      if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo} {
+        continue
+      }
+      if {$best eq "" || abs($x - $px) < abs($best - $px)} {
+        set best $x
+      }
+    }
+  }
+  if {$best eq ""} {
+    return $px
+  }
+  return $best
+}
 set macro_pins [dict create]
 set ::gde_macro_buffers {}
 foreach iterm $::gde_macro_clocks {
@@ -95,8 +123,9 @@ dict for {inst iterms} $macro_pins {
     lappend names "[$inst getName]/[[$iterm getMTerm] getName]"
   }
   set dbu [$block getDbUnitsPerMicron]
+  set sx [strap_beside $inst $px]
   set buffer [insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins [get_pins $names] \
-    -location [list [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]] \
+    -location [list [expr {$sx / double($dbu)}] [expr {$py / double($dbu)}]] \
     -buffer_name clock_macro -net_name clock_macro]
   lappend ::gde_macro_buffers [list $buffer [lindex $names 0]]
   puts "post_cts: [join $names { }] on a copy of [$driver getName], fed by [$feed getName]"
@@ -208,6 +237,20 @@ proc register_mean {} {
   mean $times
 }
 
+# A copy that lands late for its SRAM moves up the tree, one buffer of the
+# leaf's own branch at a time, so that pads can bring it back to the mean.
+proc feeding_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set input [[$iterm getInst] findITerm A]
+      if {$input ne "NULL" && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        return [$input getNet]
+      }
+    }
+  }
+  return "NULL"
+}
+
 foreach entry $::gde_macro_buffers {
   lassign $entry buffer pin
   set location [list {*}[lmap value [inst_centre $buffer] {expr {$value / double($dbu)}}]]
@@ -215,7 +258,21 @@ foreach entry $::gde_macro_buffers {
   estimate_parasitics -placement
   set aim [register_mean]
   set arrival [get_property [get_pins $pin] arrival_max_rise]
-  set step 0.0
+  set input [$buffer findITerm A]
+  while {$arrival > $aim + 5.0} {
+    set upper [feeding_net [$input getNet]]
+    if {$upper eq "NULL" || ![ungated $upper]} {
+      break
+    }
+    $input disconnect
+    $input connect $upper
+    estimate_parasitics -placement
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    puts [format "post_cts: %s moved up to %s, at %.1f ps" $pin [$upper getName] $arrival]
+  }
+  # one pad's delay as the root padding measured it, so that a pad goes in
+  # only where it lands nearer the aim
+  set step [expr {$::gde_pad_step > 0 ? $::gde_pad_step : 24.0}]
   while {$arrival + $step / 2 < $aim && [llength $pads] < 6} {
     lappend pads [insert_buffer -buffer_cell $::env(GDE_CLOCK_PAD_CELL) \
       -load_pins [get_pins [$buffer getName]/A] -location $location -buffer_name clock_pad -net_name clock_pad]
@@ -352,10 +409,11 @@ unset -nocomplain ::gde_reach
 # ============================================================================
 
 # The SDC's port delays count from the registers' mean clock arrival, which
-# only a built tree gives, so it is read again here.
+# only a built tree with its wires gives, so it is read again here after the
+# estimate.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(GDE_SDC)
-estimate_parasitics -placement
 
 # ============================================================================
 # Repair

@@ -18,22 +18,26 @@ source_wire_rc $level
 # Parasitics by stage
 # ============================================================================
 
+# The SDC takes its port budgets from the registers' mean clock arrival at
+# the time it is read, so the wires are annotated first.
 proc time_functional {level period} {
   global gde_mode dfe_period stage
+  if {![info exists ::gde_annotated]} {
+    if {[string match 5_1_grt* $stage]} {
+      estimate_parasitics -global_routing
+    } elseif {[string match 4_* $stage]} {
+      set_wire_rc -clock -layer M5
+      estimate_parasitics -placement
+    } else {
+      read_extracted report_${stage}_$::corner
+    }
+    set ::gde_annotated 1
+  }
   set gde_mode func
   set dfe_period $period
   set ::clock_tree_built 1
   read_sdc $::env(GDE_ROOT)/constraints/$level.sdc
   set_propagated_clock [all_clocks]
-  if {[string match 5_1_grt* $stage]} {
-    estimate_parasitics -global_routing
-  } elseif {[string match 4_* $stage]} {
-    set_wire_rc -clock -layer M5
-    estimate_parasitics -placement
-  } elseif {![info exists ::gde_extracted]} {
-    read_extracted report_${stage}_$::corner
-    set ::gde_extracted 1
-  }
 }
 
 set lines {}

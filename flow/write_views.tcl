@@ -25,11 +25,12 @@ if {$stage eq "3_place"} {
   read_sdc $::env(GDE_ROOT)/constraints/$level.sdc
   estimate_parasitics -placement
 } else {
-  # the routed tree, extracted, so that the view carries its delay
+  # the routed tree, extracted before the SDC takes its mean arrival, so
+  # that the view carries its delay
+  read_extracted views_$corner
   set ::clock_tree_built 1
   read_sdc $::env(GDE_ROOT)/constraints/$level.sdc
   set_propagated_clock [all_clocks]
-  read_extracted views_$corner
 }
 
 write_timing_model -library_name ${level}_$view ${level}_$view.lib

@@ -124,8 +124,10 @@ def read_def(path):
     nets = {}
     for entry in sections(text, "NETS"):
         name = entry.split()[1]
+        # connections come before the first option; routed wires follow it
+        connections = entry.split(" + ")[0]
         nets[name.replace("\\", "")] = [(inst.replace("\\", ""), pin)
-                                        for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)]
+                                        for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)]
     design["nets"] = nets
 
     layers = set()
@@ -169,7 +171,7 @@ def side_of(pin, die):
     return min(distances, key=distances.get)
 
 
-def check_utilization(design, sizes, settings, level, findings):
+def check_utilization(design, sizes, settings, routed, findings):
     core = core_of(design)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = 0.0
@@ -182,9 +184,16 @@ def check_utilization(design, sizes, settings, level, findings):
     utilization = 100.0 * used / core_area
     print(f"utilization {utilization:.1f}%")
     target = settings.get("GDE_UTILIZATION")
-    if target:
+    if not target:
+        return
+    # The target holds on the routed database. Before the tree and hold
+    # repair, which add several points, the placed cells may only lie under it.
+    if routed:
         findings.check(abs(utilization - float(target)) <= UTILIZATION_SLACK,
                        f"utilization {utilization:.1f}% is not within {UTILIZATION_SLACK} of {target}%")
+    else:
+        findings.check(utilization <= float(target) + UTILIZATION_SLACK,
+                       f"utilization {utilization:.1f}% is above {target}% by more than {UTILIZATION_SLACK}")
 
 
 def check_macros(design, sizes, level, findings):
@@ -376,8 +385,8 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--scan", required=True)
     parser.add_argument("--lef", nargs="*", default=[], help="further LEF files, such as partitions'")
-    parser.add_argument("--stage", choices=["gp", "placed"], default="placed",
-                        help="gp: after global placement, before legalization")
+    parser.add_argument("--stage", choices=["gp", "placed", "final"], default="placed",
+                        help="gp: after global placement, before legalization; final: routed")
     args = parser.parse_args()
 
     settings = read_config(args.config)
@@ -387,9 +396,9 @@ def main():
     design = read_def(args.def_file)
     findings = Findings()
 
-    check_utilization(design, sizes, settings, args.level, findings)
+    check_utilization(design, sizes, settings, args.stage == "final", findings)
     blocks = check_macros(design, sizes, args.level, findings)
-    check_keepouts(design, sizes, blocks, args.stage == "placed", findings)
+    check_keepouts(design, sizes, blocks, args.stage != "gp", findings)
     check_pins(design, args.level, findings)
     if args.level == "gde_top":
         check_columns(design, sizes, findings)

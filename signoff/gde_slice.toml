@@ -42,10 +42,15 @@ reason = "the scan flops are swapped in after the floorplan and stitched by loca
 # Port budgets, split from the top's (specification, section 11)
 # ============================================================================
 
-# fronthaul and iFFT samples in
+# fronthaul in
 [[timing.port]]
-name      = ["fh_*", "ifft_in_*"]
-input_pct = [0.0, 75.0]
+name      = ["fh_*"]
+input_pct = [6.0, 83.0]
+
+# iFFT samples in
+[[timing.port]]
+name      = ["ifft_in_*"]
+input_pct = [3.0, 75.0]
 
 # rotated subcarriers and delayed samples out
 [[timing.port]]

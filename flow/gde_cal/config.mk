@@ -14,11 +14,12 @@ include $(GDE_ROOT)/flow/common.mk
 # ============================================================================
 
 # The engine stands at the south of the centre column, with the top's own
-# logic above it. Its outline follows from the first synthesis.
-export DIE_AREA  = 0 0 75.06 78.3
-export CORE_AREA = 1.08 1.08 73.98 77.22
+# logic above it. Its core holds the first full pass's routed cells and
+# macros at 54%.
+export DIE_AREA  = 0 0 78.192 83.7
+export CORE_AREA = 1.08 1.08 77.112 82.62
 
-# placed cells and macros over the core
+# routed cells and macros over the core
 export GDE_UTILIZATION = 54
 
 export MACRO_PLACEMENT_TCL  = $(GDE_ROOT)/flow/gde_cal/macros.tcl
@@ -40,4 +41,6 @@ export GDE_SCAN_CHAINS = 0:dfe_clk 1:dfe_clk 2:dfe_clk 3:dfe_clk
 # Placement
 # ============================================================================
 
-export PLACE_DENSITY = 0.62
+# The placed cells fill about 48% of the core before the tree and hold
+# repair, so the density stays a little above that.
+export PLACE_DENSITY = 0.55

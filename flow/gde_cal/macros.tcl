@@ -14,8 +14,9 @@ lassign [core_edges] core_left core_bottom core_right core_top
 # loopback sample. Its pins lie on its west side, so it is mirrored to face
 # the logic.
 set tone_table [find_macro *u_tone_table*]
+lassign [master_size $tone_table] width height
 place_macro -macro_name [$tone_table getName] \
-  -location [list $core_left $core_bottom] \
+  -location [list [pins_between_tracks $core_left $width east] $core_bottom] \
   -orientation MY
 
 # ============================================================================
@@ -27,7 +28,7 @@ place_macro -macro_name [$tone_table getName] \
 set track_state [find_macro *u_track_state*]
 lassign [master_size $track_state] width height
 place_macro -macro_name [$track_state getName] \
-  -location [list [expr {$core_right - $width}] [grid_below [expr {$core_top - $height}]]] \
+  -location [list [pins_between_tracks [expr {$core_right - $width}] $width west] [grid_below [expr {$core_top - $height}]]] \
   -orientation R0
 
 foreach macro [list $tone_table $track_state] {

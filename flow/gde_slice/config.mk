@@ -14,12 +14,12 @@ include $(GDE_ROOT)/flow/common.mk
 # Floorplan
 # ============================================================================
 
-# The slice spans the top's height less its two edge channels, and its width
-# follows from the first synthesis.
-export DIE_AREA  = 0 0 66.69 139.32
-export CORE_AREA = 1.08 1.08 65.61 138.24
+# The slice spans the top's height less its two edge channels. Its core holds
+# the first full pass's routed cells and macros at 53%.
+export DIE_AREA  = 0 0 69.876 144.72
+export CORE_AREA = 1.08 1.08 68.796 143.64
 
-# placed cells and macros over the core
+# routed cells and macros over the core
 export GDE_UTILIZATION = 53
 
 export MACRO_PLACEMENT_TCL  = $(GDE_ROOT)/flow/gde_slice/macros.tcl
@@ -41,4 +41,6 @@ export GDE_SCAN_CHAINS = 0:dfe_clk 1:dfe_clk 2:dfe_clk 3:dfe_clk
 # Placement
 # ============================================================================
 
-export PLACE_DENSITY = 0.62
+# The placed cells fill about 48% of the core before the tree and hold
+# repair, so the density stays a little above that.
+export PLACE_DENSITY = 0.57

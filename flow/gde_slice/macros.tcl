@@ -15,7 +15,7 @@ lassign [core_edges] core_left core_bottom core_right core_top
 set sine_table [find_macro *u_sine_table*]
 lassign [master_size $sine_table] width height
 place_macro -macro_name [$sine_table getName] \
-  -location [list $core_left [grid_below [expr {$core_top - $height}]]] \
+  -location [list [pins_between_tracks $core_left $width east] [grid_below [expr {$core_top - $height}]]] \
   -orientation MY
 
 # ============================================================================
@@ -27,7 +27,7 @@ place_macro -macro_name [$sine_table getName] \
 set delay_line [find_macro *u_delay_line*]
 lassign [master_size $delay_line] width height
 place_macro -macro_name [$delay_line getName] \
-  -location [list [expr {$core_right - $width}] [grid_below [expr {$core_top - $height}]]] \
+  -location [list [pins_between_tracks [expr {$core_right - $width}] $width west] [grid_below [expr {$core_top - $height}]]] \
   -orientation R0
 
 foreach macro [list $sine_table $delay_line] {

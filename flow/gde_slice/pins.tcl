@@ -4,11 +4,15 @@
 
 source $::env(GDE_ROOT)/flow/util.tcl
 
-# fronthaul in
-set_io_pin_constraint -region left:* -pin_names [port_names {fh_*}]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+
+# fronthaul in, on the west edge just south of the sine table, where the
+# rotator and the input registers stand
+set table_south [expr {[[[find_macro *u_sine_table*] getBBox] yMin] / double($dbu)}]
+set_io_pin_constraint -region [format "left:%.3f-%.3f" [expr {$table_south - 14}] [expr {$table_south - 2}]] \
+  -pin_names [port_names {fh_*}]
 
 # iFFT out and in, over the logic between the two macros
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set west [expr {[[[find_macro *u_sine_table*] getBBox] xMax] / double($dbu) + 2}]
 set east [expr {[[[find_macro *u_delay_line*] getBBox] xMin] / double($dbu) - 2}]
 set_io_pin_constraint -region [format "top:%.3f-%.3f" $west $east] \

@@ -31,8 +31,8 @@ include $(GDE_ROOT)/flow/common.mk
 
 # Five columns of 8.1 um channels: slice 0, slice 1, the centre column with
 # the engine at the south, slice 2 and slice 3.
-export DIE_AREA  = 0 0 390.42 155.52
-export CORE_AREA = 1.08 1.08 389.34 154.44
+export DIE_AREA  = 0 0 406.296 160.92
+export CORE_AREA = 1.08 1.08 405.216 159.84
 
 export GDE_CHANNEL = 8.1
 
