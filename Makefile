@@ -286,6 +286,9 @@ check-clock-bad: $(OUT)/gde_slice/gde_slice_final.def
 check-floorplan-bad:
 	! $(PYTHON) scripts/check_floorplan.py --level gde_slice --def tests/cases/gde_slice_bad.def \
 	  --config flow/gde_slice/config.mk --scan tests/cases/gde_slice_bad_chains.txt
+	! $(PYTHON) scripts/check_floorplan.py --level gde_slice --stage final --def tests/cases/gde_slice_bad.def \
+	  --config flow/gde_slice/config.mk --scan tests/cases/gde_slice_bad_chains.txt > $(OUT)/check_floorplan_bad.txt
+	grep "FAULT utilization" $(OUT)/check_floorplan_bad.txt
 
 # Scan shift through every chain of every level, on the netlists of STAGE.
 # The deliberate cut must fail on the chain that holds it and on no other.
@@ -295,6 +298,44 @@ check-scan:
 
 check-scan-bad:
 	THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/check_scan.py --build $(OUT) --stage $(STAGE) --bad
+
+# ============================================================================
+# Supply points
+# ============================================================================
+
+# Each partition's drop is computed with its supply fed only where the top's
+# via stacks land on its M5 straps, and the top's from its bump array. Both
+# are read off the top's final layout into committed files.
+.PHONY: supply-points
+supply-points: $(OUT)/gde_top/gde_top_final.def
+	$(PYTHON) scripts/supply_points.py --def $< --partition gde_slice \
+	  --lef $(OUT)/gde_slice/gde_slice.lef --out signoff/gde_slice_landings.toml
+	$(PYTHON) scripts/supply_points.py --def $< --partition gde_cal \
+	  --lef $(OUT)/gde_cal/gde_cal.lef --out signoff/gde_cal_landings.toml
+	$(PYTHON) scripts/supply_points.py --def $< --out signoff/gde_top_bumps.toml
+
+# ============================================================================
+# Whole sign-off
+# ============================================================================
+
+# Every level to GDS, the sign-off command on each with its figures recorded,
+# then the project's own checks on the final layouts. A failing step does not
+# stop the others, and the target fails at the end if any step failed.
+SIGNOFF_STEPS = $(addprefix signoff-,$(LEVELS)) check-floorplan check-vt check-scan flat-timing
+
+.PHONY: signoff $(addprefix signoff-,$(LEVELS))
+signoff:
+	$(MAKE) final
+	$(MAKE) supply-points
+	failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) $$step STAGE=final || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+
+$(addprefix signoff-,$(LEVELS)): signoff-%:
+	signoff run signoff/$*.toml -D build=$(OUT) -j $(THREADS) --record --out $(OUT)/signoff/$* \
+	  2>&1 | tee $(OUT)/signoff_$*.log
 
 # ============================================================================
 # CI
