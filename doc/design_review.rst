@@ -79,16 +79,16 @@ S7    An estimate that leaves between the fd     serious   the fd commit also go
       and td commits stays dirty, but the td               ``cfg_fd_commit``; the td commit ends the      the commits, a void window after the td commit
       commit ends its pending state, so the                pending state only of antennas that the fd     and the loop delay, a valid one after the
       next window counts the residual twice                commit took (6.1, 6.3, 7.4)                    next pair
-S8    The fronthaul lane of slice 3 crosses the  serious   none yet: a register stage on every fronthaul the top's sign-off slack check (run r05)
-      die through 13 repeaters (300 ps) and                lane in the top's channels (8 to 9 cycles,
-      misses setup by 47 ps at 930 ps, since the           still equal on every lane) or pins beside the
-      slice keeps 75% of the period and its                sine table with a new budget split
-      fronthaul pins sit in the south half of
+S8    The fronthaul lane of slice 3 crosses the  serious   the slice's fronthaul pins stand beside its   the top's sign-off slack check and flat
+      die through 13 repeaters (300 ps) and                input registers south of the sine table, and  timing (run r06)
+      misses setup by 47 ps at 930 ps, since the           its budget is 83% with at least 6% delay from
+      slice keeps 75% of the period and its                the top, so the slice needs no hold buffers
+      fronthaul pins sit in the south half of              on these inputs (11)
       its west edge
-S9    The reset synchronizer's output reaches    moderate  none yet: a plain register stage after the    the top's sign-off crossings check (run r05)
-      the synchronous reset logic of every                 synchronizer, so that the assertion is
-      partition as it asserts, asynchronously,             synchronous, with the specification and the
-      so a flip-flop can go metastable on the              bench moved to its later assertion
+S9    The reset synchronizer's output reaches    moderate  three synchronizer stages and a plain         bench run ``resets``: transfers in flight
+      the synchronous reset logic of every                 register that drives every partition's reset  leave on F1 and none on F2, an access after
+      partition as it asserts, asynchronously,             pin, so the reset acts on F2 after the fall   a ``test_mode`` pulse is served; the top's
+      so a flip-flop can go metastable on the              and still releases for E5 (3.2, 3.3)          sign-off crossings check
       assertion edge
 ===== ========================================== ========= ============================================= ==============================================
 
@@ -136,5 +136,6 @@ S5    passed, bench runs ``calibration`` and ``registers``
 S6    passed in run r04, each level inside its part of the window
 S7    passed, bench run ``calibration``; the same run fails without ``cfg_fd_commit``
 S8    open, signoff/pending
-S9    open, signoff/pending
+S9    fixed, bench runs ``resets`` pass and fail with the reset acting on F1; the
+      top's sign-off crossings check has not been rerun on a netlist since the fix
 ===== ===========================================================================

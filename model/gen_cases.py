@@ -516,6 +516,24 @@ def calibration():
         case.read_store(3)
         case.commit()
 
+    # Antenna 15 keeps its d_int across an integer only if the d_int last
+    # issued to it survives the estimate of another antenna in between.
+    case.comment("hysteresis held across another antenna's estimate")
+    case.write_set(15, start_set)
+    case.commit()
+    channel.delay[15], channel.phase[15] = 2.1, 0.05
+    assert measure(case, channel, 15).void == 0
+    case.commit()
+    issued = case.top.engine.last_d_int[15]
+    assert measure(case, channel, 3).void == 0
+    case.commit()
+    channel.delay[15] -= 0.4
+    assert measure(case, channel, 15).void == 0
+    whole = ((case.top.engine.delay_state[15] + 1) >> 1) >> 15
+    assert case.top.engine.last_d_int[15] == issued != whole, (issued, whole)
+    case.read_store(15)
+    case.commit()
+
     case.drain(16)
     return case
 

@@ -12,21 +12,33 @@ module gde_reset_ctrl (
   output logic apb_dfe_ready
 );
 
+  logic dfe_sync_n;
+  logic dfe_reset_q;
   logic apb_view_n;
   logic apb_view_stage1;
   logic apb_view_stage2;
 
   // dfe_clk domain
-  // Four stages release every partition and the top's own logic on the same
-  // edge, and the assertion reaches them at once from the stages' clear.
+  // The synchronizer's output falls with the pin through its clear, so a
+  // plain register follows it: the partitions' reset pins and the store's
+  // clock-gate enables then see only a register. Three stages and the
+  // register release every partition and the top's own logic on the fourth
+  // edge, and the assertion reaches them on the second.
   gde_reset_sync #(
-    .STAGES(4)
+    .STAGES(3)
   ) u_dfe_sync (
     .clk      (dfe_clk),
     .rst_n_in (dfe_rst_n),
     .test_mode(test_mode),
-    .rst_n_out(dfe_reset_n)
+    .rst_n_out(dfe_sync_n)
   );
+
+  always_ff @(posedge dfe_clk) begin
+    dfe_reset_q <= dfe_sync_n;
+  end
+
+  // scan needs the reset under pin control
+  assign dfe_reset_n = test_mode ? dfe_rst_n : dfe_reset_q;
 
   // apb_clk domain
   gde_reset_sync u_apb_sync (

@@ -363,9 +363,13 @@ module gde_xprop_tb #(
     fall_ns   = $realtime;
     apb_acted = 1'b0;
 
-    // Each output is judged from the first rising edge of its clock after
-    // the fall, at which the synchronous resets act.
+    // Each output is judged from the edge of its clock at which the
+    // synchronous resets act: the first after the fall in a partition, the
+    // second at the top, where a register follows the reset synchronizer.
     @(posedge dfe_clk);
+    if (IS_TOP) begin
+      @(posedge dfe_clk);
+    end
     #0.1;
     checking = 1'b1;
     if (IS_TOP) begin
