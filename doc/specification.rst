@@ -70,13 +70,18 @@ typical only.
 
 ``dfe_rst_n`` and ``apb_rst_n`` are active low and asynchronous at the top's
 pins. Each is synchronized once, by a reset synchronizer that asserts at once
-and releases on its last stage's edge. The ``dfe_clk`` synchronizer has four
-stages, and its output drives the ``dfe_rst_n`` pin of every partition and
-the top's own ``dfe_clk`` logic directly, so that every lane leaves reset on
-the same edge. The ``apb_clk`` synchronizer has two stages. ``test_mode``
-bypasses both. A partition's ``dfe_rst_n`` is synchronous, and every
-flip-flop except those of the reset synchronizers has a synchronous reset or
-none.
+and releases on its last stage's edge. The ``dfe_clk`` synchronizer has three
+stages and is followed by one register without reset. That register drives
+the ``dfe_rst_n`` pin of every partition and the top's own ``dfe_clk`` logic,
+so that every lane leaves reset on the same edge and no partition pin or
+clock-gate enable sees the stages' asynchronous clear. The reset therefore
+acts on the second rising edge of ``dfe_clk`` after ``dfe_rst_n`` falls
+(section 3.3). The ``apb_clk`` synchronizer has two stages. ``test_mode``
+bypasses both synchronizers and the register. It may change only while
+``dfe_rst_n`` is low or four or more ``dfe_clk`` edges after it rose, so that
+the register holds the synchronizer's value when the bypass ends. A partition's ``dfe_rst_n`` is
+synchronous, and every flip-flop except those of the reset synchronizers has
+a synchronous reset or none.
 
 The table gives each reset's minimum length and its effect.
 
@@ -103,10 +108,15 @@ together, in any order and at any time.
 With ``test_mode`` at 1, ``dfe_rst_n`` low over a single ``dfe_clk`` edge is a
 complete ``dfe_clk`` reset. It clears every ``dfe_clk`` register that has a
 reset on that edge, and no stream transfer taken before it leaves the block.
+The APB side then samples ``dfe_rst_n`` through its two ``apb_clk`` registers
+alone, so a pulse that spans no rising edge of ``apb_clk`` is not seen there,
+and an access that starts after it is served.
 
 From any start state, every control output of a level is 0 or 1 from the
 first rising edge of its clock after the level's resets have fallen, and
-stays so after their release. Control outputs are all outputs except the
+stays so after their release. At the top the ``dfe_clk`` outputs follow the
+register after the synchronizer, so there the rule holds from the second
+rising edge of ``dfe_clk``. Control outputs are all outputs except the
 stream data (``*_i``, ``*_q``), ``est_d_int``, ``est_mu``, ``est_ramp``,
 ``est_start``, ``sts_delay``, ``sts_phase`` and ``apb_prdata``.
 
@@ -118,6 +128,12 @@ the top's pin. The partitions leave reset so that a stream transfer is first
 accepted on edge E5. A transfer presented on E4 or earlier is dropped without
 a trace. In silicon the synchronizer can add one edge, so a source must wait
 until E6. The same count holds on every lane and both paths.
+
+Let F1 be the first rising edge of ``dfe_clk`` after ``dfe_rst_n`` falls at
+the top's pin. The reset acts on F2. Transfers in flight may still leave on
+F1, in order and with their data, and from F2 every ``*_valid`` output is low
+and the data outputs read 0. A transfer presented on F1 or later is dropped.
+With ``test_mode`` at 1 the reset acts on F1.
 
 On the APB side the first access whose setup phase starts two ``apb_clk``
 edges after ``apb_rst_n`` rises is served. An access that starts while the
@@ -810,29 +826,33 @@ every other cell, and gave a slice core of 60 x 133 um, an engine core of
 standard-cell and macro area over the core area, without fill or decap,
 measured on the routed database.
 
-The outlines were resized from the first synthesis and placement. A slice
-places 4,019 um2 of cells and 632 um2 of macros, 8,850 um2 of core at 53%,
-and the engine 2,543 um2 and 419 um2, 5,550 um2 at 54%. At the first
-estimate's height of 133 um the centre column cannot hold the engine and the
-top's own cells (about 2,100 um2 placed) above it, so the slices grow to
-137 um of core height and the column to 73 um of width. Every partition has a
-core margin of 1.08 um, and every channel is 8.1 um wide. The die is then
-2.51 times as wide as tall. The table gives the outlines.
+The outlines were resized from the first synthesis and placement, and again
+from the first routed layouts (run r04), because the clock tree and hold
+repair add about 10% to the placed area. A routed slice holds 4,442 um2 of
+cells and 632 um2 of macros, which needs 9,654 um2 of core at 53%. The
+routed engine holds 2,910 um2 and 419 um2, which needs 6,200 um2 at 54%.
+Both grow by 5.4 um in height, so that the die stays about 2.5 times as wide
+as tall, and the rest goes into their width. The centre column then holds
+about 4,100 um2 above the engine for the top's own cells (about 2,600 um2
+routed). Every partition has a core margin of 1.08 um, and every channel is
+8.1 um wide. The die is 2.52 times as wide as tall. The table gives the
+outlines, which are fixed from RTL freeze on.
 
-=========== =================== ============ =============================
-Level       Core (um)           Utilization  Macros
-=========== =================== ============ =============================
-gde_slice   64.53 x 137.16      53%          sine table, delay line
-gde_cal     72.90 x 76.14       54%          tone table, state SRAM
-gde_top     390.42 x 155.52 die n/a          four slices, one engine
-=========== =================== ============ =============================
+=========== =================== ==================== ============ =========================
+Level       Core (um)           Die (um)             Utilization  Macros
+=========== =================== ==================== ============ =========================
+gde_slice   67.716 x 142.56     69.876 x 144.72      53%          sine table, delay line
+gde_cal     76.032 x 81.54      78.192 x 83.70       54%          tone table, state SRAM
+gde_top     404.136 x 158.76    406.296 x 160.92     n/a          four slices, one engine
+=========== =================== ==================== ============ =========================
 
 9.2 Inside the partitions
 -------------------------
 
 In a slice the sine table stands against the west edge in the north half,
-mirrored so that its pins face the logic, next to the fronthaul pins and the
-rotator. The delay line stands against the east edge in the north half, near
+mirrored so that its pins face the logic, next to the rotator. The fronthaul
+pins lie on the west edge from 2 to 14 um south of the table, beside the
+input registers. The delay line stands against the east edge in the north half, near
 the ``ifft_in_`` pins, with the Farrow filter south of it toward the CFR pins.
 Coefficient, control, clock, reset and scan pins lie on the south edge. In the
 engine the loopback pins lie on the south edge and ``cfg_``, ``tbl_``,
@@ -872,7 +892,10 @@ each partition's M5 straps by via stacks at most 10.8 um apart along each
 strap. Static IR drop is at most 2% of the supply per rail, shared as 0.5%
 inside a partition and 1.5% at the top. A partition's drop is computed with
 its supply fed only at the landing points, and the top is fed from a bump
-array modelled as source points on the M9 straps. Macro power is 6 mW for the
+array modelled as source points on the M9 straps. The bumps of each rail lie
+on a 50 um grid, the two rails alternating 25 um apart along rows 50 um
+apart, and each bump is taken as three points on every M9 strap of its rail
+under its 16 um pad. Both sets of points are read off the top's final layout. Macro power is 6 mW for the
 delay line, 4 mW for each 256x32 table and 2 mW for the state SRAM.
 
 11 Budgets
@@ -890,9 +913,21 @@ port is modelled as driven by ``BUFx4_ASAP7_75t_L`` and loaded with 10 fF.
 Each slice registers its stream inputs in the first stage and drives its
 stream outputs from registers. The fronthaul lane of slice 3 crosses about
 295 um of the die and the CFR lane of slice 0 the same, so the first split
-gives the slices input delays of 75% and output delays of 67% of the period
-and leaves the rest to the top's wires. The top placement confirms or moves
-this split.
+gave the slices input delays of 75% and output delays of 67% of the period
+and left the rest to the top's wires. The first routed top moved the split
+for the fronthaul. Its lane to slice 3 took 280 ps of repeaters against the
+top's 233 ps, while the slice spent about 140 ps between its pins and the
+input registers. The slice's fronthaul pins now stand beside its input
+registers and its budget is 83%. The slice's hold buffers on these inputs
+would not fit in the 17% that remains, because the on-chip variation of
+about 300 ps of clock tree costs the input paths some 25 ps of hold. The
+top therefore delays every fronthaul lane by at least 6% of the period (a
+minimum input delay at the slice). Its long lanes give that by their wires,
+and its short lanes to slices 0 and 1 get hold buffers where setup has
+hundreds of ps to spare. The ``ifft_in_`` lanes, a few um long from the
+die's north pins, are delayed by the top by at least 3% for the same
+reason, because the slice's hold buffers for them crowded its pins between
+the two macros.
 
 The other partition ports are registered on both sides of the boundary, the
 far side in the top's register file, coefficient store and two-stage
@@ -902,10 +937,11 @@ period. The engine's loopback inputs lie a few um from the top's south pins,
 and the top's 45% grows to 50% with its input buffer. The partitions' budgets
 are these, as shares of the period from the mean clock arrival.
 
-========= ======================================================== ===== ======
+========= ======================================================== ===== ====================
 Level     Ports                                                    Dir   Budget
-========= ======================================================== ===== ======
-slice     ``fh_``, ``ifft_in_``                                    in    75%
+========= ======================================================== ===== ====================
+slice     ``fh_``                                                  in    83%, at least 6%
+slice     ``ifft_in_``                                             in    75%, at least 3%
 slice     ``ifft_out_``, ``cfr_``                                  out   67%
 slice     ``coef_``, ``tbl_``, ``ctl_``                            in    50%
 slice     ``sts_``                                                 out   50%
@@ -913,7 +949,7 @@ engine    ``lb_``, ``cfg_``, ``tbl_``                              in    50%
 engine    ``est_``, ``sts_``                                       out   50%
 both      ``dfe_rst_n``, ``test_mode``, ``scan_en``, ``scan_in``   in    50%
 both      ``scan_out``                                             out   50%
-========= ======================================================== ===== ======
+========= ======================================================== ===== ====================
 
 The design is pipelined for 893 ps. Synthesis, placement, clock tree and
 repair work against 893 ps while the base is signed off at 930 ps, and every
