@@ -1,5 +1,5 @@
 # Calibration engine partition
-include = "signoff/gde_cal.limits.toml"
+include = ["signoff/gde_cal.limits.toml", "signoff/gde_cal_landings.toml"]
 design  = "designs/gde_cal.json"
 patience = 2
 

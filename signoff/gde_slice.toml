@@ -1,5 +1,5 @@
 # Panel slice partition
-include = "signoff/gde_slice.limits.toml"
+include = ["signoff/gde_slice.limits.toml", "signoff/gde_slice_landings.toml"]
 design  = "designs/gde_slice.json"
 patience = 2
 

@@ -1,5 +1,5 @@
 # Top level: own logic, four slices and the calibration engine
-include  = "signoff/gde_top.limits.toml"
+include  = ["signoff/gde_top.limits.toml", "signoff/gde_top_bumps.toml"]
 design   = "designs/gde_top.json"
 patience = 4
 

@@ -16,11 +16,11 @@ export GDE_SLOW_BLOCK_LIBS = $(GDE_OUT)/gde_slice/gde_slice_slow.lib $(GDE_OUT)/
 export GDE_FAST_BLOCK_LIBS = $(GDE_OUT)/gde_slice/gde_slice_fast.lib $(GDE_OUT)/gde_cal/gde_cal_fast.lib
 
 # The top's tree reaches each partition pin 225 to 265 ps after the top pin,
-# and its own registers 495 to 595 ps after it. The registers' aim lies
-# 25 ps above the window's centre because their routed tree came out 15 to
-# 28 ps faster than the estimate at the tree.
+# and its own registers 495 to 595 ps after it. Both aims lie above their
+# window's centre because the routed tree came out 12 to 28 ps faster than
+# the estimate at the tree.
 export GDE_CLOCK_SINKS              = partitions
-export GDE_CLOCK_TARGET_PS          = 250
+export GDE_CLOCK_TARGET_PS          = 262
 export GDE_CLOCK_REGISTER_TARGET_PS = 570
 
 include $(GDE_ROOT)/flow/common.mk
