@@ -77,10 +77,12 @@ so that every lane leaves reset on the same edge and no partition pin or
 clock-gate enable sees the stages' asynchronous clear. The reset therefore
 acts on the second rising edge of ``dfe_clk`` after ``dfe_rst_n`` falls
 (section 3.3). The ``apb_clk`` synchronizer has two stages. ``test_mode``
-bypasses both synchronizers and the register. It may change only while
-``dfe_rst_n`` is low or four or more ``dfe_clk`` edges after it rose, so that
-the register holds the synchronizer's value when the bypass ends. A partition's ``dfe_rst_n`` is
-synchronous, and every flip-flop except those of the reset synchronizers has
+bypasses both synchronizers. On the ``dfe_clk`` side the pin then asserts
+the reset at once through a gate after the register, and the release follows
+the register one edge after the pin rises. ``test_mode`` may change only
+while ``dfe_rst_n`` is low or four or more ``dfe_clk`` edges after it rose,
+so that the register holds the synchronizer's value when the bypass ends. A
+partition's ``dfe_rst_n`` is synchronous, and every flip-flop except those of the reset synchronizers has
 a synchronous reset or none.
 
 The table gives each reset's minimum length and its effect.

@@ -43,6 +43,7 @@ export POST_FLOORPLAN_TCL  = $(GDE_ROOT)/flow/scan_swap.tcl
 # ============================================================================
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(GDE_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(GDE_ROOT)/flow/port_buffers.tcl
 export POST_RESIZE_TCL               = $(GDE_ROOT)/flow/post_resize.tcl
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1

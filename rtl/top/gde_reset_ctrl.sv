@@ -37,8 +37,11 @@ module gde_reset_ctrl (
     dfe_reset_q <= dfe_sync_n;
   end
 
-  // scan needs the reset under pin control
-  assign dfe_reset_n = test_mode ? dfe_rst_n : dfe_reset_q;
+  // Scan needs the reset under pin control. A gate rather than a multiplexer,
+  // because synthesis mapped the multiplexer with a consensus term that kept
+  // the pin on the path while test_mode is 0. In test mode the pin asserts at
+  // once and the release follows the register by one edge.
+  assign dfe_reset_n = dfe_reset_q & (dfe_rst_n | ~test_mode);
 
   // apb_clk domain
   gde_reset_sync u_apb_sync (
