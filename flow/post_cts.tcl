@@ -401,6 +401,37 @@ if {$::env(GDE_CLOCK_SINKS) eq "partitions"} {
   puts "post_cts: [llength [register_branches]] register and [llength [partition_branches]] partition branches"
   pad_branches registers $::env(GDE_CLOCK_REGISTER_TARGET_PS) register_branches near_loads
   pad_branches partitions $::env(GDE_CLOCK_TARGET_PS) partition_branches near_loads
+
+  # The tree builder left the five partition pins up to 37 ps apart. Each pin
+  # that lies more than half a pad under the latest gets pads of its own
+  # beside it.
+  set block [ord::get_db_block]
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[partition_cell $inst]} {
+      lappend pins [get_pins [$inst getName]/dfe_clk]
+    }
+  }
+  estimate_parasitics -placement
+  set latest [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    set pads {}
+    while {$arrival + $::gde_pad_step / 2 < $latest && [llength $pads] < 3} {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set box [[$inst findITerm dfe_clk] getBBox]
+      set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}] \
+                         [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]]
+      lappend pads [insert_buffer -buffer_cell $::env(GDE_CLOCK_PAD_CELL) -load_pins $pin \
+        -location $location -buffer_name clock_pad -net_name clock_pad]
+      estimate_parasitics -placement
+      set arrival [get_property $pin arrival_max_rise]
+    }
+    if {[llength $pads]} {
+      set_dont_touch $pads
+    }
+    puts [format "post_cts: %s at %.1f ps after %d pads, latest %.1f ps" [get_full_name $pin] $arrival [llength $pads] $latest]
+  }
 }
 unset -nocomplain ::gde_reach
 
