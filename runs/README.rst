@@ -32,6 +32,8 @@ r04   n/a     gde_top   final            +35.7    0        +16.6    +12.2    0  
 r04   a8ebdb5 gde_slice final            +14.4    0        +1.3     +8.9     0        0         4,442.4
 r04   a8ebdb5 gde_cal   final            +62.9    0        +25.9    +11.9    0        0         2,910.3
 r04   a8ebdb5 gde_top   final            -41.7    -41.7    -60.3    +9.8     0        0         2,591.2
+r06   123fc1d gde_slice final            +10.3    0        +4.0     +12.3    0        0         4,435.0
+r06   123fc1d gde_cal   final            +66.7    0        +29.7    +11.2    0        0         2,876.5
 ===== ======= ========= ================ ======== ======== ======== ======== ======== ========= ==========
 
 Slacks are in ps. "n/r" marks a figure that the run did not record. Run
@@ -54,3 +56,6 @@ so they name no commit. Their records give the settings that differed.
   routing and GDS, the SRAM clock leaves and the top's fronthaul miss.
 - ``r05_signoff.rst``: whole sign-off runs of every level on the r04
   layouts.
+- ``r06_second_pass.rst``: cores sized for the routed utilization, the
+  fronthaul budget split, the reset crossing, and whole sign-off runs with
+  the supply fed at the top's landings and bumps.
