@@ -119,14 +119,14 @@ R11   passed, bench run ``resets``, E4 dropped and E5 accepted on every lane and
       path
 R12   passed, bench run ``calibration``
 R13   passed, runs r01 and r02, outlines in section 9 of the specification
-R14   passed on the routed levels of run r04: partitions 273 to 324 ps, top pin
-      to partition pins 234 to 251 ps, flat 514 to 564 ps
-      (``flow/check_clock.tcl``)
-R15   open: the top lands via stacks every 10.8 um, but the partitions' sign-off
-      drop is still computed from their M5 pins, and the slice misses 0.5% even
-      so (run r05)
-R16   reported in runs r03 and r04; the routed slice has +1.3 ps at 893 ps and
-      the top -60.3 ps
+R14   passed on the routed levels of run r06: slice 279 to 320 ps, engine 294
+      to 322 ps, top pin to partition pins 243 to 261 ps, flat 517 to 582 ps
+      (``flow/check_clock.tcl``, flat timing)
+R15   run, and failing: fed only at the top's landings, the partitions' drop
+      is 1.46% (slice) and 3.51% (engine) at the SRAMs' pins against 0.5%
+      (run r06)
+R16   reported in every run; in run r06 the flat design has +4.6 ps at 893 ps
+      with 431 endpoints under 40 ps
 S1    passed, bench run ``calibration``
 S2    passed, bench run ``calibration``
 S3    passed, bench run ``commits``
@@ -135,7 +135,7 @@ S4    passed, model unit test of a ramp-mode set against a time-domain set of th
 S5    passed, bench runs ``calibration`` and ``registers``
 S6    passed in run r04, each level inside its part of the window
 S7    passed, bench run ``calibration``; the same run fails without ``cfg_fd_commit``
-S8    open, signoff/pending
-S9    fixed, bench runs ``resets`` pass and fail with the reset acting on F1; the
-      top's sign-off crossings check has not been rerun on a netlist since the fix
+S8    passed in run r06: the top's sign-off setup +41.1 ps, flat +23.1 ps
+S9    passed: bench runs ``resets`` pass and fail with the reset acting on F1,
+      and the top's sign-off crossings check passes in run r06
 ===== ===========================================================================

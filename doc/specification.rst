@@ -838,7 +838,8 @@ as tall, and the rest goes into their width. The centre column then holds
 about 4,100 um2 above the engine for the top's own cells (about 2,600 um2
 routed). Every partition has a core margin of 1.08 um, and every channel is
 8.1 um wide. The die is 2.52 times as wide as tall. The table gives the
-outlines, which are fixed from RTL freeze on.
+outlines, which are fixed from RTL freeze on. The RTL was frozen at commit
+123fc1d, after the first full pass (run r06).
 
 =========== =================== ==================== ============ =========================
 Level       Core (um)           Die (um)             Utilization  Macros

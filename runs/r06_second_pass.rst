@@ -92,3 +92,79 @@ hold buffers), which were mended. ``make check-vt STAGE=final`` gives SLVT
 shares of 13.7%, 11.7% and 10.3%, and 13.1% over 148,687 cells of the whole.
 ``make check-scan STAGE=final`` shifts a pattern through all 32 chains of the
 final netlists.
+
+After the partitions, the top's partition pins were balanced by pads of their
+own (commit 41d48d4), because the tree builder had left them 33 ps apart on
+the new top. The top's final layout then read +41.9 ps at 930 ps, +23.4 ps at
+893 ps and hold +13.8 ps.
+
+4 Sign-off
+==========
+
+The sign-off command ran whole on every level of these layouts. Its figures
+are in ``runs/signoff.csv``.
+
+=========== ========== ========= ========= ================================ ===============
+Level       Setup (ps) Hold (ps) Power     Open or failed                   Verdict
+                                 (mW)
+=========== ========== ========= ========= ================================ ===============
+gde_slice   +11.3      +12.1     25.7      ir                               SIGNOFF OPEN
+gde_cal     +69.5      +10.3     12.7      ir                               SIGNOFF OPEN
+gde_top     +41.1      +13.6     not run   power, ir, levels not run;       SIGNOFF FAIL
+                                           stale pending rows
+=========== ========== ========= ========= ================================ ===============
+
+The partitions' drop, fed at the top's landings alone:
+
+::
+
+   OPEN  ir  gde_slice
+         fail drop/VDD: 1.4576 % (at most 0.5), 10.2 mV at u_td.u_delay_line.u_macro (64.588, 126.96)
+         fail drop/VSS: 1.4491 % (at most 0.5), 10.1 mV at u_td.u_delay_line.u_macro (64.588, 126.576)
+   OPEN  ir  gde_cal
+         fail drop/VDD: 3.5083 % (at most 0.5), 24.6 mV at u_loop.u_track_state.u_macro (74.056, 76.8)
+         fail drop/VSS: 1.704 % (at most 0.5), 11.9 mV at u_loop.u_track_state.u_macro (74.056, 76.8)
+
+The worst points moved from the delay line's clock buffer to the SRAMs' own
+supply pins. The macro power (6 mW for the delay line, 2 mW for the state
+SRAM) enters the M5 straps over the macro and runs along them, 0.12 um wide,
+to landings up to 5.4 um away. More metal over the macros, such as M4
+straps meshed with wider M5 straps there, is the next step and has not been
+tried.
+
+The top's whole run began while the partitions' runs were being redone, so
+its power, drop and levels checks found no partition report and did not run.
+Its crossings, slack and record checks failed only on pending rows that the
+fixes had outlived (``nothing fails under the pending row``); the crossings
+check itself found no crossing outside its entries. DRC ran on 140 of 697
+windows and passed, and the mutant check passed with survivors 16, 18, 28
+and 97, argued in ``tb/README.rst``. A whole top run takes about an hour,
+47 minutes of it DRC.
+
+Flat timing of the final netlists with the sign-off parasitics
+(``make flat-timing``):
+
+::
+
+   mode   corner     setup   setup_tns      hold    hold_tns    at_893 under40 clk_min clk_max   annot  verdict
+   func   SS          23.1         0.0      24.2         0.0       4.6     431   516.6   582.3    99.8  PASS
+   func   FF         188.0         0.0      10.7         0.0         -       -       -       -    99.8  PASS
+   shift  SS        4551.1         0.0      24.2         0.0         -       -       -       -    99.8  PASS
+   shift  FF        4723.0         0.0      10.7         0.0         -       -       -       -    99.8  PASS
+
+The top's power, drop and levels checks, run alone afterwards with the
+partitions' reports in place (``--only power,ir,levels``, no sign-off):
+
+::
+
+   PASS  power  4 of 4 items passed (117.52 mW)
+   FAIL  ir     fail drop/VDD: 5.7039 % (at most 1.5), 39.9 mV at u_slice1 (120.084, 80.472)
+                fail drop/VSS: 5.3341 % (at most 1.5), 37.3 mV at u_slice3 (362.1, 80.469)
+   OPEN  levels gde_slice and gde_cal report OPEN
+
+Fed at the bump array's points instead of all its M9 pins, the top misses
+its 1.5% share by almost four times. The worst points lie mid-height in the
+slices, between bump rows 50 um apart, so the M8 and M9 mesh (1.6 um straps
+at 10.8 um) carries the slices' current too far. Wider or denser straps, or
+a denser bump array agreed with integration, are the next step and have not
+been tried.
