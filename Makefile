@@ -89,11 +89,13 @@ results = $(OUT)/$(1)/results/asap7/$(1)/base
 in_level = cd $(OUT)/$(1) && GDE_LEVEL=$(1) GDE_RESULTS=$(call results,$(1)) GDE_ROOT=$(ROOT) \
   GDE_OUT=$(OUT) FLOW_HOME=$(FLOW_HOME)
 
-# Scripts of the tree redo the steps from the tree on, and the checks and
-# reports after placement redo nothing.
+# Scripts of the tree redo the steps from the tree on, and the scripts that
+# the floorplan and placement steps source redo the level. Reports, checks
+# and views redo nothing.
 ROUTE_SCRIPTS = flow/pre_cts.tcl flow/post_cts.tcl
-CHECK_SCRIPTS = flow/check_clock.tcl flow/report_stage.tcl flow/write_views.tcl flow/extract.tcl
-FLOW_SCRIPTS  = $(filter-out $(ROUTE_SCRIPTS) $(CHECK_SCRIPTS),$(wildcard flow/*.tcl flow/*.mk))
+FLOW_SCRIPTS  = flow/common.mk flow/util.tcl flow/scan_swap.tcl flow/scan_stitch.tcl \
+                flow/port_buffers.tcl flow/post_resize.tcl flow/partition_pdn.tcl flow/check_gp.tcl \
+                flow/libraries.tcl
 
 # through the first global placement, as CI runs it
 GP_STEPS    = do-yosys-canonicalize do-yosys do-1_synth do-floorplan \
@@ -321,15 +323,25 @@ check-scan-bad:
 # Supply points
 # ============================================================================
 
-# Each partition's drop is computed with its supply fed only where the top's
-# via stacks land on its M5 straps, and the top's from its bump array. Both
-# are read off the top's final layout into committed files.
-.PHONY: supply-points
-supply-points: $(OUT)/gde_top/gde_top_final.def
-	$(PYTHON) scripts/supply_points.py --def $< --partition gde_slice \
-	  --lef $(OUT)/gde_slice/gde_slice.lef --out signoff/gde_slice_landings.toml
-	$(PYTHON) scripts/supply_points.py --def $< --partition gde_cal \
-	  --lef $(OUT)/gde_cal/gde_cal.lef --out signoff/gde_cal_landings.toml
+# Each partition's drop is computed with its supply fed only at its landings,
+# the crossings of its M5 supply pins with the top's M8 rows (specification,
+# power section), and the top's from its bump array. The landings follow
+# from the partition's LEF alone, so a partition is judged before the top is
+# routed. The top's final layout must then meet every landing with a stack.
+.PHONY: supply-points landings bumps
+supply-points: landings bumps
+
+landings: $(foreach level,$(PARTITIONS),$(OUT)/$(level)/$(level).lef)
+	for level in $(PARTITIONS); do \
+	  $(PYTHON) scripts/supply_points.py --partition $$level --lef $(OUT)/$$level/$$level.lef \
+	    --out signoff/$${level}_landings.toml || exit 1; \
+	done
+
+bumps: $(OUT)/gde_top/gde_top_final.def
+	for level in $(PARTITIONS); do \
+	  $(PYTHON) scripts/supply_points.py --partition $$level --lef $(OUT)/$$level/$$level.lef \
+	    --check-def $< || exit 1; \
+	done
 	$(PYTHON) scripts/supply_points.py --def $< --out signoff/gde_top_bumps.toml
 
 # ============================================================================

@@ -889,17 +889,73 @@ sinks must both lie in the window. The flat figure adds to each partition
 pin's arrival the earliest and latest arrival inside that partition, as its
 own routed database gives them.
 
-Partitions use M1 to M5 for signals and supply, with supply pins on M5. The
-top routes signals up to M7 and has its supply mesh on M8 and M9, joined to
-each partition's M5 straps by via stacks at most 10.8 um apart along each
-strap. Static IR drop is at most 2% of the supply per rail, shared as 0.5%
-inside a partition and 1.5% at the top. A partition's drop is computed with
-its supply fed only at the landing points, and the top is fed from a bump
-array modelled as source points on the M9 straps. The bumps of each rail lie
-on a 50 um grid, the two rails alternating 25 um apart along rows 50 um
-apart, and each bump is taken as three points on every M9 strap of its rail
-under its 16 um pad. Both sets of points are read off the top's final layout. Macro power is 6 mW for the
-delay line, 4 mW for each 256x32 table and 2 mW for the state SRAM.
+10.1 Power grid
+---------------
+
+Static IR drop is at most 2% of the supply per rail, shared as 0.5% (3.5 mV)
+inside a partition and 1.5% (10.5 mV) at the top. A partition's drop is
+computed with its supply fed only at its landings, and the top's from a bump
+array modelled as source points on the M9 straps. Macro power is 6 mW for
+the delay line, 4 mW for each 256x32 table and 2 mW for the state SRAM.
+
+The grid is sized from the current that the sign-off power analysis gives at
+930 ps (run r06), raised by 4% for 893 ps. The drop analysis lumps each
+macro's current at the macro's centre and, at the top, each partition's
+current at the partition's centre, and the grid is sized for that.
+
+=========== ========= ======== ================== =============================
+Level       Power     Current  Current per area   Largest single load
+=========== ========= ======== ================== =============================
+gde_slice   25.7 mW   36.8 mA  3.6 uA/um2         delay line, 8.5 mA
+gde_cal     12.7 mW   18.1 mA  2.8 uA/um2         tone table, 4.3 mA
+gde_top     117.5 mW  168 mA   2.6 uA/um2         a slice, 36.8 mA at its centre
+=========== ========= ======== ================== =============================
+
+Partitions use M1 to M5 for signals and supply. The cell rails on M1 and M2
+(0.018 um) meet M5 straps of 0.504 um, one VDD and one VSS every 5.4 um, by
+via stacks at every crossing. Over each macro's column a second set of the
+same straps stands halfway between the first, so a macro's M4 supply rails
+reach a strap of each net every 2.7 um. The M5 straps are the partition's
+supply pins. No M3 or M4 straps are used in the core, because the segments
+below are within budget without them and both layers carry most of the
+signal wiring. The top routes signals up to M7 and has its mesh on M8
+(horizontal) and M9 (vertical), straps of 1.6 um with the two rails
+alternating every 2.7 um. Each M8 row lands a via stack (M5 to M8, at most
+six rows of cuts) wherever it crosses a partition strap of its own net.
+
+The landing grid is fixed in each partition's own coordinates, so that a
+partition's drop is judged before the top is routed: VDD rows at 0.81 um and
+VSS rows at 3.51 um above the partition's origin, then every 5.4 um, with a
+landing wherever a row crosses an M5 supply pin of its net along the row's
+whole 1.6 um width. Every partition stands at 8.1 um above the top's origin,
+so the top's M8 rows lie at 8.91 um (VDD) and 11.61 um (VSS), then every
+5.4 um. ``make bumps`` checks that the top's final layout lands a stack on
+every landing. The bumps of each rail lie on a 50 um grid, the two rails
+alternating 25 um apart along rows 50 um apart, and each bump is taken as
+three points on every M9 strap of its rail under its 16 um pad. This bump
+array is an assumption that chip integration must agree to.
+
+The budget of each segment follows from the sheet and via resistances that
+the drop analysis reads (M1 1.268, M2 0.832, M4 0.487, M5 0.463, M8 and M9
+0.401 ohm per square; 17.2 ohm for a V1 to V3 cut, 11.8 for V4 and V5, 8.2
+for V6 and V7, 6.3 for V8), with each segment taken at its worst place.
+
+=============================== =========================================== ==========
+Segment                         Worst case                                  Drop (mV)
+=============================== =========================================== ==========
+rails to strap                  1.4 uA/um along 5.4 um of M1 and M2          0.15
+rail to strap stack             7.7 uA through V2 to V4                     0.2
+strap to landing                14 uA/um along 5.4 um of 0.504 um M5        0.05
+macro rails to strap            8.5 mA at the centre, straps 1.35 um away   0.7
+macro rail to strap vias        132 crossings of the delay line             0.4
+macro strap to landing          2.8 mA along each of three straps           0.3
+partition total                 the delay line's pins                       1.7 of 3.5
+partition pins, top             36.8 mA from a slice's centre over 13       4.0
+                                straps to rows 1.35 and 4.05 um away
+landing stack                   included above, 0.8 ohm a stack
+M8 and M9 mesh to the bumps     1.35 ohm per square each way                6
+top total                       the centre of a slice                       10 of 10.5
+=============================== =========================================== ==========
 
 11 Budgets
 ==========
@@ -978,6 +1034,12 @@ cells, against 21,144 with 4 taps in the same trial, so ``FARROW_TAPS`` is 4,
 the length nearest the planned slice. The engine and the top's own logic stay
 under their estimates, because each shares one multiplier or one store read
 port between several steps. No logic was added to reach the estimates.
+
+The size ceiling of each level is twice its estimate (48,000 cells for a
+slice, 42,000 for the engine and 18,000 for the top's own logic), because
+synthesis settings alone move the count by about half. The sign-off size
+check holds each netlist to that ceiling. ``scripts/check_size.py`` holds the
+project to a tighter bar of 1.5 times the estimate.
 
 13 Verification
 ===============

@@ -12,13 +12,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ============================================================================
 
-# The M5 straps are the supply pins. The top crosses them with its M8 straps
-# every 10.8 um or less and lands a via stack at each crossing.
+# The M5 straps are the supply pins. The top's M8 rows cross them every
+# 2.7 um, the two rails alternating, and land a via stack at each crossing
+# of a strap with a row of its own net (specification, power section).
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.504 -spacing 0.6 -pitch 5.4 -offset 0.3
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -28,7 +29,28 @@ add_pdn_connect -grid core -layers {M2 M5}
 # ============================================================================
 
 # The SRAM supply pins are M4 rails across the whole macro, which the core
-# grid's M5 straps cross.
+# grid's M5 straps cross. Over each macro's column a second set of straps
+# sits halfway between the first, so that a macro's current reaches a strap
+# within 1.35 um along its rails and leaves on twice the straps.
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set core_left [expr {[[$block getCoreArea] xMin] / $dbu}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set left  [expr {[[$inst getBBox] xMin] / $dbu - $core_left}]
+  set right [expr {[[$inst getBBox] xMax] / $dbu - $core_left}]
+  set core_width [expr {[[$block getCoreArea] dx] / $dbu}]
+  set first [expr {int(ceil(($left - 1.104 - 3.0) / 5.4 - 1e-6))}]
+  set last  [expr {int(floor((min($right, $core_width - 1.356) - 3.0) / 5.4 + 1e-6))}]
+  if {$last < $first} {
+    error "no strap pair fits over [$inst getName]"
+  }
+  add_pdn_stripe -grid core -layer M5 -width 0.504 -spacing 0.6 -pitch 5.4 \
+    -offset [format %.3f [expr {3.0 + 5.4 * $first}]] -number_of_straps [expr {$last - $first + 1}]
+}
+
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
   -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid macros -layers {M4 M5}

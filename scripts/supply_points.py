@@ -2,10 +2,13 @@
 # ----------------------------------------------------------------------------
 # supply_points.py : supply source points from the top's layout
 # ----------------------------------------------------------------------------
-"""Write the [power] sources of a sign-off configuration from the top's final
-DEF. For a partition they are the landings of the top's via stacks on its M5
-straps, in the partition's own coordinates. For the top they are points on
-the M9 straps under each bump pad of the bump array."""
+"""Write the [power] sources of a sign-off configuration. For a partition they
+are its landings: each crossing of one of its M5 supply pins with a row of the
+top's M8 mesh of the same net, in the partition's own coordinates, from the
+partition's LEF and the landing grid of the specification. With --check-def
+every landing must have a via stack in the top's final layout, on every
+instance. For the top they are points on the M9 straps under each bump pad of
+the bump array."""
 
 import argparse
 import re
@@ -20,6 +23,14 @@ BUMP_PAD = 16.0
 BUMP_ORIGIN = {"VDD": (25.0, 30.0), "VSS": (50.0, 30.0)}
 # points along a strap under a pad
 POINTS_PER_STRAP = 3
+
+# landing grid in a partition: rows of the top's M8 straps of each net,
+# from the partition's origin
+LANDING_PITCH = 5.4
+LANDING_ROW = {"VDD": 0.81, "VSS": 3.51}
+LANDING_STRAP = 1.6
+# a via stack's centre within this distance of its landing
+LANDING_TOLERANCE = 0.3
 
 
 # ============================================================================
@@ -61,6 +72,31 @@ def read_def(path):
     return die, components, vias, straps
 
 
+def read_pins(lef, master):
+    """M5 rectangles of each supply pin of a master, in um."""
+    text = open(lef).read()
+    macro = re.search(r"MACRO %s\b(.*?)END %s\b" % (re.escape(master), re.escape(master)), text, re.S)
+    if not macro:
+        sys.exit(f"supply_points: no macro {master} in {lef}")
+    pins = {}
+    for net in NETS:
+        pin = re.search(r"PIN %s\b(.*?)END %s\b" % (net, net), macro.group(1), re.S)
+        if not pin:
+            sys.exit(f"supply_points: no pin {net} on {master}")
+        rects = []
+        layer = None
+        for line in pin.group(1).splitlines():
+            words = line.split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"] and layer == "M5":
+                rects.append(tuple(float(v) for v in words[1:5]))
+        if not rects:
+            sys.exit(f"supply_points: pin {net} of {master} has no M5 shape")
+        pins[net] = rects
+    return pins
+
+
 def read_size(lef, master):
     text = open(lef).read()
     match = re.search(r"MACRO %s\b.*?SIZE ([\d.]+) BY ([\d.]+)" % re.escape(master), text, re.S)
@@ -73,31 +109,40 @@ def read_size(lef, master):
 # Points
 # ============================================================================
 
-def landings(components, vias, master, size):
-    """Landings of one partition master, the same on every instance of it."""
-    sets = {}
-    for name, (kind, x, y, orient) in sorted(components.items()):
-        if kind != master:
-            continue
+def grid_landings(pins, size):
+    """Crossings of the M5 pins with the landing rows that the whole M8 strap covers."""
+    points = {}
+    for net in NETS:
+        points[net] = []
+        row = LANDING_ROW[net]
+        while row <= size[1]:
+            for x0, y0, x1, y1 in pins[net]:
+                if y0 <= row - LANDING_STRAP / 2 and y1 >= row + LANDING_STRAP / 2:
+                    points[net].append((round((x0 + x1) / 2, 3), round(row, 3)))
+            row += LANDING_PITCH
+        points[net].sort()
+        if not points[net]:
+            sys.exit(f"supply_points: no {net} landing")
+    return points
+
+
+def check_stacks(points, components, vias, master):
+    """Every landing has a via stack in the top on every instance of the master."""
+    faults = 0
+    instances = [(name, x, y, orient) for name, (kind, x, y, orient) in sorted(components.items()) if kind == master]
+    if not instances:
+        sys.exit(f"supply_points: no instance of {master} in the top")
+    for name, x, y, orient in instances:
         if orient != "N":
             sys.exit(f"supply_points: {name} is placed {orient}, only N is read")
-        sets[name] = {}
         for net in NETS:
-            sets[name][net] = sorted(
-                (round(vx - x, 3), round(vy - y, 3)) for vx, vy in vias[net]
-                if x <= vx <= x + size[0] and y <= vy <= y + size[1])
-    if not sets:
-        sys.exit(f"supply_points: no instance of {master}")
-    # Every instance must see the same landings, or the fewest are taken.
-    common = {net: set.intersection(*(set(points[net]) for points in sets.values())) for net in NETS}
-    for name, points in sets.items():
-        for net in NETS:
-            if set(points[net]) != common[net]:
-                print(f"note: {name} {net} has {len(points[net]) - len(common[net])} landings more than the fewest")
-    for net in NETS:
-        if not common[net]:
-            sys.exit(f"supply_points: no {net} landing on {master}")
-    return {net: sorted(common[net]) for net in NETS}, sorted(sets)
+            for px, py in points[net]:
+                if not any(abs(vx - x - px) <= LANDING_TOLERANCE and abs(vy - y - py) <= LANDING_TOLERANCE
+                           for vx, vy in vias[net]):
+                    faults += 1
+                    if faults <= 10:
+                        print(f"fault: {name} {net} landing ({px}, {py}) has no via stack in the top")
+    return faults, [name for name, *_ in instances]
 
 
 def bumps(die, straps):
@@ -152,20 +197,33 @@ def write(path, layer, points, title, origin):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_file", required=True, help="the top's final DEF")
+    parser.add_argument("--def", dest="def_file", help="the top's final DEF, for the bumps")
     parser.add_argument("--partition", help="partition master, for its landings")
-    parser.add_argument("--lef", help="the partition's LEF, for its size")
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--lef", help="the partition's LEF, for its pins and size")
+    parser.add_argument("--check-def", help="the top's final DEF, whose via stacks must meet the landings")
+    parser.add_argument("--out", help="configuration to write")
     args = parser.parse_args()
 
-    die, components, vias, straps = read_def(args.def_file)
     if args.partition:
         if not args.lef:
             sys.exit("supply_points: --lef is needed with --partition")
-        points, instances = landings(components, vias, args.partition, read_size(args.lef, args.partition))
+        points = grid_landings(read_pins(args.lef, args.partition), read_size(args.lef, args.partition))
+        if args.check_def:
+            _, components, vias, _ = read_def(args.check_def)
+            faults, instances = check_stacks(points, components, vias, args.partition)
+            count = sum(len(points[net]) for net in NETS)
+            print(f"{args.partition}: {count - faults // len(instances) if faults else count} of {count} landings "
+                  f"met by via stacks on {', '.join(instances)}, {faults} faults")
+            return 1 if faults else 0
+        if not args.out:
+            sys.exit("supply_points: --out is needed")
         write(args.out, "M5", points, "landings of the top's supply stacks",
-              f"the via stacks over {', '.join(instances)} in the top's final layout")
+              f"the M5 supply pins of {args.lef.split('/')[-1]} and the landing rows every "
+              f"{LANDING_PITCH:g} um (VDD at {LANDING_ROW['VDD']:g}, VSS at {LANDING_ROW['VSS']:g} um)")
     else:
+        if not args.def_file or not args.out:
+            sys.exit("supply_points: --def and --out are needed for the bumps")
+        die, components, vias, straps = read_def(args.def_file)
         points = bumps(die, straps)
         write(args.out, "M9", points, "bump array of the top's supply",
               f"the M9 straps under a {BUMP_PITCH:g} um bump grid with {BUMP_PAD:g} um pads")

@@ -13,15 +13,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ============================================================================
 
 # Rails and M5 straps serve the top's own cells in the channels and above the
-# engine. The mesh runs on M8 and M9 over everything, and its M8 straps land
-# on the partitions' M5 straps every 10.8 um.
+# engine. The mesh runs on M8 and M9 over everything, both rails alternating
+# every 2.7 um. The M8 rows sit at fixed places in each partition (VDD
+# 0.81 um and VSS 3.51 um above its origin, then every 5.4 um), where the
+# partitions' drop is judged, and land on the partitions' M5 straps.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.43 -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.43 -starts_with POWER
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
