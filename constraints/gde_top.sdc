@@ -104,10 +104,14 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[23]}]
 # Asynchronous resets
 # ============================================================================
 
-# The reset pins are asynchronous and reach only the clear pins of the reset
-# synchronizers, and their D pins through the test-mode bypass. A bound of one
-# dfe_clk period keeps the pin-to-clear skew small against either clock, and
-# hold has no meaning for an asynchronous pin.
+# The reset pins are asynchronous. In func mode they reach only the clear pins
+# of the reset synchronizers, and their D pins through the test-mode bypass.
+# In shift mode the bypass is open, so they also reach the synchronous resets
+# of the top's registers (coefficient store, register file, bridge, sequencer
+# and broadcast), the store's clock-gate enables and the partitions' reset
+# pins, none of which captures while scan_en selects the scan path. A bound
+# of one dfe_clk period keeps the pin-to-clear skew small against either
+# clock, and hold has no meaning for an asynchronous pin.
 set reset_pins [get_ports {dfe_rst_n apb_rst_n}]
 set_max_delay -ignore_clock_latency -from $reset_pins $dfe_period
 # asynchronous reset pins: no hold relation to either clock

@@ -1,0 +1,207 @@
+# ----------------------------------------------------------------------------
+# fronthaul_lane.tcl : flat slack of the fronthaul lane into a slice
+# ----------------------------------------------------------------------------
+
+set root    $::env(GDE_ROOT)
+set out     $::env(GDE_OUT)
+set corner  $::env(GDE_CORNER)
+set stage   $::env(GDE_FLAT_STAGE)
+set slice   $::env(GDE_LANE_SLICE)
+set periods $::env(GDE_LANE_PERIODS)
+set here    [pwd]
+
+# ============================================================================
+# Inputs
+# ============================================================================
+
+set copies [dict create u_slice0 gde_slice u_slice1 gde_slice u_slice2 gde_slice u_slice3 gde_slice u_cal gde_cal]
+set levels {gde_slice gde_cal gde_top}
+
+foreach level $levels {
+  foreach file [list $out/$level/${level}_$stage.v $out/signoff/$level/parasitics/$corner.spef] {
+    if {![file isfile $file] || [file size $file] == 0} {
+      puts "Error: missing $file"
+      exit 1
+    }
+  }
+}
+
+# ============================================================================
+# Libraries
+# ============================================================================
+
+# Clock gates lose their clock arc's condition, as in flat_timing.tcl.
+file mkdir lib
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {LVT SLVT} {
+  foreach file [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]] {
+    if {[string match *_SEQ_* $file]} {
+      set stream [open $file]
+      set text [read $stream]
+      close $stream
+      set file lib/[file tail $file]
+      set stream [open $file.[pid] w]
+      puts -nonewline $stream [string map {{when : "(ENA) + (!ENA * SE)";} {}} $text]
+      close $stream
+      file rename -force $file.[pid] $file
+    }
+    read_liberty $file
+  }
+}
+foreach macro {fakeram7_256x32 fakeregfile_128x64 fakeram_32x46} {
+  read_liberty $lib_dir/$macro.lib
+}
+
+# ============================================================================
+# Netlists and parasitics
+# ============================================================================
+
+foreach level $levels {
+  read_verilog $out/$level/${level}_$stage.v
+}
+link_design gde_top
+
+# The timing graph is built before the parasitics are read, as in
+# flat_timing.tcl.
+with_output_to_variable before {
+  report_parasitic_annotation
+}
+
+read_spef $out/signoff/gde_top/parasitics/$corner.spef
+dict for {copy level} $copies {
+  read_spef -path $copy $out/signoff/$level/parasitics/$corner.spef
+}
+report_parasitic_annotation
+
+# ============================================================================
+# Lane
+# ============================================================================
+
+# The lane's ports, as gde_top.sv connects them to the slice
+set index [string range $slice end end]
+set names {}
+foreach {bus width} {fh_valid 1 fh_first 1 fh_ant 3 fh_i 16 fh_q 16} {
+  for {set bit [expr {$index * $width}]} {$bit < ($index + 1) * $width} {incr bit} {
+    lappend names "$bus\[$bit\]"
+  }
+}
+set lane [get_ports $names]
+
+# ============================================================================
+# Slack at each period
+# ============================================================================
+
+# Delay of a path up to the last point in the top and over the rest. The net
+# that crosses into the slice is counted apart, since the top's and the
+# slice's parasitics meet on it.
+proc split_path {path slice} {
+  set points [get_property $path points]
+  set start [get_property [lindex $points 0] arrival]
+  set last_top $start
+  set first_slice ""
+  foreach point $points {
+    set pin [get_full_name [get_property $point pin]]
+    set arrival [get_property $point arrival]
+    if {[string match $slice/* $pin]} {
+      if {$first_slice eq ""} {
+        set first_slice $arrival
+      }
+    } else {
+      set last_top $arrival
+    }
+  }
+  set end [get_property [lindex $points end] arrival]
+  return [list [expr {$last_top - $start}] [expr {$first_slice - $last_top}] [expr {$end - $first_slice}] $end]
+}
+
+# The SDC is read as flat_timing.tcl reads it: the functional mode first,
+# then the top's file at each period, so that the port delays refer to a
+# propagated clock.
+cd $root
+read_sdc constraints/gde_top_func.sdc
+cd $here
+set_propagated_clock [all_clocks]
+
+set starts [dict create]
+foreach port $lane {
+  dict set starts [get_full_name $port] 1
+}
+
+set rows {}
+foreach period $periods {
+  set gde_mode   func
+  set dfe_period $period
+  set apb_period 10000
+  cd $root
+  read_sdc constraints/gde_top.sdc
+  cd $here
+  set_propagated_clock [all_clocks]
+
+  # The top's SDC holds no SRAM, so their derate is set here as in
+  # flat_timing.tcl.
+  set srams [get_lib_cells {*/fakeram7_256x32 */fakeregfile_128x64 */fakeram_32x46}]
+  set_timing_derate -cell_delay -early 0.90 $srams
+  set_timing_derate -cell_delay -late 1.10 $srams
+  report_worst_slack -max
+
+  # The timer (OpenSTA 3.1.0) stopped at times on this flat design, among
+  # other places in a query from the lane's ports. The lane's paths are
+  # therefore picked out of every endpoint's worst path. The timer frees the
+  # paths of one query at the next, so each is read at once.
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 10000000 -endpoint_path_count 1 -slack_max 400] {
+    if {[dict exists $starts [get_full_name [get_property $path startpoint]]]} {
+      lappend ends [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]] {*}[split_path $path $slice]]
+    }
+  }
+  set ends [lsort -real -index 0 $ends]
+  lassign [lindex $ends 0] setup start end top crossing inside arrival
+  set under [llength [lmap row $ends {expr {[lindex $row 0] < 40 ? 1 : [continue]}}]]
+
+  set hold -
+  foreach path [find_timing_paths -path_delay min -group_path_count 10000000 -endpoint_path_count 1 -slack_max 600] {
+    if {[dict exists $starts [get_full_name [get_property $path startpoint]]]} {
+      set hold [expr {$hold eq "-" ? [get_property $path slack] : min($hold, [get_property $path slack])}]
+    }
+  }
+  set required [expr {$setup + $arrival}]
+  lappend rows [list $period $setup $hold $top $crossing $inside $arrival $required $under [llength $ends] $start $end]
+}
+
+# ============================================================================
+# Result
+# ============================================================================
+
+set stream [open lane.txt w]
+puts $stream [format "%-7s %8s %8s %8s %9s %8s %8s %9s %7s %5s  %s" \
+  period setup hold top crossing slice arrival required under40 ends "worst path"]
+foreach row $rows {
+  lassign $row period setup hold top crossing inside arrival required under ends start end
+  if {$hold ne "-"} {
+    set hold [format %.1f $hold]
+  }
+  puts $stream [format "%-7s %8.1f %8s %8.1f %9.1f %8.1f %8.1f %9.1f %7d %5d  %s -> %s" \
+    $period $setup $hold $top $crossing $inside $arrival $required $under $ends $start $end]
+}
+close $stream
+
+# ============================================================================
+# Path excerpts
+# ============================================================================
+
+# Last, so that a stop of the timer here leaves the figures written.
+foreach row $rows {
+  lassign $row period
+  set end [lindex $row end]
+  set gde_mode   func
+  set dfe_period $period
+  cd $root
+  read_sdc constraints/gde_top.sdc
+  cd $here
+  set_propagated_clock [all_clocks]
+  set_timing_derate -cell_delay -early 0.90 $srams
+  set_timing_derate -cell_delay -late 1.10 $srams
+  report_checks -path_delay max -to [get_pins $end] -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > lane_$period.rpt
+}
