@@ -364,7 +364,7 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 $(addprefix signoff-,$(LEVELS)): signoff-%:
-	signoff run signoff/$*.toml -D build=$(OUT) -j $(THREADS) --record --out $(OUT)/signoff/$* \
+	signoff run signoff/$*.toml -D build=$(OUT) $(if $(filter gde_top,$*),-D views=$(OUT)) -j $(THREADS) --record --out $(OUT)/signoff/$* \
 	  2>&1 | tee $(OUT)/signoff_$*.log
 
 # ============================================================================
@@ -420,6 +420,26 @@ pictures:
 	mkdir -p doc/layout
 	$(foreach level,$(LEVELS),convert $(OUT)/$(level)/$(level)_$(PICTURE_STAGE).png -resize $(PICTURE_WIDTH_$(level))x -strip -colors 64 doc/layout/$(level)_$(PICTURE_STAGE).png &&) true
 
+# Drop maps of each level's whole sign-off run, each rail drawn red at the
+# level's share of the drop (3.5 mV in a partition, 10.5 mV at the top)
+DIE_gde_slice   = 69.876 144.72
+DIE_gde_cal     = 78.192 83.70
+DIE_gde_top     = 406.296 160.92
+DROP_MV_gde_slice = 3.5
+DROP_MV_gde_cal   = 3.5
+DROP_MV_gde_top   = 10.5
+DROP_ZOOM_gde_slice = 3
+DROP_ZOOM_gde_cal   = 3
+DROP_ZOOM_gde_top   = 2
+
+.PHONY: drop-maps
+drop-maps:
+	mkdir -p doc/layout
+	$(foreach level,$(LEVELS),$(foreach net,VDD VSS,\
+	  $(PYTHON) scripts/drop_map.py --voltage $(OUT)/signoff/$(level)/ir/$(net).voltage.csv \
+	    $(if $(filter VSS,$(net)),--ground) --die $(DIE_$(level)) --full-scale $(DROP_MV_$(level)) \
+	    --zoom $(DROP_ZOOM_$(level)) --out doc/layout/$(level)_drop_$(net).png &&)) true
+
 # ============================================================================
 # Threshold mix
 # ============================================================================
@@ -473,3 +493,45 @@ flat-$(1)_$(2):
 	  $(STA) -no_init -threads $(THREADS) -exit $(ROOT)/flow/flat_timing.tcl > $(1)_$(2).log 2>&1 || tail -3 $(1)_$(2).log
 endef
 $(foreach mode,func shift,$(foreach corner,SS FF,$(eval $(call flat_session,$(mode),$(corner)))))
+
+# ============================================================================
+# Exceptions and the fronthaul lane
+# ============================================================================
+
+# Every exception's endpoints by register group, judged against the groups
+# that its comment names, in each level and mode
+COVER_DIR  = $(OUT)/exceptions
+COVER_RUNS = $(foreach level,$(LEVELS),$(foreach mode,func shift,$(level)_$(mode)))
+
+.PHONY: exception-cover check-exceptions-bad fronthaul-lane
+exception-cover:
+	@mkdir -p $(COVER_DIR)
+	for level in $(LEVELS); do for mode in func shift; do \
+	  (cd $(COVER_DIR) && GDE_ROOT=$(ROOT) GDE_OUT=$(OUT) FLOW_HOME=$(FLOW_HOME) GDE_LEVEL=$$level \
+	    GDE_MODE=$$mode GDE_CORNER=SS GDE_COVER_STAGE=$(FLAT_STAGE) \
+	    $(STA) -no_init -threads $(THREADS) -exit $(ROOT)/flow/exception_cover.tcl > $${level}_$$mode.log 2>&1) || \
+	  { tail -3 $(COVER_DIR)/$${level}_$$mode.log; exit 1; }; \
+	done; done
+	$(PYTHON) scripts/check_exceptions.py $(foreach run,$(COVER_RUNS),$(COVER_DIR)/cover_$(run).tsv)
+
+# the check must fail on a pattern narrower than its exception
+check-exceptions-bad:
+	! $(PYTHON) scripts/check_exceptions.py $(COVER_DIR)/cover_gde_top_func.tsv \
+	  --pattern 'constraints/gde_top.sdc:137=u_apb_bridge.u_ack_sync.stage1/D,u_apb_bridge.error/D'
+
+# The fronthaul lane to slice 3, flat at both periods. The flat session can
+# stop in the timer, so a run without its table fails.
+LANE_DIR = $(OUT)/lane
+
+fronthaul-lane:
+	@mkdir -p $(LANE_DIR)
+	cd $(LANE_DIR) && GDE_ROOT=$(ROOT) GDE_OUT=$(OUT) FLOW_HOME=$(FLOW_HOME) GDE_CORNER=SS \
+	  GDE_FLAT_STAGE=$(FLAT_STAGE) GDE_LANE_SLICE=u_slice3 GDE_LANE_PERIODS="893 930" \
+	  $(STA) -no_init -threads $(THREADS) -exit $(ROOT)/flow/fronthaul_lane.tcl > lane.log 2>&1 || { tail -3 lane.log; exit 1; }
+	cat $(LANE_DIR)/lane.txt
+
+# ============================================================================
+# Revision B
+# ============================================================================
+
+include eco/eco.mk

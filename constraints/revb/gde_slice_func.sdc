@@ -1,0 +1,8 @@
+# ----------------------------------------------------------------------------
+# gde_slice_func.sdc : panel slice, functional mode at 893 ps
+# ----------------------------------------------------------------------------
+
+set gde_mode   func
+set dfe_period 893
+
+source [file join [file dirname [info script]] .. gde_slice.sdc]

@@ -1,0 +1,108 @@
+==========================
+Revision B timing ECO
+==========================
+
+Revision B runs the netlist of revision A at 893 ps (1.12 GHz). It is made
+from revision A's routed databases by ECO rounds, with no new synthesis,
+floorplan, placement or clock tree. The partitions go first and the top
+follows on the partitions' revision B views.
+
+1 Rounds
+========
+
+A round is a script ``eco/roundN.tcl`` on the layout tool. It reads the
+previous database with the previous parasitics, one SPEF for each corner,
+and times ``func`` at 893 ps with setup at SS and hold at FF. The first
+round of a level starts from revision A's ``6_final.odb`` and the sign-off
+command's ``parasitics/SS.spef`` and ``FF.spef`` of that level.
+
+A round then makes its changes with the clock nets and their drivers held
+(``dont_touch``): sizing and threshold swaps, buffers, and hold buffers where
+a swap broke hold. Every cell that it did not touch is locked while the new
+and resized cells are legalized, so they alone move. The wires of every net
+on a touched cell are destroyed and routed again, the fill is laid again,
+and the round writes its database, DEF, netlist and extracted SPEF. A round
+stops with an error when it touches more than its share of the level's
+cells.
+
+The files of a round are written in ``$(OUT)/revb/LEVEL/``.
+
+=========================== ===================================================
+File                        Contents
+=========================== ===================================================
+``roundN.odb``, ``.def``    database and DEF after the round
+``roundN.v``                netlist, for the proofs and the threshold count
+``roundN.spef``             extracted parasitics, read for both corners
+``roundN_slack.txt``        WNS and TNS at SS (setup) and FF (hold), and the
+                            setup ends under 40 ps, before and after, in ps
+``roundN_cells.txt``        cells added, resized, moved and removed, by name
+``roundN_before_setup.txt`` worst paths that the round starts from
+=========================== ===================================================
+
+The slack after a round is read on the round's own extraction, which reads a
+few ps apart from the sign-off command's. Only the sign-off run judges.
+
+2 Running the campaign
+======================
+
+The Makefile includes ``eco/eco.mk``. Every target takes ``BUILD`` as the
+rest of the flow does.
+
+=========================== ===================================================
+Target                      Does
+=========================== ===================================================
+``make eco-LEVEL``          runs the level's rounds in order, then writes its
+                            final DEF, netlist and GDS, and checks the clock
+                            window and the SLVT share (at most 28%)
+``make views-b-LEVEL``      LEF and timing views of an ECO'd partition, one
+                            corner a session
+``make equiv-b-LEVEL``      proves every round's netlist equal to revision A's
+``make signoff-b-LEVEL``    the sign-off command on ``signoff/revb/LEVEL.toml``
+``make check-vt-b``         SLVT share of every level and of the whole
+``make flat-b``             flat timing on revision B's netlists
+=========================== ===================================================
+
+The order is the partitions' sign-off runs first, then the top::
+
+   make eco-gde_slice eco-gde_cal
+   make equiv-b-gde_slice equiv-b-gde_cal
+   make signoff-b-gde_slice signoff-b-gde_cal
+   make eco-gde_top equiv-b-gde_top signoff-b-gde_top
+   make check-vt-b flat-b
+
+``eco-gde_top`` builds the partitions' views itself. ``SIGNOFF_ARGS`` passes
+options to the sign-off command, such as ``--only timing,frozen,goals`` while
+working. A round is redone only when the content of one of its inputs
+changes: the previous database and SPEF, its script, the constraints, the
+level's settings and, at the top, the partitions' views. A new revision A
+therefore redoes every round.
+
+The rounds of each level are listed in ``ECO_ROUNDS_LEVEL`` (``round1`` for
+every level now). A new round is a new script, added to the list.
+
+3 Limits
+========
+
+The limits that revision B holds are these.
+
+============================== =================================================
+Limit                          Checked by
+============================== =================================================
+setup at SS and hold at FF,    ``signoff-b-LEVEL`` (slack), with the SDCs of
+893 ps, every mode             ``constraints/revb/``
+cells added, resized or moved  ``[frozen]`` and the goal ``touched_pct`` of
+at most 4% of revision A's     ``signoff/revb/LEVEL.toml``, over all rounds
+logic, ports, pins, outline    ``[frozen]``
+and clock tree unchanged
+insertion window and skew      ``flow/check_clock.tcl`` in ``eco-LEVEL``, and
+                               the goals on ``clock_latency_ns`` and
+                               ``clock_skew_ns``
+SLVT at most 28%               ``scripts/check_vt.py --bar 28``
+equal to revision A            ``equiv-b-LEVEL``, strict, registers paired by
+                               name, ``scan_en`` held at 0
+============================== =================================================
+
+Revision A's own proof to the RTL, chained with ``equiv-b-LEVEL``, proves
+revision B to the RTL. Resizing a leaf clock buffer is allowed by the rules
+but no round does it; a round that does must list the buffer under
+``except`` in the level's ``[frozen]`` table, with its reason.
