@@ -217,23 +217,8 @@ $(OUT)/$(1)/$(1).lef: $(OUT)/$(1)/$(1)_$(VIEWS_FROM).def flow/write_views.tcl
 endef
 $(foreach level,$(LEVELS),$(eval $(call views_partition,$(level))))
 
-# Hand-off views of every level: GDS, LEF, Liberty at each corner, netlist,
-# the sign-off command's SPEF at each corner and the SDC of each mode.
-HANDOFF = $(OUT)/handoff
-
-.PHONY: handoff
-handoff: $(foreach level,$(LEVELS),$(OUT)/$(level)/$(level).lef)
-	for level in $(LEVELS); do \
-	  mkdir -p $(HANDOFF)/$$level && \
-	  cp $(OUT)/$$level/results/asap7/$$level/base/6_final.gds $(HANDOFF)/$$level/$$level.gds && \
-	  cp $(OUT)/$$level/$$level.lef $(OUT)/$$level/$${level}_*.lib $(HANDOFF)/$$level/ && \
-	  cp $(OUT)/$$level/$${level}_final.v $(HANDOFF)/$$level/$$level.v && \
-	  for corner in SS FF TT; do \
-	    cp $(OUT)/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef || exit 1; \
-	  done && \
-	  cp constraints/$${level}.sdc constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/ || exit 1; \
-	done
-	ls -R $(HANDOFF)
+# Hand-off views of both revisions (flow/handoff.mk)
+include flow/handoff.mk
 
 $(OUT)/gde_top/gp.done: $(foreach level,$(PARTITIONS),$(OUT)/$(level)/$(level).lef)
 

@@ -19,7 +19,11 @@ define_pdn_grid -name core -voltage_domains CORE -pins M5
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.504 -spacing 0.6 -pitch 5.4 -offset 0.3
+# The first pair's offset keeps every strap whole inside the core, because a
+# strap clipped at the core's edge over a macro took a V4 via whose 0.096 um
+# M4 pad breaks the M4 width table.
+set strap_offset $::env(GDE_STRAP_OFFSET)
+add_pdn_stripe -grid core -layer M5 -width 0.504 -spacing 0.6 -pitch 5.4 -offset $strap_offset
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -42,13 +46,14 @@ foreach inst [$block getInsts] {
   set left  [expr {[[$inst getBBox] xMin] / $dbu - $core_left}]
   set right [expr {[[$inst getBBox] xMax] / $dbu - $core_left}]
   set core_width [expr {[[$block getCoreArea] dx] / $dbu}]
-  set first [expr {int(ceil(($left - 1.104 - 3.0) / 5.4 - 1e-6))}]
-  set last  [expr {int(floor((min($right, $core_width - 1.356) - 3.0) / 5.4 + 1e-6))}]
+  set half_offset [expr {$strap_offset + 2.7}]
+  set first [expr {int(ceil(($left - 1.104 - $half_offset) / 5.4 - 1e-6))}]
+  set last  [expr {int(floor((min($right, $core_width - 1.356) - $half_offset) / 5.4 + 1e-6))}]
   if {$last < $first} {
     error "no strap pair fits over [$inst getName]"
   }
   add_pdn_stripe -grid core -layer M5 -width 0.504 -spacing 0.6 -pitch 5.4 \
-    -offset [format %.3f [expr {3.0 + 5.4 * $first}]] -number_of_straps [expr {$last - $first + 1}]
+    -offset [format %.3f [expr {$half_offset + 5.4 * $first}]] -number_of_straps [expr {$last - $first + 1}]
 }
 
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \

@@ -24,6 +24,8 @@ export GDE_UTILIZATION = 54
 
 export MACRO_PLACEMENT_TCL  = $(GDE_ROOT)/flow/gde_cal/macros.tcl
 export PDN_TCL              = $(GDE_ROOT)/flow/partition_pdn.tcl
+# The core is 76.032 um wide, so pairs from 0.7 um end inside it.
+export GDE_STRAP_OFFSET     = 0.7
 export PRE_IO_PLACEMENT_TCL = $(GDE_ROOT)/flow/gde_cal/pins.tcl
 
 export MIN_ROUTING_LAYER = M2

@@ -24,6 +24,7 @@ export GDE_UTILIZATION = 53
 
 export MACRO_PLACEMENT_TCL  = $(GDE_ROOT)/flow/gde_slice/macros.tcl
 export PDN_TCL              = $(GDE_ROOT)/flow/partition_pdn.tcl
+export GDE_STRAP_OFFSET     = 0.3
 export PRE_IO_PLACEMENT_TCL = $(GDE_ROOT)/flow/gde_slice/pins.tcl
 
 export MIN_ROUTING_LAYER = M2
