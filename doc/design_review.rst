@@ -53,7 +53,7 @@ R13   0.09 um2 a cell cannot hold the slice      serious   outline sized from 0.
                                                                                                           specification)
 R14   A tree built only to the caps fails the    serious   every ``dfe_clk`` sink 495 to 595 ps after    insertion-delay script on each routed level
       neighbours' port timing                              the top pin (10)                               and flat
-R15   The IR split counts a partition's M5       moderate  landings at most 10.8 um apart, partition     the partition's sign-off run with sources at
+R15   The IR split counts a partition's M5       moderate  landings every 5.4 um on a strap, partition    the partition's sign-off run with sources at
       straps at neither level                              drop computed from those landings only         the landings
 R16   The 893 ps ECO is not provisioned          moderate  synthesis, placement and repair at 893 ps,    every base run reports slack at 893 ps and
                                                            SLVT at most 24% in the base                   endpoints under 40 ps
@@ -119,14 +119,15 @@ R11   passed, bench run ``resets``, E4 dropped and E5 accepted on every lane and
       path
 R12   passed, bench run ``calibration``
 R13   passed, runs r01 and r02, outlines in section 9 of the specification
-R14   passed on the routed levels of run r06: slice 279 to 320 ps, engine 294
-      to 322 ps, top pin to partition pins 243 to 261 ps, flat 517 to 582 ps
+R14   passed on the routed levels of run r07: slice 279 to 313 ps, engine 282
+      to 321 ps, top pin to partition pins 242 to 262 ps, flat 523 to 579 ps
       (``flow/check_clock.tcl``, flat timing)
-R15   run, and failing: fed only at the top's landings, the partitions' drop
-      is 1.46% (slice) and 3.51% (engine) at the SRAMs' pins against 0.5%
-      (run r06)
-R16   reported in every run; in run r06 the flat design has +4.6 ps at 893 ps
-      with 431 endpoints under 40 ps
+R15   passed in run r07: fed only at the landing grid, the partitions' drop is
+      0.29% (slice) and 0.39% (engine) against 0.5%, and the top's from the
+      bump array 1.19% against 1.5% (specification, section 10.1)
+R16   reported in every run; in run r07 the flat design has +18.3 ps at
+      893 ps with 436 endpoints under 40 ps, and revision B (run r08) closes
+      893 ps by one ECO round
 S1    passed, bench run ``calibration``
 S2    passed, bench run ``calibration``
 S3    passed, bench run ``commits``

@@ -1,81 +1,329 @@
-===============================
-Leafbird-GDE integration notes
-===============================
+==============================
+Leafbird-GDE chip integration
+==============================
 
-1 Placement in the front end
-============================
+1 Block
+=======
 
-The block takes the fronthaul beamformer's subcarriers on ``fh_`` (west),
-exchanges samples with the iFFT on ``ifft_out_`` and ``ifft_in_`` (north),
-sends delayed samples to CFR on ``cfr_`` (east) and takes the radio's loopback
-on ``lb_`` (south). Software reaches it over APB3 on the south edge. Lane k of
-every stream belongs to panel k, antennas 8k to 8k+7.
+Leafbird-GDE is delivered as the hard block ``gde_top``, 406.296 x 160.92 um
+in ASAP7, with four panel slices (``gde_slice``) and the calibration engine
+(``gde_cal``) placed inside it as hardened partitions. The top's GDS holds
+the partitions' layouts, so the chip places one block. It routes signals on
+M1 to M7 and carries its supply mesh on M8 and M9.
 
-2 Clocks and resets
-===================
+Two revisions share one netlist function, one outline, one pin list and one
+clock tree.
 
-``dfe_clk`` and ``apb_clk`` are asynchronous. The neighbours must balance their
-trees so that their registers see ``dfe_clk`` between 495 and 595 ps after the
-top pin at SS, because the port budgets count from the mean arrival at the
-block's own registers.
+========== ============ =========== ==============================================
+Revision   dfe_clk      Run         Made by
+========== ============ =========== ==============================================
+A          930 ps       r07         the full flow, RTL at commit 123fc1d
+B          893 ps       r08         ECO round 1 on the routed databases of r07
+========== ============ =========== ==============================================
 
-Both resets may be asserted asynchronously. ``dfe_rst_n`` must stay low for at
-least 40 ns (four ``apb_clk`` periods) and ``apb_rst_n`` for at least 40 ns.
-Stream sources must not send before the sixth rising edge of ``dfe_clk`` after
-``dfe_rst_n`` rises. SRAM contents survive a reset, and the tables need not be
-written again.
+Figures of revision A below come from run r07 and figures of revision B from
+run r08. Where a figure is not given, the run that produces it has not
+finished.
 
-3 Software start-up
-===================
+1.1 Hand-off files
+------------------
 
-After both resets, software brings the block up in this order:
+``make handoff`` writes one folder for each revision and level,
+``handoff/revA/LEVEL`` and ``handoff/revB/LEVEL`` under the build folder.
+Each folder holds the files below and a ``manifest.txt`` with their SHA-256
+sums.
 
-1. Write the sine table through ``SINE_ADDR`` and ``SINE_DATA`` while
-   ``CTRL.fd_enable`` is 0, and the tone table through ``TONE_ADDR`` and
-   ``TONE_DATA``.
-2. Write a set for each antenna through ``STAGE_DELAY``, ``STAGE_RAMP``,
-   ``STAGE_START`` and ``STAGE_WRITE``.
-3. Program the sequencer (``SEQ_*``, ``TD_DELAY``) and arm a commit. Poll
-   ``COMMIT`` until both arm and pending read 0.
-4. Set ``CTRL`` to enable the paths and, if wanted, tracking.
+======================== ======================================================
+File                     Contents
+======================== ======================================================
+``LEVEL.gds``            final layout, partitions merged at the top
+``LEVEL.lef``            abstract, pins and blockages
+``LEVEL_slow.lib``       timing model at SS, also ``_typical`` (TT) and
+                         ``_fast`` (FF), each written in a session of its own
+``LEVEL.v``              final netlist
+``LEVEL_SS.spef``        sign-off parasitics, also ``_TT`` and ``_FF``
+``LEVEL.sdc``            constraints shared by the modes
+``LEVEL_func.sdc``       ``func`` mode, at the revision's period
+``LEVEL_shift.sdc``      ``shift`` mode, both clocks at 10 ns
+======================== ======================================================
 
-To measure an antenna, program ``CAL_*`` once, write ``CAL_START`` with the
-antenna and poll ``CAL_STATUS`` until busy is 0. With tracking enabled, a
-valid estimate is written to the store and sent at the next broadcast, and a
-commit must be armed before the next measurement of that antenna.
+The timing models are written from the level's constraints without the
+port driver, so the chip's own drivers must be added when the block is
+timed. They carry the routed clock tree, so a model's clock arcs include
+the insertion delay of section 3. The timer warns that the top's model
+leaves out exceptions with ``-to``, which at the top are only the APB
+bridge's two internal crossings.
 
-4 Stream pauses
-===============
+The SDCs source the sign-off command's SDC library (``/opt/signoff/sdc.tcl``)
+for ``at_mean_arrival``. It references every port delay to the clock pin of
+the register nearest the mean ``dfe_clk`` arrival of the level (or
+``apb_clk`` for the APB ports), so a chip SDC that takes the budgets of
+section 4 over needs the same reference, or a latency on its virtual clock
+equal to that mean arrival, which lies inside the ranges of section 3.
 
-The time-domain path holds the last samples of each antenna in its delay line.
-A source that pauses ``ifft_in_`` must first send 33 zero samples of each
-antenna, or those samples wait until the stream resumes.
-
-5 Test
+2 Pins
 ======
 
-Scan is full, with 24 chains between ``scan_in[23:0]`` and
-``scan_out[23:0]``. The shift mode holds ``test_mode`` and ``scan_en`` at 1 and
-runs both clocks at 100 MHz. ``test_mode`` bypasses the reset synchronizers,
-so both resets are under pin control in test.
+2.1 Top
+-------
 
-6 Flat timing
-=============
+Pins lie on the edges below, on M6 on the west and east edges and on M7 on
+the north and south edges. Positions are the pin centres along the edge
+from the block's origin, from the top's final layout (run r07). Revision B
+keeps every pin.
 
-Sign-off times the top with each partition's Liberty view, which leaves out
-the paths inside a partition and its real clock latency under the top's tree.
-``make flat-timing`` times the whole block as one network instead. It links
-the final netlists of the top and both partitions, reads the parasitics that
-sign-off extracted for the top and for each partition copy (``u_slice0`` to
-``u_slice3`` and ``u_cal``), and applies the top's committed SDC of each mode
-with propagated clocks. Each mode is timed at SS with maximum RC and at FF with
-minimum RC, in a session of its own, and setup and hold are judged in every
-session. The SRAMs inside the partitions keep their 10% derate, which only the
-partitions' own SDCs carry. The functional session at SS also gives the worst
-slack and the number of endpoints within 40 ps of failing with ``dfe_clk`` at
-893 ps and every budget taken at that period, and the earliest and latest
-``dfe_clk`` arrival at any register of the block. The table is written to
-``build/flat/summary.txt``, and the run fails on a negative slack, a missing
-input or parasitics that annotate too few drivers (section 13 of the
-specification). ``FLAT_STAGE=placed NO_SPEF=1`` times the placed netlists with
-ideal clocks and no wires, which only tries out the script and is no sign-off.
+==================== ===== ====== ===== =============== ===================================
+Port                 Bits  Dir    Edge  Layer           Along the edge (um)
+==================== ===== ====== ===== =============== ===================================
+``fh_*``             149   in     west  M6              y 89.1 to 112.1
+``ifft_out_*``       148   out    north M7              x 19.1 to 344.0, a group over
+                                                        each slice
+``ifft_in_*``        144   in     north M7              x 19.6 to 387.0, a group over
+                                                        each slice
+``cfr_*``            144   out    east  M6              y 22.2 to 100.8
+``lb_*``             38    in     south M7              x 164.4 to 183.3
+``apb_*``            81    both   south M7              x 205.7 to 230.8, but the unread
+                                                        ``apb_paddr[1:0]`` (x 1.0) and
+                                                        ``apb_penable`` (x 404.8)
+``dfe_clk``          1     in     south M7              x 211.856
+``apb_clk``          1     in     south M7              x 217.104
+``dfe_rst_n``        1     in     south M7              x 208.400
+``apb_rst_n``        1     in     south M7              x 212.624
+``test_mode``        1     in     south M7              x 195.728
+``scan_en``          1     in     south M7              x 216.720
+``scan_in[23:0]``    24    in     south M7              x 17.0 to 381.1, below each
+                                                        chain's partition
+``scan_out[23:0]``   24    out    south M7              x 31.9 to 392.1
+``VDD``, ``VSS``           inout        M9              straps of 1.6 um over the whole
+                                                        height, the nets alternating every
+                                                        2.7 um
+==================== ===== ====== ===== =============== ===================================
+
+Lane k of every stream belongs to slice k, and slice k stands k-th from the
+west, with the engine in the centre column between slices 1 and 2. The
+fronthaul and CFR lanes cross the slices on M6 and M7, so the chip must not
+route over the block on those layers.
+
+2.2 Partitions
+--------------
+
+The partitions' pins are on M5 on the north and south edges and on M4 on
+the west and east edges, from their LEFs (run r07, unchanged in run r08).
+Their supply pins are the M5 straps (0.504 um, each net every 5.4 um).
+
+=========== ====== =============================================== ==============================
+Level       Edge   Ports                                           Along the edge (um)
+=========== ====== =============================================== ==============================
+gde_slice   west   ``fh_*``, M4                                    y 87.7 to 99.6, below the sine
+                                                                   table
+gde_slice   north  ``ifft_out_*``, ``ifft_in_*``, M5               x 11.5 to 58.4
+gde_slice   east   ``cfr_*``, M4                                   y 14.4 to 92.3
+gde_slice   south  ``coef_*``, ``tbl_*``, ``ctl_*``, ``sts_*``,    x 0.8 to 67.1, ``dfe_clk`` at
+                   ``dfe_clk``, ``dfe_rst_n``, test, M5            38.892
+gde_cal     north  ``cfg_*``, ``tbl_*``, ``est_*``, ``sts_*``, M5  x 1.5 to 77.4
+gde_cal     south  ``lb_*``, ``dfe_clk``, ``dfe_rst_n``, test, M5  x 0.8 to 77.3, ``dfe_clk`` at
+                                                                   22.476
+=========== ====== =============================================== ==============================
+
+3 Clocks
+========
+
+``dfe_clk`` and ``apb_clk`` are asynchronous and enter on the south edge.
+Every ``dfe_clk`` register and SRAM clock pin of the block is reached
+between 495 and 595 ps after the top's pin at SS. The port budgets of
+section 4 count from the mean arrival at the block's registers, so the
+neighbours must balance their own registers to that arrival. Insertion
+delay is the arrival of the rising edge at SS on the extracted layout,
+without the on-chip-variation derates.
+
+The table gives the insertion from the top's ``dfe_clk`` pin, as
+``flow/check_clock.tcl`` reads it on each final layout.
+
+========================== ============= ============== ==============
+Sinks                      Window        Revision A     Revision B
+                                         (r07)          (r08)
+========================== ============= ============== ==============
+top's own registers        495 to 595    532.8 to 565.1 532.8 to 565.2
+the five partition pins    225 to 265    243.1 to 254.2 243.1 to 254.2
+every sink, flat           495 to 595    522.2 to 575.4 522.2 to 575.4
+========================== ============= ============== ==============
+
+Times are in ps. The ECO holds the clock nets and their drivers, so
+revision B keeps the tree. Flat timing of revision A with the sign-off
+parasitics bounds every ``dfe_clk`` register between 522.5 and 582.1 ps.
+
+Each partition balances its own tree from its ``dfe_clk`` pin, so a
+partition used alone must be driven so that its pin sees the clock at the
+arrival above.
+
+=========== ============= ============================ ============================
+Level       Window        Revision A (r07)             Revision B (r08)
+=========== ============= ============================ ============================
+gde_slice   270 to 330    279.1 to 313.1               279.1 to 313.1
+gde_cal     270 to 330    281.9 to 321.2               281.9 to 321.2
+=========== ============= ============================ ============================
+
+``apb_clk`` has no insertion window. Its budgets count from the mean arrival
+at the APB bridge's registers in the same way.
+
+4 Port budgets
+==============
+
+A budget is the share of the period that lies outside the block, counted
+from the mean clock arrival at the block's registers: the input delay at an
+input and the output delay at an output. The block meets setup for any
+neighbour within its budget and meets hold for any neighbour whose data
+changes no earlier than that arrival (a minimum delay of 0). Every port is
+timed as driven by ``BUFx4_ASAP7_75t_L`` and loaded with 10 fF, so the
+chip's driver must be at least that strong and its load at most that large.
+
+============================ ======= ======= ============ ============
+Ports                        Dir     Share   930 ps       893 ps
+============================ ======= ======= ============ ============
+``fh_*``                     in      50%     465.0        446.5
+``ifft_in_*``                in      40%     372.0        357.2
+``ifft_out_*``               out     40%     372.0        357.2
+``cfr_*``                    out     40%     372.0        357.2
+``lb_*``                     in      45%     418.5        401.9
+``test_mode``, ``scan_en``   in      50%     465.0        446.5
+``scan_in[22:0]``            in      50%     465.0        446.5
+``scan_out[22:0]``           out     50%     465.0        446.5
+============================ ======= ======= ============ ============
+
+Budgets are in ps. The APB ports, ``scan_in[23]`` and ``scan_out[23]`` have
+50% of the ``apb_clk`` period, 5,000 ps in both revisions. In ``shift`` both
+clocks run at 10 ns, and the same shares apply to that period.
+
+Inside the block each stream's period is split between the neighbour, the
+top's wires and repeaters, and the partition, as the table gives. The top
+also delays every fronthaul lane by at least 6% of the period and every
+``ifft_in_`` lane by at least 3%, so that the slices need no hold buffers on
+these inputs.
+
+============== ========== ======= ========= ====================== ======================
+Stream         Neighbour  Top     Partition 930 ps                 893 ps
+============== ========== ======= ========= ====================== ======================
+``fh_*``       50%        33%     17%       465.0, 306.9, 158.1    446.5, 294.7, 151.8
+``ifft_in_*``  40%        35%     25%       372.0, 325.5, 232.5    357.2, 312.6, 223.3
+``ifft_out_*`` 40%        27%     33%       372.0, 251.1, 306.9    357.2, 241.1, 294.7
+``cfr_*``      40%        27%     33%       372.0, 251.1, 306.9    357.2, 241.1, 294.7
+``lb_*``       45%        5%      50%       418.5, 46.5, 465.0     401.9, 44.7, 446.5
+============== ========== ======= ========= ====================== ======================
+
+The partitions' budgets are the sum of the first two shares: 83% at the
+slice's fronthaul inputs, 75% at its ``ifft_in_`` inputs, 67% at its stream
+outputs and 50% at the engine's loopback inputs. Their other ports face the
+top's registers and take 50% on either side.
+
+5 Resets
+========
+
+Both resets are active low and may be asserted asynchronously, together or
+apart, in any order. Each is released through the block's own synchronizer,
+so its release needs no timing relation to either clock.
+
+============= ================== =============================================
+Reset         Minimum low time   Clears
+============= ================== =============================================
+``dfe_rst_n`` 40 ns              every ``dfe_clk`` register with a reset. SRAM
+                                 contents are kept
+``apb_rst_n`` 40 ns              the APB side of the register bridge only
+============= ================== =============================================
+
+Both minimums are four ``apb_clk`` periods. After ``dfe_rst_n`` rises, a
+stream source must not send before the sixth rising edge of ``dfe_clk``,
+and an APB access that starts less than four ``apb_clk`` edges after it is
+refused with ``apb_pslverr``. The reset pins are timed to the synchronizers'
+clear pins within one ``dfe_clk`` period, and their hold is not checked.
+
+``test_mode`` bypasses both synchronizers, so in test the reset pins act
+directly. It may change only while ``dfe_rst_n`` is low or four or more
+``dfe_clk`` edges after it rose.
+
+6 Test
+======
+
+Scan is full, with muxed-D flip-flops and 24 chains between ``scan_in`` and
+``scan_out``. The block is signed off in the two modes below.
+
+======== ============= =========== ============================================
+Mode     ``test_mode`` ``scan_en`` Clocks and resets
+======== ============= =========== ============================================
+func     0             0           ``dfe_clk`` at the revision's period,
+                                   ``apb_clk`` at 10 ns
+shift    1             1           both clocks at 10 ns, both resets held high
+======== ============= =========== ============================================
+
+In ``shift`` the clock-gate test enables follow ``scan_en``, so every gate
+is open. Capture with ``scan_en`` at 0 and ``test_mode`` at 1 is not timed
+by any mode.
+
+The chains are these, with their lengths in flip-flops from the chain lists
+of the final layouts (run r07). The ECO of revision B adds no flip-flop and
+keeps the chains.
+
+============ ============================ ========== =========== ==============
+Chains       Through                      Clock      Flip-flops  Slice or engine
+                                                                 pins
+============ ============================ ========== =========== ==============
+0 to 15      slice k holds chains 4k to   dfe_clk    1,429 or    ``scan_in[3:0]``,
+             4k+3                                    1,430       ``scan_out[3:0]``
+16 to 19     engine                       dfe_clk    857 or 858  ``scan_in[3:0]``,
+                                                                 ``scan_out[3:0]``
+20 to 22     top's own registers          dfe_clk    1,141 or
+                                                     1,142
+23           top's own registers          apb_clk    82
+============ ============================ ========== =========== ==============
+
+A load of the longest chain takes 1,430 cycles, 14.3 us at 10 ns.
+``make check-scan`` shifts a walking one and a random word
+through every chain of the final netlists.
+
+7 Supply
+========
+
+The block has one supply, VDD and VSS, on its M9 straps (section 2.1).
+Static IR drop is at most 2% of the supply per rail, shared as 0.5% inside a
+partition and 1.5% at the top.
+
+The top's drop was computed with the supply fed from a bump array that the
+chip must provide. Each rail's bumps lie on a 50 um grid, the two rails
+alternating 25 um apart along rows 50 um apart, and each bump is a 16 um
+pad over the M9 straps, taken as three source points on every strap of its
+rail under the pad. A sparser array, or a pad that lands on fewer straps,
+voids the top's drop figure.
+
+Inside the block each partition is fed only at its landings, where the top's
+M8 rows cross its M5 supply pins. The rows lie at 0.81 um (VDD) and 3.51 um
+(VSS) above the partition's origin and then every 5.4 um, and every
+partition stands at 8.1 um above the top's origin. A partition used in
+another top needs the same grid.
+
+The table gives the power at TT on the bench's workload, at each revision's
+period, and the worst drop of each rail, from the sign-off runs of revision
+A (r07) and revision B (r08).
+
+=========== ========== ========== ============= ============= ============= =============
+Level       Power A    Power B    Drop A VDD    Drop A VSS    Drop B VDD    Drop B VSS
+=========== ========== ========== ============= ============= ============= =============
+gde_slice   25.84      26.44      0.167         0.286         0.174         0.291
+gde_cal     12.73      12.99      0.379         0.309         0.388         0.316
+gde_top     117.90     n/r        1.088         1.189         n/r           n/r
+=========== ========== ========== ============= ============= ============= =============
+
+Power is in mW and drop in % of the supply. A partition's power is one copy's.
+The top's power is the whole block's, with the four slices and the engine,
+and its drop is taken from the bump array.
+
+8 Open items
+============
+
+Both partitions pass sign-off in both revisions (runs r07 and r08). The
+sign-off configuration's pending list holds no row. These items are open
+for integration:
+
+- the top's sign-off run of revision A (run r07), which gives its drop
+  against the bump array and the block's power;
+- the top's sign-off run of revision B (run r08), which gives its drop and
+  the block's power at 893 ps;
+- the bump array of section 7, which chip integration must agree to.

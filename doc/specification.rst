@@ -957,6 +957,10 @@ M8 and M9 mesh to the bumps     1.35 ohm per square each way                6
 top total                       the centre of a slice                       10 of 10.5
 =============================== =========================================== ==========
 
+The whole sign-off runs of run r07 measured 2.0 mV (0.29%) in the slice,
+2.65 mV (0.38%) in the engine, both at a macro's centre, and 8.32 mV (1.19%) at
+the top, at the centre of a slice.
+
 11 Budgets
 ==========
 
@@ -1014,6 +1018,85 @@ The design is pipelined for 893 ps. Synthesis, placement, clock tree and
 repair work against 893 ps while the base is signed off at 930 ps, and every
 base run reports its worst slack at 893 ps and the number of endpoints within
 40 ps of failing there.
+
+11.1 Timing exceptions
+----------------------
+
+The partitions' constraints hold no timing exception, and the top's hold
+six, all in ``constraints/gde_top.sdc``. Each is a pair of a maximum delay
+and a false hold path on the same points, as the sign-off command asks for a
+crossing or an asynchronous input. The table gives the endpoints that each
+covers in the final layout (run r06, SS, sign-off parasitics), with the
+partitions timed by their views, as the top's sign-off run times them.
+
+========================================== ================= ====== ====== ==========================================
+Exception                                  File and line     func   shift  Reason
+========================================== ================= ====== ====== ==========================================
+``set_max_delay -ignore_clock_latency``    gde_top.sdc:116   11     3,346  ``dfe_rst_n`` and ``apb_rst_n`` are
+from the reset pins, one ``dfe_clk``                                       asynchronous. The bound keeps the skew
+period                                                                     from the pins to the clear pins small
+``set_false_path -hold`` from the reset    gde_top.sdc:118   11     3,346  an asynchronous pin has no hold relation
+pins                                                                       to either clock
+``set_max_delay -ignore_clock_latency``    gde_top.sdc:129   415    415    the request enters a two-stage
+from ``u_apb_bridge.request*`` and                                         synchronizer, and the held direction,
+``hold_*`` to ``dfe_clk``, one                                             address and data are read two
+``dfe_clk`` period                                                         ``dfe_clk`` edges after the synchronized
+                                                                           request is seen
+``set_false_path -hold`` on the same       gde_top.sdc:131   415    415    synchronized or held, no hold relation
+points                                                                     between the clocks
+``set_max_delay -ignore_clock_latency``    gde_top.sdc:137   34     34     the acknowledge enters a two-stage
+from ``u_apb_bridge.ack*`` to                                              synchronizer, and the captured read
+``apb_clk``, one ``dfe_clk`` period                                        data and error are read once it is seen
+``set_false_path -hold`` on the same       gde_top.sdc:139   34     34     synchronized or held, no hold relation
+points                                                                     between the clocks
+========================================== ================= ====== ====== ==========================================
+
+The six cover 920 endpoints in ``func`` and 7,590 in ``shift``, 8,510 in
+all, which is the sign-off figure ``excepted_endpoints``. The sign-off
+command counts nine exceptions at the top and three at each partition,
+because it also counts each ``set_case_analysis`` line on ``test_mode`` and
+``scan_en``. Case analysis selects the mode and is no exception. The false
+path from ``scan_en`` to ``apb_clk`` (``gde_top.sdc:157``) is read only by
+synthesis and the layout flow, and in no mode that is signed off. In
+``shift`` the maximum delays take the shift period of 10,000 ps.
+
+The endpoints fall into the groups below, by register name.
+
+================= ====== ======================================================================
+Exception         Mode   Endpoints
+================= ====== ======================================================================
+116, 118          func   seven clear pins of the three reset synchronizers, the D pin of
+                         ``u_reset_ctrl.apb_view_stage1``, and three inputs of the bypass gates
+                         whose paths ``test_mode`` at 0 turns off
+116, 118          shift  the func endpoints and ``u_reset_ctrl.dfe_reset_q``, and, through the
+                         bypass, the D pins of every register of the top that takes
+                         ``dfe_reset_n`` or ``apb_reset_n`` (2,785 in the coefficient store,
+                         343 in the register file, 81 in the APB bridge, 79 in the sequencer,
+                         12 in the broadcast), the store's 32 clock-gate enables and the
+                         ``dfe_rst_n`` pins of the five partitions
+129, 131          both   ``u_apb_bridge.u_request_sync.stage1`` and the ``dfe_clk`` registers
+                         that an access loads: 339 in the register file, 32 dirty flags of the
+                         store, 8 in the broadcast, the sequencer's arm and 34 of the bridge's
+                         own (``reg_access``, ``ack_rdata``, ``ack_error``)
+137, 139          both   ``u_apb_bridge.u_ack_sync.stage1``, ``read_data`` and ``error``
+================= ====== ======================================================================
+
+The comment above the reset pair names both sets. In ``shift`` the bypass
+passes the pins on to the synchronous reset of the whole top and to the
+partitions, and none of these endpoints captures while ``scan_en`` is 1.
+
+No exception lies inside one clock. The reset pair starts at ports that no
+clock times, and the other two pairs cross between ``apb_clk`` and
+``dfe_clk``, so none needs a proof or an assertion of its own. The crossings
+are judged by the sign-off crossings check, and the bench run ``resets``
+asserts ``dfe_rst_n`` and ``apb_rst_n`` in every cycle of an access
+handshake (design review R9 and S9). No bench assertion checks that the held
+words stay unchanged from the request to the acknowledge.
+
+``flow/exception_cover.tcl`` lists the endpoints of every exception, grouped
+by register name, and ``scripts/check_exceptions.py`` fails when an endpoint
+falls outside the groups that its exception's comment names, or when an
+exception has no entry there.
 
 12 Size
 =======
@@ -1084,3 +1167,30 @@ partition copy in place, in both modes at SS and at FF. It passes when no
 setup or hold slack is negative and the parasitics annotate at least 95% of
 the drivers of the top and of each copy. The sign-off command runs the bench on
 the RTL and the netlists, and judges coverage and mutants.
+
+14 Revision B
+=============
+
+Revision B runs the same netlist at 893 ps (1.12 GHz). It is made from
+revision A's routed databases by ECO rounds (``eco/``), partitions first and
+the top on the ECO'd partitions' views. The outline, pins, macros, power
+grid and clock tree of every level stay as revision A left them, and the RTL
+is still that of commit 123fc1d. A round may resize cells, swap them to
+SLVT, and add or remove buffers, and only the nets of touched cells are
+routed again. Across all rounds at most 4% of each partition's cells are
+added, resized or moved, and the SLVT share stays at most 28% for each level
+and for the whole. Each revision B configuration (``signoff/revb/``) holds
+revision A's final layout as the frozen start and these shares as goals.
+Every round is proved equal to revision A's netlist of its level, and
+revision A is proved equal to the RTL by its own sign-off run.
+
+The table gives the rounds. Figures are the round's own report at 893 ps,
+setup at SS and hold at FF (run r08).
+
+=========== ======= =================================================== ========== ==========
+Level       Round   Changes                                             Setup      Hold
+=========== ======= =================================================== ========== ==========
+gde_slice   1       3 cells resized on the fronthaul inputs              +12.8 ps   +12.4 ps
+gde_cal     1       16 cells resized, 1 buffer added, 2 cells moved     +37.5 ps   +12.5 ps
+gde_top     1       23 cells resized, 2 buffers added                    +30.9 ps   +12.0 ps
+=========== ======= =================================================== ========== ==========

@@ -34,9 +34,21 @@ r04   a8ebdb5 gde_cal   final            +62.9    0        +25.9    +11.9    0  
 r04   a8ebdb5 gde_top   final            -41.7    -41.7    -60.3    +9.8     0        0         2,591.2
 r06   123fc1d gde_slice final            +10.3    0        +4.0     +12.3    0        0         4,435.0
 r06   123fc1d gde_cal   final            +66.7    0        +29.7    +11.2    0        0         2,876.5
+r06   41d48d4 gde_top   final            +41.9    0        +23.4    +13.8    1        0         2,642.7
+r07   f649985 gde_slice final            +16.1    0        +9.8     +12.4    4        0         4,430.7
+r07   496555e gde_cal   final            +63.1    0        +26.1    +12.5    3        0         2,905.6
+r07-1 633fb19 gde_top   final            +55.8    0        +18.8    +11.6    0        0         2,652.4
+r07   496555e gde_top   final            +50.7    0        +13.7    +12.0    0        0         2,712.6
+r08   496555e gde_slice ECO round 1      n/a      n/a      +12.8    +12.4    n/a      0         4,430.7
+r08   496555e gde_cal   ECO round 1      n/a      n/a      +37.5    +12.5    n/a      0         2,905.8
+r08   496555e gde_top   ECO round 1      n/a      n/a      +30.9    +12.0    n/a      n/r       n/r
 ===== ======= ========= ================ ======== ======== ======== ======== ======== ========= ==========
 
-Slacks are in ps. "n/r" marks a figure that the run did not record. Run
+Slacks are in ps. From r06 on, overflow is the total of the global
+router's final congestion report, which the detailed router then clears.
+Rows of r08 are the ECO round's own report at 893 ps, with DRC and area
+from the revision B sign-off run. Row r07-1 is the first top of run r07,
+routed again after the engine's grid was mended (``r07_power_grid.rst``). "n/r" marks a figure that the run did not record. Run
 r02-1 of the engine stopped at the check after global placement, with the
 state SRAM 0.04 um outside the core, and run r02-4 is void because the
 stock steps ran side by side.
@@ -59,3 +71,7 @@ so they name no commit. Their records give the settings that differed.
 - ``r06_second_pass.rst``: cores sized for the routed utilization, the
   fronthaul budget split, the reset crossing, and whole sign-off runs with
   the supply fed at the top's landings and bumps.
+- ``r07_power_grid.rst``: the power grids sized from the current, and whole
+  sign-off runs of revision A at 930 ps.
+- ``r08_eco_round1.rst``: revision B, the first ECO round at 893 ps, and
+  its sign-off runs.

@@ -4,49 +4,86 @@ gde_cal,bench_samples_per_cycle,1
 gde_cal,bench_td_latency_cycles,14
 gde_cal,bench_window_from_ns,23737.3
 gde_cal,bench_window_to_ns,24666.4
-gde_cal,cell_area_um2,2876.52
+gde_cal,cell_area_um2,2905.62
 gde_cal,core_area_um2,6199.65
 gde_cal,die_area_um2,6544.67
 gde_cal,excepted_endpoints,0
 gde_cal,exceptions,3
-gde_cal,hold_slack_ns,0.010305
+gde_cal,hold_slack_ns,0.011649
 gde_cal,period_ns,0.93
-gde_cal,power_mw,12.7381
-gde_cal,setup_slack_ns,0.06947
+gde_cal,power_mw,12.7313
+gde_cal,setup_slack_ns,0.066339
 gde_cal,synth_cells,15357
 gde_cal,timed_endpoints,14270
-gde_cal,wire_length_um,85199.9
+gde_cal,wire_length_um,86604.7
+gde_cal-revb,bench_fd_latency_cycles,8
+gde_cal-revb,bench_samples_per_cycle,1
+gde_cal-revb,bench_td_latency_cycles,14
+gde_cal-revb,bench_window_from_ns,23737.3
+gde_cal-revb,bench_window_to_ns,24666.4
+gde_cal-revb,cell_area_um2,2905.81
+gde_cal-revb,core_area_um2,6199.65
+gde_cal-revb,die_area_um2,6544.67
+gde_cal-revb,excepted_endpoints,0
+gde_cal-revb,exceptions,3
+gde_cal-revb,hold_slack_ns,0.011656
+gde_cal-revb,period_ns,0.893
+gde_cal-revb,power_mw,12.9896
+gde_cal-revb,setup_slack_ns,0.042387
+gde_cal-revb,synth_cells,15357
+gde_cal-revb,timed_endpoints,14270
+gde_cal-revb,touched_pct,0.0972414
+gde_cal-revb,wire_length_um,86603.6
 gde_slice,bench_fd_latency_cycles,8
 gde_slice,bench_samples_per_cycle,1
 gde_slice,bench_td_latency_cycles,14
 gde_slice,bench_window_from_ns,23737.3
 gde_slice,bench_window_to_ns,24666.4
-gde_slice,cell_area_um2,4434.96
+gde_slice,cell_area_um2,4430.75
 gde_slice,core_area_um2,9653.59
 gde_slice,die_area_um2,10112.5
 gde_slice,excepted_endpoints,0
 gde_slice,exceptions,3
-gde_slice,hold_slack_ns,0.012138
+gde_slice,hold_slack_ns,0.011569
 gde_slice,period_ns,0.93
-gde_slice,power_mw,25.7441
-gde_slice,setup_slack_ns,0.011266
+gde_slice,power_mw,25.8359
+gde_slice,setup_slack_ns,0.017385
 gde_slice,synth_cells,22365
 gde_slice,timed_endpoints,23450
-gde_slice,wire_length_um,123607
+gde_slice,wire_length_um,125126
+gde_slice-revb,bench_fd_latency_cycles,8
+gde_slice-revb,bench_samples_per_cycle,1
+gde_slice-revb,bench_td_latency_cycles,14
+gde_slice-revb,bench_window_from_ns,23737.3
+gde_slice-revb,bench_window_to_ns,24666.4
+gde_slice-revb,cell_area_um2,4430.75
+gde_slice-revb,core_area_um2,9653.59
+gde_slice-revb,die_area_um2,10112.5
+gde_slice-revb,excepted_endpoints,0
+gde_slice-revb,exceptions,3
+gde_slice-revb,hold_slack_ns,0.011569
+gde_slice-revb,period_ns,0.893
+gde_slice-revb,power_mw,26.4407
+gde_slice-revb,setup_slack_ns,0.013423
+gde_slice-revb,synth_cells,22365
+gde_slice-revb,timed_endpoints,23450
+gde_slice-revb,touched_pct,0.0107813
+gde_slice-revb,wire_length_um,125127
 gde_top,bench_fd_latency_cycles,8
 gde_top,bench_samples_per_cycle,1
 gde_top,bench_td_latency_cycles,14
 gde_top,bench_window_from_ns,23737.3
 gde_top,bench_window_to_ns,24666.4
-gde_top,cell_area_um2,2642.74
+gde_top,cell_area_um2,2712.61
 gde_top,core_area_um2,64160.6
 gde_top,die_area_um2,65381.2
 gde_top,excepted_endpoints,8510
 gde_top,exceptions,9
-gde_top,hold_slack_ns,0.013639
+gde_top,hold_slack_ns,0.01301
 gde_top,max_delays_ns,10.93
 gde_top,period_ns,0.93
-gde_top,setup_slack_ns,0.041097
+gde_top,power_mw,117.902
+gde_top,setup_slack_ns,0.063341
 gde_top,synth_cells,7292
 gde_top,timed_endpoints,16667
-gde_top,wire_length_um,185859
+gde_top,wire_length_um,190889
