@@ -333,23 +333,35 @@ bumps: $(OUT)/gde_top/gde_top_final.def
 # Whole sign-off
 # ============================================================================
 
-# Every level to GDS, the sign-off command on each with its figures recorded,
-# then the project's own checks on the final layouts. A failing step does not
-# stop the others, and the target fails at the end if any step failed.
-SIGNOFF_STEPS = $(addprefix signoff-,$(LEVELS)) check-floorplan check-vt check-scan flat-timing
+# Both revisions from the RTL: every level of revision A to GDS, the sign-off
+# command on each with its figures recorded, revision B's ECO rounds, their
+# proofs and sign-off runs at 893 ps, then the project's own checks on the
+# final layouts of both. Steps that do not read each other's results run side
+# by side, THREADS cores each, at most three at a time. A top's run starts
+# only when its revision's partition runs have ended, since its levels, power
+# and drop checks read their reports. A failing step does not stop the
+# others, and the target fails at the end if any step failed. Every sign-off
+# run is recorded, with RELEASE_ARGS (by default --release: nothing may be
+# open).
+RELEASE_ARGS ?= --release
 
 .PHONY: signoff $(addprefix signoff-,$(LEVELS))
 signoff:
-	$(MAKE) final
+	$(MAKE) -j3 final
 	$(MAKE) supply-points
-	failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) $$step STAGE=final || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+	rm -f $(OUT)/signoff_failed.txt; \
+	step() { $(MAKE) --no-print-directory $$1 STAGE=final SIGNOFF_ARGS='$(RELEASE_ARGS) --record' \
+	  > $(OUT)/step_$$1.log 2>&1 || echo $$1 >> $(OUT)/signoff_failed.txt; echo "signoff: $$1 ended"; }; \
+	step signoff-gde_slice & step signoff-gde_cal & { step check-floorplan; step check-vt; step check-scan; } & wait; \
+	step signoff-gde_top & \
+	{ step eco-gde_slice; step signoff-b-gde_slice; step equiv-b-gde_slice; } & \
+	{ step eco-gde_cal; step signoff-b-gde_cal; step equiv-b-gde_cal; } & wait; \
+	step flat-timing & { step eco-gde_top && { step signoff-b-gde_top & step equiv-b-gde_top & wait; }; } & wait; \
+	step flat-b & step check-vt-b & wait; \
+	if [ -s $(OUT)/signoff_failed.txt ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(OUT)/signoff_failed.txt)"; exit 1; fi
 
 $(addprefix signoff-,$(LEVELS)): signoff-%:
-	signoff run signoff/$*.toml -D build=$(OUT) $(if $(filter gde_top,$*),-D views=$(OUT)) -j $(THREADS) --record --out $(OUT)/signoff/$* \
+	signoff run signoff/$*.toml -D build=$(OUT) $(if $(filter gde_top,$*),-D views=$(OUT)) -j $(THREADS) --record $(SIGNOFF_ARGS) --out $(OUT)/signoff/$* \
 	  2>&1 | tee $(OUT)/signoff_$*.log
 
 # ============================================================================

@@ -318,12 +318,11 @@ and its drop is taken from the bump array.
 8 Open items
 ============
 
-Both partitions pass sign-off in both revisions (runs r07 and r08). The
-sign-off configuration's pending list holds no row. These items are open
-for integration:
+Every level of revision A passes sign-off at 930 ps (run r07), and both
+partitions of revision B pass at 893 ps (run r08). The sign-off
+configuration's pending list holds no row. These items are open for
+integration:
 
-- the top's sign-off run of revision A (run r07), which gives its drop
-  against the bump array and the block's power;
 - the top's sign-off run of revision B (run r08), which gives its drop and
   the block's power at 893 ps;
 - the bump array of section 7, which chip integration must agree to.
