@@ -340,17 +340,18 @@ bumps: $(OUT)/gde_top/gde_top_final.def
 # by side, THREADS cores each, at most three at a time. A top's run starts
 # only when its revision's partition runs have ended, since its levels, power
 # and drop checks read their reports. A failing step does not stop the
-# others, and the target fails at the end if any step failed. Every sign-off
-# run is recorded, with RELEASE_ARGS (by default --release: nothing may be
-# open).
-RELEASE_ARGS ?= --release
+# others, and the target fails at the end if any step failed. SIGNOFF_ARGS
+# goes to every sign-off run: by default --record, which writes its figures
+# to runs/signoff.csv, and for a release --release, which applies the release
+# bars and compares the figures with that record.
+SIGNOFF_ARGS ?= --record
 
 .PHONY: signoff $(addprefix signoff-,$(LEVELS))
 signoff:
 	$(MAKE) -j3 final
 	$(MAKE) supply-points
 	rm -f $(OUT)/signoff_failed.txt; \
-	step() { $(MAKE) --no-print-directory $$1 STAGE=final SIGNOFF_ARGS='$(RELEASE_ARGS) --record' \
+	step() { $(MAKE) --no-print-directory $$1 STAGE=final SIGNOFF_ARGS='$(SIGNOFF_ARGS)' \
 	  > $(OUT)/step_$$1.log 2>&1 || echo $$1 >> $(OUT)/signoff_failed.txt; echo "signoff: $$1 ended"; }; \
 	step signoff-gde_slice & step signoff-gde_cal & { step check-floorplan; step check-vt; step check-scan; } & wait; \
 	step signoff-gde_top & \
@@ -361,7 +362,7 @@ signoff:
 	if [ -s $(OUT)/signoff_failed.txt ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(OUT)/signoff_failed.txt)"; exit 1; fi
 
 $(addprefix signoff-,$(LEVELS)): signoff-%:
-	signoff run signoff/$*.toml -D build=$(OUT) $(if $(filter gde_top,$*),-D views=$(OUT)) -j $(THREADS) --record $(SIGNOFF_ARGS) --out $(OUT)/signoff/$* \
+	signoff run signoff/$*.toml -D build=$(OUT) $(if $(filter gde_top,$*),-D views=$(OUT)) -j $(THREADS) $(SIGNOFF_ARGS) --out $(OUT)/signoff/$* \
 	  2>&1 | tee $(OUT)/signoff_$*.log
 
 # ============================================================================
