@@ -337,7 +337,7 @@ bumps: $(OUT)/gde_top/gde_top_final.def
 # command on each with its figures recorded, revision B's ECO rounds, their
 # proofs and sign-off runs at 893 ps, then the project's own checks on the
 # final layouts of both. Steps that do not read each other's results run side
-# by side, THREADS cores each, at most three at a time. A top's run starts
+# by side, at most three at a time. A top's run starts
 # only when its revision's partition runs have ended, since its levels, power
 # and drop checks read their reports. A failing step does not stop the
 # others, and the target fails at the end if any step failed. SIGNOFF_ARGS
@@ -345,6 +345,10 @@ bumps: $(OUT)/gde_top/gde_top_final.def
 # to runs/signoff.csv, and for a release --release, which applies the release
 # bars and compares the figures with that record.
 SIGNOFF_ARGS ?= --record
+
+# Cores of each sign-off run. Its figures do not depend on them, while the
+# layout steps and ECO rounds repeat exactly only at a fixed THREADS.
+SIGNOFF_THREADS ?= $(THREADS)
 
 .PHONY: signoff $(addprefix signoff-,$(LEVELS))
 signoff:
@@ -362,7 +366,7 @@ signoff:
 	if [ -s $(OUT)/signoff_failed.txt ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(OUT)/signoff_failed.txt)"; exit 1; fi
 
 $(addprefix signoff-,$(LEVELS)): signoff-%:
-	signoff run signoff/$*.toml -D build=$(OUT) $(if $(filter gde_top,$*),-D views=$(OUT)) -j $(THREADS) $(SIGNOFF_ARGS) --out $(OUT)/signoff/$* \
+	signoff run signoff/$*.toml -D build=$(OUT) $(if $(filter gde_top,$*),-D views=$(OUT)) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(OUT)/signoff/$* \
 	  2>&1 | tee $(OUT)/signoff_$*.log
 
 # ============================================================================

@@ -133,7 +133,7 @@ $(foreach level,$(LEVELS),$(eval $(call eco_equiv,$(level))))
 define eco_signoff
 .PHONY: signoff-b-$(1)
 signoff-b-$(1):
-	signoff run signoff/revb/$(1).toml -D build=$(OUT) -j $(THREADS) --out $(OUT)/signoff/revb/$(1) \
+	signoff run signoff/revb/$(1).toml -D build=$(OUT) -j $(SIGNOFF_THREADS) --out $(OUT)/signoff/revb/$(1) \
 	  $(SIGNOFF_ARGS) 2>&1 | tee $(REVB)/signoff_$(1).log
 endef
 $(foreach level,$(LEVELS),$(eval $(call eco_signoff,$(level))))
