@@ -87,3 +87,22 @@ gde_top,setup_slack_ns,0.063341
 gde_top,synth_cells,7292
 gde_top,timed_endpoints,16667
 gde_top,wire_length_um,190889
+gde_top-revb,bench_fd_latency_cycles,8
+gde_top-revb,bench_samples_per_cycle,1
+gde_top-revb,bench_td_latency_cycles,14
+gde_top-revb,bench_window_from_ns,23737.3
+gde_top-revb,bench_window_to_ns,24666.4
+gde_top-revb,cell_area_um2,2713.19
+gde_top-revb,core_area_um2,64160.6
+gde_top-revb,die_area_um2,65381.2
+gde_top-revb,excepted_endpoints,8510
+gde_top-revb,exceptions,9
+gde_top-revb,hold_slack_ns,0.01301
+gde_top-revb,max_delays_ns,10.893
+gde_top-revb,period_ns,0.893
+gde_top-revb,power_mw,120.646
+gde_top-revb,setup_slack_ns,0.042432
+gde_top-revb,synth_cells,7292
+gde_top-revb,timed_endpoints,16667
+gde_top-revb,touched_pct,0.164294
+gde_top-revb,wire_length_um,190901
