@@ -22,8 +22,9 @@ B          893 ps       r08         ECO round 1 on the routed databases of r07
 ========== ============ =========== ==============================================
 
 Figures of revision A below come from run r07 and figures of revision B from
-run r08. Where a figure is not given, the run that produces it has not
-finished.
+run r08. Run r09 rebuilt both revisions from a clean clone with
+``make signoff`` and gave the same figures, and the sign-off run of revision
+B's top, which run r08 lost, comes from run r09.
 
 1.1 Hand-off files
 ------------------
@@ -301,14 +302,15 @@ another top needs the same grid.
 
 The table gives the power at TT on the bench's workload, at each revision's
 period, and the worst drop of each rail, from the sign-off runs of revision
-A (r07) and revision B (r08).
+A and revision B (run r09, which gave the same figures as runs r07 and r08
+for every run that those had recorded).
 
 =========== ========== ========== ============= ============= ============= =============
 Level       Power A    Power B    Drop A VDD    Drop A VSS    Drop B VDD    Drop B VSS
 =========== ========== ========== ============= ============= ============= =============
 gde_slice   25.84      26.44      0.167         0.286         0.174         0.291
 gde_cal     12.73      12.99      0.379         0.309         0.388         0.316
-gde_top     117.90     n/r        1.088         1.189         n/r           n/r
+gde_top     117.90     120.65     1.088         1.189         1.113         1.217
 =========== ========== ========== ============= ============= ============= =============
 
 Power is in mW and drop in % of the supply. A partition's power is one copy's.
@@ -318,11 +320,10 @@ and its drop is taken from the bump array.
 8 Open items
 ============
 
-Every level of revision A passes sign-off at 930 ps (run r07), and both
-partitions of revision B pass at 893 ps (run r08). The sign-off
-configuration's pending list holds no row. These items are open for
-integration:
+Every level passes sign-off in both revisions, revision A at 930 ps and
+revision B at 893 ps (run r09). The sign-off configuration's pending list
+holds no row. These items are open for integration:
 
-- the top's sign-off run of revision B (run r08), which gives its drop and
-  the block's power at 893 ps;
-- the bump array of section 7, which chip integration must agree to.
+- the bump array of section 7, which chip integration must agree to;
+- the partitions' landing grid of section 7, which a top other than this
+  one must provide.

@@ -1194,3 +1194,9 @@ gde_slice   1       3 cells resized on the fronthaul inputs              +12.8 p
 gde_cal     1       16 cells resized, 1 buffer added, 2 cells moved     +37.5 ps   +12.5 ps
 gde_top     1       23 cells resized, 2 buffers added                    +30.9 ps   +12.0 ps
 =========== ======= =================================================== ========== ==========
+
+The sign-off command's ``[frozen]`` check counts against revision A 3 cells
+touched in the slice (0.011%), 19 in the engine (0.097%, two of them moved)
+and 30 at the top (0.164%: 2 added, 23 resized and 5 neighbours that
+legalization moved). Every level of revision B gives SIGNOFF PASS at 893 ps
+(run r09).

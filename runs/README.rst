@@ -42,13 +42,25 @@ r07   496555e gde_top   final            +50.7    0        +13.7    +12.0    0  
 r08   496555e gde_slice ECO round 1      n/a      n/a      +12.8    +12.4    n/a      0         4,430.7
 r08   496555e gde_cal   ECO round 1      n/a      n/a      +37.5    +12.5    n/a      0         2,905.8
 r08   496555e gde_top   ECO round 1      n/a      n/a      +30.9    +12.0    n/a      n/r       n/r
+r09   d0bcd1f gde_slice final            +16.1    0        +9.8     +12.4    4        0         4,430.7
+r09   d0bcd1f gde_cal   final            +63.1    0        +26.1    +12.5    3        0         2,905.6
+r09   d0bcd1f gde_top   final            +50.7    0        +13.7    +12.0    4        0         2,712.6
+r09   db39133 gde_slice ECO round 1      n/a      n/a      +12.8    +12.4    n/a      0         4,430.7
+r09   db39133 gde_cal   ECO round 1      n/a      n/a      +37.5    +12.5    n/a      0         2,905.8
+r09   db39133 gde_top   ECO round 1      n/a      n/a      +30.9    +12.0    n/a      0         2,713.2
 ===== ======= ========= ================ ======== ======== ======== ======== ======== ========= ==========
 
 Slacks are in ps. From r06 on, overflow is the total of the global
 router's final congestion report, which the detailed router then clears.
-Rows of r08 are the ECO round's own report at 893 ps, with DRC and area
-from the revision B sign-off run. Row r07-1 is the first top of run r07,
-routed again after the engine's grid was mended (``r07_power_grid.rst``). "n/r" marks a figure that the run did not record. Run
+Rows of r08 and of r09's ECO rounds are the round's own report at 893 ps,
+with DRC and area from the revision B sign-off run; r08's top has none,
+since its sign-off run was lost with the machine. Run r09 rebuilt every
+level from a clean clone and came out the same as r07 and r08; the top's
+final congestion report gives a total overflow of 4 there, where row r07
+reads 0 for the same layout, so row r07's overflow of the top was misread.
+Row r07-1 is the first top of run r07, routed again after the engine's grid
+was mended (``r07_power_grid.rst``). "n/r" marks a figure that the run did
+not record. Run
 r02-1 of the engine stopped at the check after global placement, with the
 state SRAM 0.04 um outside the core, and run r02-4 is void because the
 stock steps ran side by side.
@@ -75,3 +87,5 @@ so they name no commit. Their records give the settings that differed.
   sign-off runs of revision A at 930 ps.
 - ``r08_eco_round1.rst``: revision B, the first ECO round at 893 ps, and
   its sign-off runs.
+- ``r09_rebuild.rst``: both revisions rebuilt by ``make signoff`` on a clean
+  clone, every whole run recorded, and revision B's top signed off.

@@ -47,7 +47,12 @@ Level       Verdict          Setup     Hold      Drop      Power     touched_pct
 =========== ================ ========= ========= ========= ========= ============
 gde_slice   SIGNOFF PASS     +13.4     +11.6     0.29%     26.4 mW   0.011%
 gde_cal     SIGNOFF PASS     +42.4     +11.7     0.39%     13.0 mW   0.097%
-gde_top     not finished     n/r       n/r       n/r       n/r       n/r
+gde_top     lost             n/r       n/r       n/r       n/r       n/r
 =========== ================ ========= ========= ========= ========= ============
 
-Setup is at SS and hold at FF in ``func``, in ps.
+Setup is at SS and hold at FF in ``func``, in ps. The top's whole run was
+under way when the machine was shut down, and its results were lost with
+the build folder. Run r09 (``r09_rebuild.rst``) rebuilt both revisions, made
+the same round on every level, and signed the top off: SIGNOFF PASS, setup
++42.4 ps, hold +13.0 ps, drop 1.22%, 120.6 mW, and ``[frozen]`` counted 2
+cells added, 23 resized and 5 moved (0.164%).
