@@ -48,6 +48,7 @@ r09   d0bcd1f gde_top   final            +50.7    0        +13.7    +12.0    4  
 r09   db39133 gde_slice ECO round 1      n/a      n/a      +12.8    +12.4    n/a      0         4,430.7
 r09   db39133 gde_cal   ECO round 1      n/a      n/a      +37.5    +12.5    n/a      0         2,905.8
 r09   db39133 gde_top   ECO round 1      n/a      n/a      +30.9    +12.0    n/a      0         2,713.2
+r10   65900d1 all       release run      as r09   as r09   as r09   as r09   as r09   0         as r09
 ===== ======= ========= ================ ======== ======== ======== ======== ======== ========= ==========
 
 Slacks are in ps. From r06 on, overflow is the total of the global
@@ -89,3 +90,5 @@ so they name no commit. Their records give the settings that differed.
   its sign-off runs.
 - ``r09_rebuild.rst``: both revisions rebuilt by ``make signoff`` on a clean
   clone, every whole run recorded, and revision B's top signed off.
+- ``r10_release.rst``: the release run of release 1.0, ``make signoff``
+  with the release bars on a clean clone, every figure against the record.
