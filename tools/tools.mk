@@ -50,4 +50,8 @@ route_check = grep "Number of violations" $(1) | tail -1 | grep -q "= 0\.$$" || 
 # The checker refuses inputs in its working folder and paths through links,
 # so it runs in the job's real folder with the inputs one folder below.
 EQUIV_RUN = $(EQCHECK) --config
-EQUIV_JOB = tools/eqcheck_gde_slice.yaml
+
+# Job of a level's proof against its RTL. The ECO proofs take their job's
+# name from the slice's.
+equiv_job = tools/eqcheck_$(1).yaml
+EQUIV_JOB = $(call equiv_job,gde_slice)
