@@ -226,24 +226,39 @@ $(OUT)/gde_top/gp.done: $(foreach level,$(PARTITIONS),$(OUT)/$(level)/$(level).l
 # Equivalence
 # ============================================================================
 
-# The last netlist of the flow against the RTL, with scan held off. The
-# checker refuses links in its path, so it runs in the real folder.
-EQUIV_DIR = $(OUT)/equiv/gde_slice
+# A partition's netlist against its RTL, with scan held off and the scan
+# outputs taken off both sides. equiv-LEVEL proves the netlist that CI builds
+# (the slice's after global placement, the engine's from synthesis), and
+# equiv-final-LEVEL revision A's routed netlist, which needs the level's
+# final layout. The final proof is the first link from the RTL to revision B.
+# The checker refuses links in its path, so it runs in the real folder.
 comma := ,
 empty :=
 space := $(empty) $(empty)
 
-equiv: equiv-gde_slice
+# $(call equiv_inputs,level,netlist,folder): reference, hints, netlist and job
+equiv_inputs = rm -rf $(3) && mkdir -p $(3)/in && \
+  $(call synth_reference,$(1),$(addprefix $(ROOT)/,$(call design_rtl,$(1))),$(3)/in/reference.v,scan_out,) && \
+  cp -r $(OUT)/$(1)/synth/stages $(3)/in/stages && \
+  $(PYTHON) scripts/strip_scan.py $(2) $(3)/in/netlist.v && \
+  sed -e "s|@LIBS@|$(subst $(space),$(comma) ,$(patsubst %,'%',$(SYNTH_LIBS)))|" -e "s|@THREADS@|$(THREADS)|" \
+    $(call equiv_job,$(1)) > $(3)/job.yaml
 
-.PHONY: equiv-gde_slice
-equiv-gde_slice: $(OUT)/gde_slice/gp.done
-	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	$(call synth_reference,gde_slice,$(addprefix $(ROOT)/,$(call design_rtl,gde_slice)),$(EQUIV_DIR)/in/reference.v,scan_out,)
-	cp -r $(OUT)/gde_slice/synth/stages $(EQUIV_DIR)/in/stages
-	$(PYTHON) scripts/strip_scan.py $(OUT)/gde_slice/gde_slice_gp.v $(EQUIV_DIR)/in/netlist.v
-	sed -e "s|@LIBS@|$(subst $(space),$(comma) ,$(patsubst %,'%',$(SYNTH_LIBS)))|" $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
-	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_RUN) job.yaml > equiv.log 2>&1 || (tail -30 equiv.log; exit 1)
-	tail -5 $(EQUIV_DIR)/equiv.log
+# $(call equiv_level,name,level,netlist,prerequisite)
+define equiv_level
+.PHONY: equiv-$(1)
+equiv-$(1): $(4)
+	$$(call equiv_inputs,$(2),$(3),$(OUT)/equiv/$(1))
+	cd $$$$(realpath $(OUT)/equiv/$(1)) && $(EQUIV_RUN) job.yaml > equiv.log 2>&1 || (tail -30 equiv.log; exit 1)
+	tail -5 $(OUT)/equiv/$(1)/equiv.log
+endef
+$(eval $(call equiv_level,gde_slice,gde_slice,$(OUT)/gde_slice/gde_slice_gp.v,$(OUT)/gde_slice/gp.done))
+$(eval $(call equiv_level,gde_cal,gde_cal,$(OUT)/gde_cal/synth/gde_cal.v,$(OUT)/gde_cal/synth/gde_cal.v))
+$(foreach level,$(PARTITIONS),$(eval $(call equiv_level,final-$(level),$(level),$(call results,$(level))/6_final.v,$(call results,$(level))/6_final.v)))
+
+.PHONY: equiv-final
+equiv: $(addprefix equiv-,$(PARTITIONS))
+equiv-final: $(addprefix equiv-final-,$(PARTITIONS))
 
 # ============================================================================
 # Checks
@@ -380,7 +395,7 @@ ci: model-check xprop
 	  signoff run signoff/$$level.toml -D build=$(OUT) --only lock,design,bench,mutants,coverage || exit 1; \
 	done
 	$(MAKE) gp-gde_slice synth-gde_cal synth-gde_top
-	$(MAKE) equiv-gde_slice
+	$(MAKE) equiv-gde_slice equiv-gde_cal
 	$(MAKE) check-floorplan-gde_slice STAGE=gp
 	$(MAKE) check-floorplan-bad
 	$(MAKE) early STAGE=gp
