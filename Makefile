@@ -256,9 +256,20 @@ $(eval $(call equiv_level,gde_slice,gde_slice,$(OUT)/gde_slice/gde_slice_gp.v,$(
 $(eval $(call equiv_level,gde_cal,gde_cal,$(OUT)/gde_cal/synth/gde_cal.v,$(OUT)/gde_cal/synth/gde_cal.v))
 $(foreach level,$(PARTITIONS),$(eval $(call equiv_level,final-$(level),$(level),$(call results,$(level))/6_final.v,$(call results,$(level))/6_final.v)))
 
-.PHONY: equiv-final
+.PHONY: equiv-final equiv-bad
 equiv: $(addprefix equiv-,$(PARTITIONS))
 equiv-final: $(addprefix equiv-final-,$(PARTITIONS))
+
+# The engine's proof must find one gate changed in its shared multiplier,
+# XOR2 to XNOR2. Only a difference found (exit 1) passes, since a refusal, a
+# time-out or a crash would say nothing about the proof.
+BAD_GATE = --top gde_cal --path 'u_post_mul/g_part[1].u_mul' --cell XOR2 --to XNOR2
+
+equiv-bad: $(OUT)/gde_cal/synth/gde_cal.v
+	$(PYTHON) scripts/swap_cell.py $(BAD_GATE) $< $(OUT)/gde_cal/gde_cal_bad.v
+	$(call equiv_inputs,gde_cal,$(OUT)/gde_cal/gde_cal_bad.v,$(OUT)/equiv/bad)
+	cd $$(realpath $(OUT)/equiv/bad) && { $(EQUIV_RUN) job.yaml > equiv.log 2>&1; test $$? = 1; } || (tail -30 equiv.log; exit 1)
+	grep -h "Verdict: NOT-EQUIVALENT" $(OUT)/equiv/bad/equiv.log
 
 # ============================================================================
 # Checks
@@ -396,6 +407,7 @@ ci: model-check xprop
 	done
 	$(MAKE) gp-gde_slice synth-gde_cal synth-gde_top
 	$(MAKE) equiv-gde_slice equiv-gde_cal
+	$(MAKE) equiv-bad
 	$(MAKE) check-floorplan-gde_slice STAGE=gp
 	$(MAKE) check-floorplan-bad
 	$(MAKE) early STAGE=gp
