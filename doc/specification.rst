@@ -1168,6 +1168,54 @@ setup or hold slack is negative and the parasitics annotate at least 95% of
 the drivers of the top and of each copy. The sign-off command runs the bench on
 the RTL and the netlists, and judges coverage and mutants.
 
+13.1 Equivalence
+----------------
+
+Each partition's netlist is proved equal to its RTL by the project's own
+equivalence check (``make equiv-LEVEL``), multipliers included. The
+sign-off command's RTL check leaves the multipliers' compare points to
+20,000 random cycles (818 of 17,417 points of the slice and 203 of 10,537 of
+the engine in release run r10), while this check leaves none to simulation.
+The reference is written from the RTL without the scan outputs, the
+netlist's scan outputs become inner wires, and ``scan_en`` is held at 0, so
+scan shifting is left to the scan shift check. Registers may be merged or
+renamed, and every power-up state of the netlist must act as one of the
+RTL's.
+
+CI proves the slice's netlist after global placement and the engine's
+synthesized netlist. ``make equiv-final-LEVEL`` proves revision A's routed
+netlist of a partition, which is the first link of the chain from the RTL
+through revision A to revision B (section 14). A proof passes only when the
+checker proves equality. A difference found, no answer, a refusal or a
+time-out fails the target, and a proof that ends undecided is recorded as
+open. ``make equiv-bad``, also in CI, changes one XOR2 of the engine's
+shared multiplier into an XNOR2 and passes only when the check reports a
+difference.
+
+The table gives the proofs of the RTL of commit 123fc1d, run with
+``THREADS=4`` on a loaded 15-core machine. The CI netlists were rebuilt from
+the committed files and are byte for byte those of release run r10, and the
+routed netlists are run r10's. Wall times are of the whole make target.
+
+=========================== =================================== ======================= ========
+Target                      Netlist                             Verdict                 Wall
+=========================== =================================== ======================= ========
+``equiv-gde_slice``         slice after global placement        EQUIVALENT (exit 0)     20 s
+``equiv-gde_cal``           engine after synthesis              EQUIVALENT (exit 0)     6 s
+``equiv-final-gde_slice``   slice, revision A routed (r10)      EQUIVALENT (exit 0)     17 s
+``equiv-final-gde_cal``     engine, revision A routed (r10)     EQUIVALENT (exit 0)     7 s
+``equiv-bad``               engine after synthesis, one XOR2    NOT-EQUIVALENT (exit 1) 34 s
+                            of the shared multiplier as XNOR2
+one-off                     engine, revision A routed (r10),    NOT-EQUIVALENT (exit 1) 31 s
+                            the same gate changed
+=========================== =================================== ======================= ========
+
+Both failing runs found the first difference at ``sts_delay[11]``, and on
+the synthesized netlist the check named the changed cell as the suspect. No
+proof was left open. The top was not proved in this way, and neither were
+revision B's netlists against the RTL, which rest on their ECO proofs
+against revision A.
+
 14 Revision B
 =============
 
@@ -1182,7 +1230,8 @@ added, resized or moved, and the SLVT share stays at most 28% for each level
 and for the whole. Each revision B configuration (``signoff/revb/``) holds
 revision A's final layout as the frozen start and these shares as goals.
 Every round is proved equal to revision A's netlist of its level, and
-revision A is proved equal to the RTL by its own sign-off run.
+revision A is proved equal to the RTL by its own sign-off run and, for the
+partitions, by the equivalence check of section 13.1.
 
 The table gives the rounds. Figures are the round's own report at 893 ps,
 setup at SS and hold at FF (run r08).
