@@ -359,17 +359,17 @@ bumps: $(OUT)/gde_top/gde_top_final.def
 # Whole sign-off
 # ============================================================================
 
-# Both revisions from the RTL: every level of revision A to GDS, the sign-off
-# command on each with its figures recorded, revision B's ECO rounds, their
-# proofs and sign-off runs at 893 ps, then the project's own checks on the
-# final layouts of both. Steps that do not read each other's results run side
-# by side, at most three at a time. A top's run starts
-# only when its revision's partition runs have ended, since its levels, power
-# and drop checks read their reports. A failing step does not stop the
-# others, and the target fails at the end if any step failed. SIGNOFF_ARGS
-# goes to every sign-off run: by default --record, which writes its figures
-# to runs/signoff.csv, and for a release --release, which applies the release
-# bars and compares the figures with that record.
+# Three revisions from the RTL: every level of revision A to GDS, the
+# sign-off command on each with its figures recorded, revision B's ECO rounds
+# at 893 ps and revision C's at 870 ps with their proofs and sign-off runs,
+# then the project's own checks on the final layouts of all three. Steps that
+# do not read each other's results run side by side, at most four at a time.
+# A top's run starts only when its revision's partition runs have ended,
+# since its levels, power and drop checks read their reports. A failing step
+# does not stop the others, and the target fails at the end if any step
+# failed. SIGNOFF_ARGS goes to every sign-off run: by default --record, which
+# writes its figures to runs/signoff.csv, and for a release --release, which
+# applies the release bars and compares the figures with that record.
 SIGNOFF_ARGS ?= --record
 
 # Cores of each sign-off run. Its figures do not depend on them, while the
@@ -385,10 +385,14 @@ signoff:
 	  > $(OUT)/step_$$1.log 2>&1 || echo $$1 >> $(OUT)/signoff_failed.txt; echo "signoff: $$1 ended"; }; \
 	step signoff-gde_slice & step signoff-gde_cal & { step check-floorplan; step check-vt; step check-scan; } & wait; \
 	step signoff-gde_top & \
-	{ step eco-gde_slice; step signoff-b-gde_slice; step equiv-b-gde_slice; } & \
-	{ step eco-gde_cal; step signoff-b-gde_cal; step equiv-b-gde_cal; } & wait; \
-	step flat-timing & { step eco-gde_top && { step signoff-b-gde_top & step equiv-b-gde_top & wait; }; } & wait; \
-	step flat-b & step check-vt-b & wait; \
+	{ step eco-gde_slice; step signoff-b-gde_slice; step equiv-b-gde_slice; \
+	  step eco-c-gde_slice; step signoff-c-gde_slice; step equiv-c-gde_slice; } & \
+	{ step eco-gde_cal; step signoff-b-gde_cal; step equiv-b-gde_cal; \
+	  step eco-c-gde_cal; step signoff-c-gde_cal; step equiv-c-gde_cal; } & wait; \
+	step flat-timing & \
+	{ step eco-gde_top && { step signoff-b-gde_top & step equiv-b-gde_top & \
+	  { step eco-c-gde_top && { step signoff-c-gde_top & step equiv-c-gde_top & wait; }; } & wait; }; } & wait; \
+	step flat-b & step flat-c & step check-vt-b & step check-vt-c & wait; \
 	if [ -s $(OUT)/signoff_failed.txt ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(OUT)/signoff_failed.txt)"; exit 1; fi
 
 $(addprefix signoff-,$(LEVELS)): signoff-%:
@@ -493,6 +497,7 @@ FLAT_STAGE ?= final
 NO_SPEF    ?=
 FLAT_DIR    = $(OUT)/flat
 FLAT_RUNS   = func_SS func_FF shift_SS shift_FF
+FLAT_PERIOD ?= 893
 FLAT_ROW    = %-6s %-6s %9s %11s %9s %11s %9s %7s %7s %7s %7s  %s\n
 
 .PHONY: flat-timing $(addprefix flat-,$(FLAT_RUNS))
@@ -500,13 +505,13 @@ flat-timing: $(addprefix flat-,$(FLAT_RUNS))
 	cd $(FLAT_DIR) && { \
 	  echo "Flat timing of gde_top from the $(FLAT_STAGE) netlists, $(if $(NO_SPEF),with no SPEF: wires are not annotated and this is no flat sign-off,with the sign-off parasitics)"; \
 	  echo; \
-	  printf "$(FLAT_ROW)" mode corner setup setup_tns hold hold_tns at_893 under40 clk_min clk_max annot verdict; \
+	  printf "$(FLAT_ROW)" mode corner setup setup_tns hold hold_tns at_$(FLAT_PERIOD) under40 clk_min clk_max annot verdict; \
 	  for run in $(FLAT_RUNS); do \
 	    cat $$run.txt 2>/dev/null || printf "%-6s %-6s FAIL (no result, see %s.log)\n" $${run%_*} $${run#*_} $$run; \
 	  done; \
 	  echo; \
-	  echo "Slack and insertion in ps. at_893 and under40 are the worst setup slack and the endpoints under 40 ps"; \
-	  echo "with dfe_clk at 893 ps. clk_min and clk_max bound dfe_clk at every register without derates. annot is"; \
+	  echo "Slack and insertion in ps. at_$(FLAT_PERIOD) and under40 are the worst setup slack and the endpoints under 40 ps"; \
+	  echo "with dfe_clk at $(FLAT_PERIOD) ps. clk_min and clk_max bound dfe_clk at every register without derates. annot is"; \
 	  echo "the least share of drivers annotated (%), over the top and each partition copy."; \
 	} > summary.txt
 	cat $(FLAT_DIR)/summary.txt
@@ -518,7 +523,7 @@ flat-$(1)_$(2):
 	@mkdir -p $(FLAT_DIR)
 	rm -f $(FLAT_DIR)/$(1)_$(2).txt
 	cd $(FLAT_DIR) && GDE_ROOT=$(ROOT) GDE_OUT=$(OUT) FLOW_HOME=$(FLOW_HOME) GDE_MODE=$(1) GDE_CORNER=$(2) \
-	  GDE_FLAT_STAGE=$(FLAT_STAGE) GDE_FLAT_SPEF=$(if $(NO_SPEF),none,signoff) \
+	  GDE_FLAT_STAGE=$(FLAT_STAGE) GDE_FLAT_PERIOD=$(FLAT_PERIOD) GDE_FLAT_SPEF=$(if $(NO_SPEF),none,signoff) \
 	  $(STA) -no_init -threads $(THREADS) -exit $(ROOT)/flow/flat_timing.tcl > $(1)_$(2).log 2>&1 || tail -3 $(1)_$(2).log
 endef
 $(foreach mode,func shift,$(foreach corner,SS FF,$(eval $(call flat_session,$(mode),$(corner)))))

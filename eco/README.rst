@@ -1,11 +1,13 @@
-==========================
-Revision B timing ECO
-==========================
+==========
+Timing ECO
+==========
 
-Revision B runs the netlist of revision A at 893 ps (1.12 GHz). It is made
-from revision A's routed databases by ECO rounds, with no new synthesis,
+Revision B runs the netlist of revision A at 893 ps (1.12 GHz), and
+revision C runs it at 870 ps (1.15 GHz). Each is made from the routed
+databases of the revision before by ECO rounds, with no new synthesis,
 floorplan, placement or clock tree. The partitions go first and the top
-follows on the partitions' revision B views.
+follows on the partitions' views of the same revision. Sections 1 to 3 give
+revision B, and section 4 what revision C does differently.
 
 1 Rounds
 ========
@@ -106,3 +108,43 @@ Revision A's own proof to the RTL, chained with ``equiv-b-LEVEL``, proves
 revision B to the RTL. Resizing a leaf clock buffer is allowed by the rules
 but no round does it; a round that does must list the buffer under
 ``except`` in the level's ``[frozen]`` table, with its reason.
+
+4 Revision C
+============
+
+Revision C starts from revision B's final databases. Its rounds stand in
+``eco/revc/``, its SDCs in ``constraints/revc/`` (``dfe_period`` 870) and
+its sign-off configurations in ``signoff/revc/``, whose ``[frozen]`` start is
+still revision A's final layout, so that ``touched_pct`` counts revisions B
+and C together against the 4% limit.
+
+``eco/revc/eco.tcl`` takes the steps of ``eco/eco.tcl`` and changes two. The
+round reads the SDC of its revision, and it writes its parasitics by OpenRCX
+from its DEF (``flow/extract_rcx.tcl``) in place of the layout tool's own
+extractor, which reads 3 to 24% more capacitance a micron than the sign-off
+parasitics (``runs/r11_correlation.rst``). A round's "after" figure and the
+start of the next round are then the sign-off command's parasitics in all
+but name. The partitions' views are written on the same SPEF.
+
+The partitions' first rounds read revision B's sign-off parasitics. The
+top's first round reads OpenRCX's extraction of revision B's final top
+(``$(OUT)/revc/gde_top/start/``), which equals them, so that it can run
+beside revision B's top sign-off run.
+
+=========================== ===================================================
+Target                      Does
+=========================== ===================================================
+``make eco-c-LEVEL``        revision C's rounds of a level, its final DEF,
+                            netlist and GDS, the clock window and SLVT share
+``make views-c-LEVEL``      LEF and timing views of a partition
+``make equiv-c-LEVEL``      proves every round equal to revision B's netlist
+``make signoff-c-LEVEL``    the sign-off command on ``signoff/revc/LEVEL.toml``
+``make check-vt-c``         SLVT share of every level and of the whole
+``make flat-c``             flat timing, judged at 870 ps
+``make correlate-LEVEL``    revision B's final layout of the slice or the top
+                            on three extractions (``runs/r11_correlation.rst``)
+=========================== ===================================================
+
+Each round is proved equal to revision B's final netlist of its level.
+Chained with revision B's proofs and revision A's proof to the RTL, that
+proves revision C to the RTL.

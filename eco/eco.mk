@@ -1,24 +1,71 @@
 # ----------------------------------------------------------------------------
-# eco.mk : revision B timing ECO rounds, views, proofs and sign-off
+# eco.mk : timing ECO rounds, views, proofs and sign-off
 # ----------------------------------------------------------------------------
 
 REVB        = $(OUT)/revb
+REVC        = $(OUT)/revc
 ECO_SIGNOFF = $(OUT)/signoff
 ECO_SCRIPTS = eco/eco.tcl flow/libraries.tcl
 
-# rounds of each level, in order
+# rounds of each level, in order: revision B, then revision C
 ECO_ROUNDS_gde_slice ?= round1
 ECO_ROUNDS_gde_cal   ?= round1
 ECO_ROUNDS_gde_top   ?= round1
 
-# The level's layout scripts, run in its revision B folder, which stands in
-# for the level's build folder: views, clock checks and the top's libraries
-# are then read from revision B.
-in_revb   = $(subst $(OUT)/,$(REVB)/,$(call in_level,$(1))) GDE_OUT=$(REVB)
-orfs_revb = $(subst $(OUT)/,$(REVB)/,$(call orfs,$(1))) GDE_OUT=$(REVB)
+ECO_ROUNDS_C_gde_slice ?= round1
+ECO_ROUNDS_C_gde_cal   ?= round1
+ECO_ROUNDS_C_gde_top   ?= round1
 
-.PHONY: eco check-vt-b FORCE
+# ============================================================================
+# Revisions
+# ============================================================================
+
+# Each revision starts from the one before: B from revision A's final
+# databases and sign-off parasitics, C from revision B's.
+ECO_DIR_b     = $(REVB)
+ECO_DIR_c     = $(REVC)
+ECO_NAME_b    = revb
+ECO_NAME_c    = revc
+ECO_PERIOD_b  = 893
+ECO_PERIOD_c  = 870
+ECO_ROUNDS_b  = $(ECO_ROUNDS_$(1))
+ECO_ROUNDS_c  = $(ECO_ROUNDS_C_$(1))
+ECO_SCRIPT_b  = eco/$(1).tcl
+ECO_SCRIPT_c  = eco/revc/$(1).tcl
+ECO_EXTRA_b   =
+ECO_EXTRA_c   = eco/revc/eco.tcl flow/extract_rcx.tcl
+ECO_START_b   = $(call results,$(1))/6_final.odb
+ECO_START_c   = $(REVB)/$(1)/$(lastword $(ECO_ROUNDS_$(1))).odb
+ECO_PARA_b    = $(ECO_SIGNOFF)/$(1)/parasitics
+ECO_PARA_c    = $(if $(filter gde_top,$(1)),$(REVC)/gde_top/start,$(ECO_SIGNOFF)/revb/$(1)/parasitics)
+ECO_GOLDEN_b  = $(OUT)/$(1)/$(1)_final.v
+ECO_GOLDEN_c  = $(REVB)/$(1)/$(1)_final.v
+
+rounds_of = $(call ECO_ROUNDS_$(2),$(1))
+
+# Revision C's rounds extract their parasitics with OpenRCX from the round's
+# DEF, on the LEFs that the sign-off command reads.
+OPENROAD    ?= openroad
+EXTRACT_RUN  = $(OPENROAD) -no_splash -no_init -exit -threads 1
+EXTRACT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+               $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+               $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef \
+               $(foreach macro,fakeram7_256x32 fakeregfile_128x64 fakeram_32x46,$(PLATFORM_DIR)/lef/$(macro).lef)
+ECO_ENV_b     =
+ECO_ENV_c     = GDE_ECO_SDC=$(ROOT)/constraints/revc/$(1)_func.sdc GDE_EXTRACT_RUN='$(EXTRACT_RUN)' \
+  GDE_EXTRACT_LEFS='$(EXTRACT_LEFS) $(if $(filter gde_top,$(1)),$(foreach part,$(PARTITIONS),$(REVC)/$(part)/$(part).lef))'
+
+# The level's layout scripts, run in the revision's folder, which stands in
+# for the level's build folder: views, clock checks and the top's libraries
+# are then read from the revision.
+# $(call in_rev,level,revision)
+in_rev   = $(subst $(OUT)/,$(ECO_DIR_$(2))/,$(call in_level,$(1))) GDE_OUT=$(ECO_DIR_$(2))
+orfs_rev = $(subst $(OUT)/,$(ECO_DIR_$(2))/,$(call orfs,$(1))) GDE_OUT=$(ECO_DIR_$(2))
+in_revb  = $(call in_rev,$(1),b)
+
+.PHONY: eco eco-c check-vt-b check-vt-c FORCE
 eco: $(foreach level,$(LEVELS),eco-$(level))
+eco-c: $(foreach level,$(LEVELS),eco-c-$(level))
 
 # ============================================================================
 # Rounds
@@ -26,97 +73,128 @@ eco: $(foreach level,$(LEVELS),eco-$(level))
 
 # A round is redone when the content of its inputs changes, not their dates:
 # its checksum file is rewritten only when a sum differs.
-# $(call eco_round,level,round,previous database,previous SS SPEF,previous FF SPEF)
+# $(call eco_round,level,round,previous database,previous SS SPEF,previous FF SPEF,revision)
 define eco_round
-$(REVB)/$(1)/$(2).sum: $(3) $(4) $(5) eco/$(2).tcl $(ECO_SCRIPTS) constraints/revb/$(1)_func.sdc \
-    constraints/$(1).sdc flow/$(1)/config.mk $(if $(filter gde_top,$(1)),$(foreach part,$(PARTITIONS),$(REVB)/$(part)/$(part)_slow.lib $(REVB)/$(part)/$(part)_fast.lib)) FORCE
+$(ECO_DIR_$(6))/$(1)/$(2).sum: $(3) $(4) $(5) $(call ECO_SCRIPT_$(6),$(2)) $(ECO_SCRIPTS) $(ECO_EXTRA_$(6)) \
+    constraints/$(ECO_NAME_$(6))/$(1)_func.sdc constraints/$(1).sdc flow/$(1)/config.mk \
+    $(if $(filter gde_top,$(1)),$(foreach part,$(PARTITIONS),$(ECO_DIR_$(6))/$(part)/$(part)_slow.lib $(ECO_DIR_$(6))/$(part)/$(part)_fast.lib)) FORCE
 	@mkdir -p $$(@D)
 	@md5sum $$(filter-out FORCE,$$^) > $$@.new
 	@echo '$$(DONT_USE)' | md5sum >> $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(REVB)/$(1)/$(2).odb: $(REVB)/$(1)/$(2).sum
-	rm -f $(REVB)/$(1)/$(2)_slack.txt
-	$$(call in_revb,$(1)) GDE_ECO_ROUND=$(2) GDE_DONT_USE='$(DONT_USE)' GDE_ECO_FROM=$(3) GDE_ECO_SPEF_SS=$(4) GDE_ECO_SPEF_FF=$(5) \
-	  $(PNR_RUN) $(ROOT)/eco/$(2).tcl > $(REVB)/$(1)/$(2).log 2>&1 || (tail -20 $(REVB)/$(1)/$(2).log; exit 1)
-	cat $(REVB)/$(1)/$(2)_slack.txt
-	head -2 $(REVB)/$(1)/$(2)_cells.txt
+$(ECO_DIR_$(6))/$(1)/$(2).odb: $(ECO_DIR_$(6))/$(1)/$(2).sum
+	rm -f $(ECO_DIR_$(6))/$(1)/$(2)_slack.txt
+	$$(call in_rev,$(1),$(6)) GDE_ECO_ROUND=$(2) GDE_DONT_USE='$(DONT_USE)' GDE_ECO_FROM=$(3) GDE_ECO_SPEF_SS=$(4) GDE_ECO_SPEF_FF=$(5) \
+	  $(call ECO_ENV_$(6),$(1)) $(PNR_RUN) $(ROOT)/$(call ECO_SCRIPT_$(6),$(2)) > $(ECO_DIR_$(6))/$(1)/$(2).log 2>&1 || \
+	  (tail -20 $(ECO_DIR_$(6))/$(1)/$(2).log; exit 1)
+	cat $(ECO_DIR_$(6))/$(1)/$(2)_slack.txt
+	head -2 $(ECO_DIR_$(6))/$(1)/$(2)_cells.txt
 endef
 
-# Each level starts from revision A's final database and the sign-off
-# command's parasitics of it.
-define eco_level
-$(eval $(call eco_round,$(1),$(firstword $(ECO_ROUNDS_$(1))),$(call results,$(1))/6_final.odb,$(ECO_SIGNOFF)/$(1)/parasitics/SS.spef,$(ECO_SIGNOFF)/$(1)/parasitics/FF.spef))
-$(foreach index,$(wordlist 2,$(words $(ECO_ROUNDS_$(1))),1 2 3 4 5 6 7 8 9),$(eval $(call eco_round,$(1),$(word $(index),$(ECO_ROUNDS_$(1))),$(REVB)/$(1)/$(word $(shell expr $(index) - 1),$(ECO_ROUNDS_$(1))).odb,$(REVB)/$(1)/$(word $(shell expr $(index) - 1),$(ECO_ROUNDS_$(1))).spef,$(REVB)/$(1)/$(word $(shell expr $(index) - 1),$(ECO_ROUNDS_$(1))).spef)))
+# The first round of a level starts from the revision before and the
+# sign-off command's parasitics of it; each later round from the round
+# before and its parasitics. Revision C's top reads OpenRCX's extraction of
+# revision B's final top in place of the sign-off parasitics, which it equals
+# (runs/r11_correlation.rst), so that it need not wait for revision B's top
+# run.
+$(REVC)/gde_top/start/SS.spef: $(REVB)/gde_top/gde_top_final.def flow/extract_rcx.tcl
+	mkdir -p $(@D)
+	cd $(@D) && GDE_EXTRACT_LEFS='$(EXTRACT_LEFS) $(foreach part,$(PARTITIONS),$(REVB)/$(part)/$(part).lef)' \
+	  GDE_EXTRACT_DEF=$< GDE_EXTRACT_SPEF=SS.spef FLOW_HOME=$(FLOW_HOME) \
+	  $(EXTRACT_RUN) $(ROOT)/flow/extract_rcx.tcl > extract.log 2>&1 || { tail -5 extract.log; exit 1; }
+	cp $@ $(@D)/FF.spef
+$(REVC)/gde_top/start/FF.spef: $(REVC)/gde_top/start/SS.spef
 
-.PHONY: eco-$(1)
-eco-$(1): $(REVB)/$(1)/$(1)_final.def
+# $(call eco_level,level,revision)
+define eco_level
+$(eval $(call eco_round,$(1),$(firstword $(call rounds_of,$(1),$(2))),$(call ECO_START_$(2),$(1)),$(call ECO_PARA_$(2),$(1))/SS.spef,$(call ECO_PARA_$(2),$(1))/FF.spef,$(2)))
+$(foreach index,$(wordlist 2,$(words $(call rounds_of,$(1),$(2))),1 2 3 4 5 6 7 8 9),$(eval $(call eco_round,$(1),$(word $(index),$(call rounds_of,$(1),$(2))),$(ECO_DIR_$(2))/$(1)/$(word $(shell expr $(index) - 1),$(call rounds_of,$(1),$(2))).odb,$(ECO_DIR_$(2))/$(1)/$(word $(shell expr $(index) - 1),$(call rounds_of,$(1),$(2))).spef,$(ECO_DIR_$(2))/$(1)/$(word $(shell expr $(index) - 1),$(call rounds_of,$(1),$(2))).spef,$(2))))
 
 # The last round becomes the level's final layout: database, DEF and netlist
 # in the flow's places, the GDS by the flow's merge, then the clock window
 # and the threshold mix.
-$(REVB)/$(1)/$(1)_final.def: $(REVB)/$(1)/$(lastword $(ECO_ROUNDS_$(1))).odb $(if $(filter gde_top,$(1)),$(foreach part,$(PARTITIONS),$(REVB)/$(part)/$(part)_final.def $(REVB)/$(part)/$(part).lef))
-	mkdir -p $(subst $(OUT)/,$(REVB)/,$(call results,$(1))) $(REVB)/$(1)/logs/asap7/$(1)/base $(REVB)/$(1)/reports/asap7/$(1)/base
-	cd $(REVB)/$(1) && for kind in odb def v; do \
-	  cp $(lastword $(ECO_ROUNDS_$(1))).$$$$kind $(subst $(OUT)/,$(REVB)/,$(call results,$(1)))/6_final.$$$$kind || exit 1; \
+$(ECO_DIR_$(2))/$(1)/$(1)_final.def: $(ECO_DIR_$(2))/$(1)/$(lastword $(call rounds_of,$(1),$(2))).odb \
+    $(if $(filter gde_top,$(1)),$(foreach part,$(PARTITIONS),$(ECO_DIR_$(2))/$(part)/$(part)_final.def $(ECO_DIR_$(2))/$(part)/$(part).lef))
+	mkdir -p $(subst $(OUT)/,$(ECO_DIR_$(2))/,$(call results,$(1))) $(ECO_DIR_$(2))/$(1)/logs/asap7/$(1)/base $(ECO_DIR_$(2))/$(1)/reports/asap7/$(1)/base
+	cd $(ECO_DIR_$(2))/$(1) && for kind in odb def v; do \
+	  cp $(lastword $(call rounds_of,$(1),$(2))).$$$$kind $(subst $(OUT)/,$(ECO_DIR_$(2))/,$(call results,$(1)))/6_final.$$$$kind || exit 1; \
 	done
-	cp $(call results,$(1))/6_final.sdc $(subst $(OUT)/,$(REVB)/,$(call results,$(1)))/6_final.sdc
-	$$(call orfs_revb,$(1)) do-gds > $(REVB)/$(1)/gds.log 2>&1 || (tail -20 $(REVB)/$(1)/gds.log; exit 1)
-	$$(call in_revb,$(1)) GDE_STAGE=6_final $(PNR_RUN) $(ROOT)/flow/check_clock.tcl > $(REVB)/$(1)/clock_6_final.log 2>&1 || \
-	  { tail -12 $(REVB)/$(1)/clock_6_final.log; exit 1; }
-	cat $(REVB)/$(1)/clock_6_final.txt
-	$(PYTHON) scripts/check_vt.py --bar 28 $(1)=$(REVB)/$(1)/$(lastword $(ECO_ROUNDS_$(1))).v
-	cp $(REVB)/$(1)/$(lastword $(ECO_ROUNDS_$(1))).v $(REVB)/$(1)/$(1)_final.v
-	cp $(REVB)/$(1)/$(lastword $(ECO_ROUNDS_$(1))).def $$@
+	cp $(call results,$(1))/6_final.sdc $(subst $(OUT)/,$(ECO_DIR_$(2))/,$(call results,$(1)))/6_final.sdc
+	$$(call orfs_rev,$(1),$(2)) do-gds > $(ECO_DIR_$(2))/$(1)/gds.log 2>&1 || (tail -20 $(ECO_DIR_$(2))/$(1)/gds.log; exit 1)
+	$$(call in_rev,$(1),$(2)) GDE_STAGE=6_final $(PNR_RUN) $(ROOT)/flow/check_clock.tcl > $(ECO_DIR_$(2))/$(1)/clock_6_final.log 2>&1 || \
+	  { tail -12 $(ECO_DIR_$(2))/$(1)/clock_6_final.log; exit 1; }
+	cat $(ECO_DIR_$(2))/$(1)/clock_6_final.txt
+	$(PYTHON) scripts/check_vt.py --bar 28 $(1)=$(ECO_DIR_$(2))/$(1)/$(lastword $(call rounds_of,$(1),$(2))).v
+	cp $(ECO_DIR_$(2))/$(1)/$(lastword $(call rounds_of,$(1),$(2))).v $(ECO_DIR_$(2))/$(1)/$(1)_final.v
+	cp $(ECO_DIR_$(2))/$(1)/$(lastword $(call rounds_of,$(1),$(2))).def $$@
 endef
-$(foreach level,$(LEVELS),$(eval $(call eco_level,$(level))))
+
+define eco_targets
+.PHONY: eco-$(1) eco-c-$(1)
+eco-$(1): $(REVB)/$(1)/$(1)_final.def
+eco-c-$(1): $(REVC)/$(1)/$(1)_final.def
+endef
+$(foreach level,$(LEVELS),$(eval $(call eco_targets,$(level))))
+$(foreach revision,b c,$(foreach level,$(LEVELS),$(eval $(call eco_level,$(level),$(revision)))))
 
 # SLVT share of every level and of the whole, against the revision's cap
-check-vt-b:
-	$(PYTHON) scripts/check_vt.py --bar 28 $(foreach level,$(LEVELS),$(level)=$(REVB)/$(level)/$(level)_final.v)
+check-vt-b check-vt-c: check-vt-%:
+	$(PYTHON) scripts/check_vt.py --bar 28 $(foreach level,$(LEVELS),$(level)=$(ECO_DIR_$*)/$(level)/$(level)_final.v)
 
 # ============================================================================
 # Partition views
 # ============================================================================
 
-# LEF and timing views of an ECO'd partition, one corner a session
+# LEF and timing views of an ECO'd partition, one corner a session.
+# Revision C's views time the partition on the OpenRCX parasitics of its last
+# round.
+ECO_VIEWS_ENV_b =
+ECO_VIEWS_ENV_c = GDE_VIEWS_SPEF=$(REVC)/$(1)/$(lastword $(ECO_ROUNDS_C_$(1))).spef
+ECO_VIEWS_DEP_b = flow/write_views.tcl
+ECO_VIEWS_DEP_c = flow/write_views.tcl $(REVC)/$(1)/$(lastword $(ECO_ROUNDS_C_$(1))).spef
+
+# $(call eco_views,level,revision)
 define eco_views
-.PHONY: views-b-$(1)
-views-b-$(1): $(REVB)/$(1)/$(1).lef
-$(REVB)/$(1)/$(1).lef $(REVB)/$(1)/$(1)_slow.lib $(REVB)/$(1)/$(1)_fast.lib &: $(REVB)/$(1)/$(lastword $(ECO_ROUNDS_$(1))).odb flow/write_views.tcl
-	mkdir -p $(subst $(OUT)/,$(REVB)/,$(call results,$(1)))
-	cp $(REVB)/$(1)/$(lastword $(ECO_ROUNDS_$(1))).odb $(subst $(OUT)/,$(REVB)/,$(call results,$(1)))/6_final.odb
+.PHONY: views-$(2)-$(1)
+views-$(2)-$(1): $(ECO_DIR_$(2))/$(1)/$(1).lef
+$(ECO_DIR_$(2))/$(1)/$(1).lef $(ECO_DIR_$(2))/$(1)/$(1)_slow.lib $(ECO_DIR_$(2))/$(1)/$(1)_fast.lib &: \
+    $(ECO_DIR_$(2))/$(1)/$(lastword $(call rounds_of,$(1),$(2))).odb $(call ECO_VIEWS_DEP_$(2),$(1))
+	mkdir -p $(subst $(OUT)/,$(ECO_DIR_$(2))/,$(call results,$(1)))
+	cp $(ECO_DIR_$(2))/$(1)/$(lastword $(call rounds_of,$(1),$(2))).odb $(subst $(OUT)/,$(ECO_DIR_$(2))/,$(call results,$(1)))/6_final.odb
 	for corner in FF TT SS; do \
-	  ($$(call in_revb,$(1)) GDE_CORNER=$$$$corner GDE_STAGE=6_final GDE_DFE_PERIOD_PS=893 \
-	    $(PNR_RUN) $(ROOT)/flow/write_views.tcl > $(REVB)/$(1)/views_$$$$corner.log 2>&1) || \
-	    { tail -20 $(REVB)/$(1)/views_$$$$corner.log; exit 1; }; \
+	  ($$(call in_rev,$(1),$(2)) GDE_CORNER=$$$$corner GDE_STAGE=6_final GDE_DFE_PERIOD_PS=$(ECO_PERIOD_$(2)) \
+	    $(call ECO_VIEWS_ENV_$(2),$(1)) $(PNR_RUN) $(ROOT)/flow/write_views.tcl > $(ECO_DIR_$(2))/$(1)/views_$$$$corner.log 2>&1) || \
+	    { tail -20 $(ECO_DIR_$(2))/$(1)/views_$$$$corner.log; exit 1; }; \
 	done
 endef
-$(foreach level,$(PARTITIONS),$(eval $(call eco_views,$(level))))
+$(foreach revision,b c,$(foreach level,$(PARTITIONS),$(eval $(call eco_views,$(level),$(revision)))))
 
 # ============================================================================
 # Equivalence
 # ============================================================================
 
-# Every round's netlist against revision A's of the same level, with scan
-# held off and the registers paired by name. The partitions stand at the
-# top as boxes, by their revision B views. The checker refuses links in its
-# path, so each proof runs in its real folder.
+# Every round's netlist against the final netlist of the revision before, of
+# the same level, with scan held off and the registers paired by name. The
+# partitions stand at the top as boxes, by the revision's views. The checker
+# refuses links in its path, so each proof runs in its real folder.
 ECO_JOB = $(dir $(EQUIV_JOB))$(subst gde_slice,eco,$(notdir $(EQUIV_JOB)))
-ECO_LIBS_gde_top = $(foreach part,$(PARTITIONS),$(REVB)/$(part)/$(part)_slow.lib)
+ECO_LIBS_gde_top_b = $(foreach part,$(PARTITIONS),$(REVB)/$(part)/$(part)_slow.lib)
+ECO_LIBS_gde_top_c = $(foreach part,$(PARTITIONS),$(REVC)/$(part)/$(part)_slow.lib)
 ECO_CLOCKS_gde_top = 'dfe_clk', 'apb_clk'
 ECO_CONTROL_gde_top = control_rule: off
 
+# $(call eco_equiv,level,revision)
 define eco_equiv
-.PHONY: equiv-b-$(1)
-equiv-b-$(1): eco-$(1)
-	for round in $(ECO_ROUNDS_$(1)); do \
-	  dir=$(REVB)/equiv/$(1)/$$$$round; \
+.PHONY: equiv-$(2)-$(1)
+equiv-$(2)-$(1): $(ECO_DIR_$(2))/$(1)/$(1)_final.def
+	for round in $(call rounds_of,$(1),$(2)); do \
+	  dir=$(ECO_DIR_$(2))/equiv/$(1)/$$$$round; \
 	  rm -rf $$$$dir && mkdir -p $$$$dir/in && \
-	  cp $(OUT)/$(1)/$(1)_final.v $$$$dir/in/golden.v && \
-	  cp $(REVB)/$(1)/$$$$round.v $$$$dir/in/revised.v && \
+	  cp $(call ECO_GOLDEN_$(2),$(1)) $$$$dir/in/golden.v && \
+	  cp $(ECO_DIR_$(2))/$(1)/$$$$round.v $$$$dir/in/revised.v && \
 	  sed -e "s|@TOP@|$(1)|" \
-	      -e "s|@LIBS@|$$(subst $$(space),$$(comma) ,$$(patsubst %,'%',$$(SYNTH_LIBS) $$(ECO_LIBS_$(1))))|" \
+	      -e "s|@LIBS@|$$(subst $$(space),$$(comma) ,$$(patsubst %,'%',$$(SYNTH_LIBS) $$(ECO_LIBS_$(1)_$(2))))|" \
 	      -e "s|@CLOCKS@|$(or $(ECO_CLOCKS_$(1)),'dfe_clk')|" \
 	      -e "s|@CONTROL@|$(ECO_CONTROL_$(1))|" $$(ECO_JOB) > $$$$dir/job.yaml && \
 	  (cd $$$$(realpath $$$$dir) && $(EQUIV_RUN) job.yaml > equiv.log 2>&1) || \
@@ -124,28 +202,70 @@ equiv-b-$(1): eco-$(1)
 	  echo "$(1) $$$$round: $$$$(grep -o 'Verdict: [A-Z]*' $$$$dir/equiv.log)"; \
 	done
 endef
-$(foreach level,$(LEVELS),$(eval $(call eco_equiv,$(level))))
+$(foreach revision,b c,$(foreach level,$(LEVELS),$(eval $(call eco_equiv,$(level),$(revision)))))
 
 # ============================================================================
 # Sign-off
 # ============================================================================
 
+# $(call eco_signoff,level,revision)
 define eco_signoff
-.PHONY: signoff-b-$(1)
-signoff-b-$(1):
-	signoff run signoff/revb/$(1).toml -D build=$(OUT) -j $(SIGNOFF_THREADS) --out $(OUT)/signoff/revb/$(1) \
-	  $(SIGNOFF_ARGS) 2>&1 | tee $(REVB)/signoff_$(1).log
+.PHONY: signoff-$(2)-$(1)
+signoff-$(2)-$(1):
+	signoff run signoff/$(ECO_NAME_$(2))/$(1).toml -D build=$(OUT) -j $(SIGNOFF_THREADS) --out $(OUT)/signoff/$(ECO_NAME_$(2))/$(1) \
+	  $(SIGNOFF_ARGS) 2>&1 | tee $(ECO_DIR_$(2))/signoff_$(1).log
 endef
-$(foreach level,$(LEVELS),$(eval $(call eco_signoff,$(level))))
+$(foreach revision,b c,$(foreach level,$(LEVELS),$(eval $(call eco_signoff,$(level),$(revision)))))
 
 # ============================================================================
 # Flat timing
 # ============================================================================
 
-# The flat check of the Makefile on revision B's netlists and the parasitics
-# of its sign-off runs, which it finds under the revision's folder. Its
-# at_893 column is the one that counts here.
-.PHONY: flat-b
-flat-b:
-	ln -sfn $(OUT)/signoff/revb $(REVB)/signoff
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flat-timing BUILD=$(REVB)
+# The flat check of the Makefile on the revision's netlists and the
+# parasitics of its sign-off runs, which it finds under the revision's
+# folder. Its column at the revision's period is the one that counts here.
+.PHONY: flat-b flat-c
+flat-b flat-c: flat-%:
+	ln -sfn $(OUT)/signoff/$(ECO_NAME_$*) $(ECO_DIR_$*)/signoff
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flat-timing BUILD=$(ECO_DIR_$*) FLAT_PERIOD=$(ECO_PERIOD_$*)
+
+# ============================================================================
+# Extraction correlation
+# ============================================================================
+
+# Revision B's final layout of a level, extracted by the layout tool (its
+# last round's SPEF) and by OpenRCX, each against the sign-off parasitics on
+# the worst 100 setup endpoints at revision C's period. The endpoints and
+# their nets come from the sign-off parasitics.
+CORRELATE_DIR = $(REVC)/correlation
+
+define eco_correlate
+.PHONY: correlate-$(1)
+correlate-$(1):
+	rm -rf $(CORRELATE_DIR)/$(1) && mkdir -p $(CORRELATE_DIR)/$(1)
+	cd $(CORRELATE_DIR)/$(1) && GDE_EXTRACT_LEFS='$(EXTRACT_LEFS) $(if $(filter gde_top,$(1)),$(foreach part,$(PARTITIONS),$(REVB)/$(part)/$(part).lef))' \
+	  GDE_EXTRACT_DEF=$(REVB)/$(1)/$(1)_final.def GDE_EXTRACT_SPEF=rcx.spef FLOW_HOME=$(FLOW_HOME) \
+	  $(EXTRACT_RUN) $(ROOT)/flow/extract_rcx.tcl > extract.log 2>&1 || { tail -5 extract.log; exit 1; }
+	for spef in signoff tool rcx; do \
+	  case $$$$spef in \
+	    signoff) file=$(ECO_SIGNOFF)/revb/$(1)/parasitics/SS.spef ;; \
+	    tool)    file=$(REVB)/$(1)/$(lastword $(ECO_ROUNDS_$(1))).spef ;; \
+	    rcx)     file=$(CORRELATE_DIR)/$(1)/rcx.spef ;; \
+	  esac; \
+	  (cd $(CORRELATE_DIR)/$(1) && env GDE_LEVEL=$(1) GDE_ROOT=$(ROOT) GDE_OUT=$(REVB) FLOW_HOME=$(FLOW_HOME) \
+	    GDE_CORRELATE_ODB=$(REVB)/$(1)/$(lastword $(ECO_ROUNDS_$(1))).odb GDE_CORRELATE_SPEF=$$$$file \
+	    GDE_CORRELATE_SDC=$(ROOT)/constraints/revc/$(1)_func.sdc GDE_CORRELATE_OUT=ends_$$$$spef.txt \
+	    $$$$([ $$$$spef = signoff ] || echo GDE_CORRELATE_ENDS=ends_signoff.txt) \
+	    $(PNR_RUN) $(ROOT)/flow/correlate.tcl > ends_$$$$spef.log 2>&1) || { tail -5 $(CORRELATE_DIR)/$(1)/ends_$$$$spef.log; exit 1; }; \
+	done
+	for spef in tool rcx; do \
+	  other=$(CORRELATE_DIR)/$(1)/rcx.spef; \
+	  [ $$$$spef = rcx ] || other=$(REVB)/$(1)/$(lastword $(ECO_ROUNDS_$(1))).spef; \
+	  $(PYTHON) scripts/correlate_rc.py --def $(REVB)/$(1)/$(1)_final.def \
+	    --ends $(CORRELATE_DIR)/$(1)/ends_signoff.txt $(CORRELATE_DIR)/$(1)/ends_$$$$spef.txt \
+	    --spef $(ECO_SIGNOFF)/revb/$(1)/parasitics/SS.spef $$$$other \
+	    --names signoff $$$$spef > $(CORRELATE_DIR)/$(1)/$$$$spef.txt || exit 1; \
+	  cat $(CORRELATE_DIR)/$(1)/$$$$spef.txt; \
+	done
+endef
+$(foreach level,gde_slice gde_top,$(eval $(call eco_correlate,$(level))))

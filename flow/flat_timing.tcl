@@ -224,25 +224,28 @@ set hold_wns  [slack min]
 set hold_tns  [negative min]
 
 # ============================================================================
-# Gap to 893 ps
+# Gap to the faster period
 # ============================================================================
 
-set wns_893  -
-set near_893 -
+# The main run keeps the base period, and the faster revisions are judged
+# here at their own (893 ps unless GDE_FLAT_PERIOD says otherwise).
+set gap_period [expr {[info exists ::env(GDE_FLAT_PERIOD)] ? $::env(GDE_FLAT_PERIOD) : 893}]
+set wns_gap  -
+set near_gap -
 if {$mode eq "func" && $corner eq "SS"} {
   set gde_mode   func
-  set dfe_period 893
+  set dfe_period $gap_period
   set apb_period 10000
   constrain constraints/gde_top.sdc
   report_clock_properties dfe_clk
-  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > ${run}_setup_893.rpt
-  set wns_893 [slack max]
+  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > ${run}_setup_$gap_period.rpt
+  set wns_gap [slack max]
 
   set ends [dict create]
   foreach path [find_timing_paths -path_delay max -slack_max 40 -group_path_count 1000000] {
     dict set ends [get_full_name [get_property $path endpoint]] 1
   }
-  set near_893 [dict size $ends]
+  set near_gap [dict size $ends]
 }
 
 # ============================================================================
@@ -284,5 +287,5 @@ if {$spef} {
 
 set stream [open $run.txt w]
 puts $stream [format "%-6s %-6s %9s %11s %9s %11s %9s %7s %7s %7s %7s  %s" $mode $corner \
-  $setup_wns $setup_tns $hold_wns $hold_tns $wns_893 $near_893 $insertion_low $insertion_high $annotated $verdict]
+  $setup_wns $setup_tns $hold_wns $hold_tns $wns_gap $near_gap $insertion_low $insertion_high $annotated $verdict]
 close $stream

@@ -1,20 +1,24 @@
 # ----------------------------------------------------------------------------
-# handoff.mk : hand-off views of revisions A and B
+# handoff.mk : hand-off views of revisions A, B and C
 # ----------------------------------------------------------------------------
 
 HANDOFF      = $(OUT)/handoff
 HANDOFF_WORK = $(HANDOFF)/work
-REVISIONS    = revA revB
+REVISIONS    = revA revB revC
 
 # where each revision keeps its layouts, sign-off runs and mode SDCs
 HANDOFF_BUILD_revA   = $(OUT)
 HANDOFF_BUILD_revB   = $(OUT)/revb
+HANDOFF_BUILD_revC   = $(OUT)/revc
 HANDOFF_SIGNOFF_revA = $(OUT)/signoff
 HANDOFF_SIGNOFF_revB = $(OUT)/signoff/revb
+HANDOFF_SIGNOFF_revC = $(OUT)/signoff/revc
 HANDOFF_SDC_revA     = constraints
 HANDOFF_SDC_revB     = constraints/revb
+HANDOFF_SDC_revC     = constraints/revc
 HANDOFF_PERIOD_revA  = 930
 HANDOFF_PERIOD_revB  = 893
+HANDOFF_PERIOD_revC  = 870
 
 HANDOFF_VIEWS   = slow typical fast
 HANDOFF_CORNERS = SS TT FF
@@ -40,7 +44,8 @@ handoff: $(addprefix handoff-,$(REVISIONS))
 # ============================================================================
 
 # The top's LEF and Liberty from its final database, one corner a session, on
-# its revision's partition views. The top's SDC sets the port driver for
+# its revision's partition views. Revision C's views read the sign-off
+# parasitics of the corner, as its partitions' views read OpenRCX's. The top's SDC sets the port driver for
 # every flow step, and write_timing_model would count it into every arc, so
 # the sessions read a copy without it from a root of their own. The top's
 # database is written again whenever its partitions' views change, so it
@@ -56,6 +61,7 @@ $(HANDOFF_WORK)/$(1)/gde_top/gde_top.lef: $(HANDOFF_BUILD_$(1))/gde_top/results/
 	for corner in FF TT SS; do \
 	  (cd $$(@D) && GDE_LEVEL=gde_top GDE_RESULTS=$$(<D) GDE_ROOT=$$(@D)/root GDE_OUT=$(HANDOFF_BUILD_$(1)) \
 	    FLOW_HOME=$(FLOW_HOME) GDE_CORNER=$$$$corner GDE_STAGE=6_final GDE_DFE_PERIOD_PS=$(HANDOFF_PERIOD_$(1)) \
+	    $(if $(filter revC,$(1)),GDE_VIEWS_SPEF=$(HANDOFF_SIGNOFF_$(1))/gde_top/parasitics/$$$$corner.spef) \
 	    $(PNR_RUN) $(ROOT)/flow/write_views.tcl > views_$$$$corner.log 2>&1) || \
 	  { tail -20 $$(@D)/views_$$$$corner.log; exit 1; }; \
 	done
@@ -68,7 +74,7 @@ $(foreach revision,$(REVISIONS),$(eval $(call handoff_top_views,$(revision))))
 
 # $(call handoff_level,revision,level)
 # The folder is filled under a temporary name and renamed once complete. The
-# revision B mode SDCs source the base SDC from the folder above, so their
+# revision B and C mode SDCs source the base SDC from the folder above, so their
 # copies are pointed at the one beside them.
 define handoff_level
 .PHONY: handoff-$(1)-$(2)

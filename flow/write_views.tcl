@@ -27,7 +27,11 @@ if {$stage eq "3_place"} {
 } else {
   # the routed tree, extracted before the SDC takes its mean arrival, so
   # that the view carries its delay
-  read_extracted views_$corner
+  if {[info exists ::env(GDE_VIEWS_SPEF)]} {
+    read_spef $::env(GDE_VIEWS_SPEF)
+  } else {
+    read_extracted views_$corner
+  }
   set ::clock_tree_built 1
   read_sdc $::env(GDE_ROOT)/constraints/$level.sdc
   set_propagated_clock [all_clocks]
