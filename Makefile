@@ -383,7 +383,7 @@ signoff:
 	rm -f $(OUT)/signoff_failed.txt; \
 	step() { $(MAKE) --no-print-directory $$1 STAGE=final SIGNOFF_ARGS='$(SIGNOFF_ARGS)' \
 	  > $(OUT)/step_$$1.log 2>&1 || echo $$1 >> $(OUT)/signoff_failed.txt; echo "signoff: $$1 ended"; }; \
-	step signoff-gde_slice & step signoff-gde_cal & { step check-floorplan; step check-vt; step check-scan; } & wait; \
+	step signoff-gde_slice & step signoff-gde_cal & { step check-floorplan; step check-vt; step check-scan; step equiv-final; } & wait; \
 	step signoff-gde_top & \
 	{ step eco-gde_slice; step signoff-b-gde_slice; step equiv-b-gde_slice; \
 	  step eco-c-gde_slice; step signoff-c-gde_slice; step equiv-c-gde_slice; } & \
