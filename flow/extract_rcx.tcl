@@ -2,10 +2,11 @@
 # extract_rcx.tcl : OpenRCX parasitics of a routed DEF
 # ----------------------------------------------------------------------------
 
-# The layout tool's own extractor reads 18% more capacitance a micron on M2
-# and 3 to 8% more on M3 to M5 than OpenRCX on the same rules file, and the
-# sign-off parasitics come from OpenRCX (runs/r11_correlation.rst). ECO rounds
-# therefore take their parasitics from here, through the round's DEF.
+# The layout tool's own extractor reads 18 to 24% more capacitance a micron
+# on M2 and up to 9% more on M3 to M7 than OpenRCX on the same rules file,
+# and the sign-off parasitics come from OpenRCX (runs/r11_correlation.rst).
+# ECO rounds therefore take their parasitics from here, through the round's
+# DEF.
 
 foreach lef $::env(GDE_EXTRACT_LEFS) {
   read_lef $lef

@@ -20,7 +20,7 @@ proc time_eco {level spef_ss spef_ff} {
 # Outputs
 # ============================================================================
 
-# The layout tool's extractor reads up to 18% more capacitance than the
+# The layout tool's extractor reads up to 24% more capacitance than the
 # sign-off parasitics (runs/r11_correlation.rst), so the round's SPEF is
 # extracted by OpenRCX from its DEF, with the platform's via resistance.
 proc write_round {} {
