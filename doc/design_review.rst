@@ -119,14 +119,15 @@ R11   passed, bench run ``resets``, E4 dropped and E5 accepted on every lane and
       path
 R12   passed, bench run ``calibration``
 R13   passed, runs r01 and r02, outlines in section 9 of the specification
-R14   passed on the routed levels of run r07: slice 279 to 313 ps, engine 282
-      to 321 ps, top pin to partition pins 242 to 262 ps, flat 523 to 579 ps
-      (``flow/check_clock.tcl``, flat timing)
+R14   passed on the routed levels of run r07: slice 279.1 to 313.1 ps, engine
+      281.9 to 321.2 ps, top pin to partition pins 243.1 to 254.2 ps
+      (``flow/check_clock.tcl``), and every register 522.5 to 582.1 ps in flat
+      timing
 R15   passed in run r07: fed only at the landing grid, the partitions' drop is
-      0.29% (slice) and 0.39% (engine) against 0.5%, and the top's from the
+      0.29% (slice) and 0.38% (engine) against 0.5%, and the top's from the
       bump array 1.19% against 1.5% (specification, section 10.1)
 R16   reported in every run; in run r07 the flat design has +18.3 ps at
-      893 ps with 436 endpoints under 40 ps, and revision B (run r08) closes
+      893 ps with 421 endpoints under 40 ps, and revision B (run r08) closes
       893 ps by one ECO round
 S1    passed, bench run ``calibration``
 S2    passed, bench run ``calibration``

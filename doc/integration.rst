@@ -137,8 +137,10 @@ neighbours must balance their own registers to that arrival. Insertion
 delay is the arrival of the rising edge at SS on the extracted layout,
 without the on-chip-variation derates.
 
-The table gives the insertion from the top's ``dfe_clk`` pin, as
-``flow/check_clock.tcl`` reads it on each final layout.
+The table gives the insertion from the top's ``dfe_clk`` pin on each final
+layout. The top's own registers and the partition pins are read by
+``flow/check_clock.tcl``, and every register of the block by flat timing
+with the sign-off parasitics (revision B's flat timing is from run r09).
 
 ========================== ============= ============== ==============
 Sinks                      Window        Revision A     Revision B
@@ -146,12 +148,11 @@ Sinks                      Window        Revision A     Revision B
 ========================== ============= ============== ==============
 top's own registers        495 to 595    532.8 to 565.1 532.8 to 565.2
 the five partition pins    225 to 265    243.1 to 254.2 243.1 to 254.2
-every sink, flat           495 to 595    522.2 to 575.4 522.2 to 575.4
+every register, flat       495 to 595    522.5 to 582.1 522.5 to 582.1
 ========================== ============= ============== ==============
 
 Times are in ps. The ECO holds the clock nets and their drivers, so
-revision B keeps the tree. Flat timing of revision A with the sign-off
-parasitics bounds every ``dfe_clk`` register between 522.5 and 582.1 ps.
+revision B keeps the tree.
 
 Each partition balances its own tree from its ``dfe_clk`` pin, so a
 partition used alone must be driven so that its pin sees the clock at the
