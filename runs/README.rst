@@ -38,7 +38,7 @@ r06   41d48d4 gde_top   final            +41.9    0        +23.4    +13.8    1  
 r07   f649985 gde_slice final            +16.1    0        +9.8     +12.4    4        0         4,430.7
 r07   496555e gde_cal   final            +63.1    0        +26.1    +12.5    3        0         2,905.6
 r07-1 633fb19 gde_top   final            +55.8    0        +18.8    +11.6    0        0         2,652.4
-r07   496555e gde_top   final            +50.7    0        +13.7    +12.0    0        0         2,712.6
+r07   496555e gde_top   final            +50.7    0        +13.7    +12.0    4        0         2,712.6
 r08   496555e gde_slice ECO round 1      n/a      n/a      +12.8    +12.4    n/a      0         4,430.7
 r08   496555e gde_cal   ECO round 1      n/a      n/a      +37.5    +12.5    n/a      0         2,905.8
 r08   496555e gde_top   ECO round 1      n/a      n/a      +30.9    +12.0    n/a      n/r       n/r
@@ -56,9 +56,9 @@ router's final congestion report, which the detailed router then clears.
 Rows of r08 and of r09's ECO rounds are the round's own report at 893 ps,
 with DRC and area from the revision B sign-off run; r08's top has none,
 since its sign-off run was lost with the machine. Run r09 rebuilt every
-level from a clean clone and came out the same as r07 and r08; the top's
-final congestion report gives a total overflow of 4 there, where row r07
-reads 0 for the same layout, so row r07's overflow of the top was misread.
+level from a clean clone and came out the same as r07 and r08. Row r07's
+overflow of the top was first recorded as 0; the final congestion report of
+the same layout in run r09 gives 4, which the row now holds.
 Row r07-1 is the first top of run r07, routed again after the engine's grid
 was mended (``r07_power_grid.rst``). "n/r" marks a figure that the run did
 not record. Run

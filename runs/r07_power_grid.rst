@@ -20,14 +20,17 @@ gde_slice   r07   +16.1     +9.8      +12.4   52.9%   4         27,826
 gde_cal     r06   +66.7     +29.7     +11.2   53.8%   2         19,393
 gde_cal     r07   +63.1     +26.1     +12.5   54.1%   3         19,539
 gde_top     r06   +41.9     +23.4     +13.8   n/a     1         n/r
-gde_top     r07   +55.8     +18.8     +11.6   n/a     0         n/r
+gde_top     r07   +50.7     +13.7     +12.0   n/a     4         18,260
 =========== ===== ========= ========= ======= ======= ========= ============
 
 The partitions' M5 straps take about 13% of the global router's resources
 in the slice and the engine, and their overflow after global routing rose
 to 4 and 3 tracks, which the detailed router cleared with no violation. The
-top's M6 and M7 lost 3% of their resources to the landing stacks, and its
-overflow fell from 1 to 0.
+top's M6 and M7 lost 3% of their resources to the landing stacks. The first
+top of the run had no overflow, and the final top, routed again after the
+engine's grid was mended (section 4), has 4 tracks on M6, which the detailed
+router cleared. The first top read +55.8 ps at 930 ps, +18.8 ps at 893 ps and
++11.6 ps of hold (run r07-1 in the run table).
 
 2 Cause and fix
 ===============
