@@ -13,43 +13,48 @@ From r04 on, slacks are read on the extracted final databases with
 propagated clocks, hold is at FF and DRC is the detailed router's count.
 Area is the placed standard-cell area without macros.
 
-===== ======= ========= ================ ======== ======== ======== ======== ======== ========= ==========
-Run   Commit  Level     Stage reached    WNS 930  TNS 930  WNS 893  Hold     Overflow DRC       Area (um2)
-===== ======= ========= ================ ======== ======== ======== ======== ======== ========= ==========
-r01   n/a     all       synthesis        n/a      n/a      n/a      not run  not run  not run   n/a
-r02-1 n/a     gde_slice placement        n/r      n/r      +7.0     not run  not run  not run   n/r
-r02-1 n/a     gde_cal   global placement n/r      n/r      n/r      not run  not run  not run   n/r
-r02-2 n/a     gde_slice placement        n/r      n/r      +8.8     not run  not run  not run   n/r
-r02-2 n/a     gde_cal   placement        n/r      n/r      +18.9    not run  not run  not run   n/r
-r02-3 n/a     gde_top   placement        -575.6   n/r      n/r      not run  not run  not run   n/r
-r02-4 n/a     all       invalid          n/a      n/a      n/a      not run  not run  not run   n/a
-r02-5 n/a     gde_top   placement        +2.1     n/r      -16.4    not run  not run  not run   n/r
-r02-6 n/a     gde_top   placement        +61.1    0        +42.6    not run  not run  not run   n/r
-r03   3046ee2 gde_slice placement        +52.0    0        +15.0    not run  not run  not run   4,019.1
-r03   3046ee2 gde_cal   placement        +81.0    0        +44.0    not run  not run  not run   2,577.2
-r03   3046ee2 gde_top   placement        +68.1    0        +49.6    not run  not run  not run   2,139.3
-r04   n/a     gde_top   final            +35.7    0        +16.6    +12.2    0        0         2,618.3
-r04   a8ebdb5 gde_slice final            +14.4    0        +1.3     +8.9     0        0         4,442.4
-r04   a8ebdb5 gde_cal   final            +62.9    0        +25.9    +11.9    0        0         2,910.3
-r04   a8ebdb5 gde_top   final            -41.7    -41.7    -60.3    +9.8     0        0         2,591.2
-r06   123fc1d gde_slice final            +10.3    0        +4.0     +12.3    0        0         4,435.0
-r06   123fc1d gde_cal   final            +66.7    0        +29.7    +11.2    0        0         2,876.5
-r06   41d48d4 gde_top   final            +41.9    0        +23.4    +13.8    1        0         2,642.7
-r07   f649985 gde_slice final            +16.1    0        +9.8     +12.4    4        0         4,430.7
-r07   496555e gde_cal   final            +63.1    0        +26.1    +12.5    3        0         2,905.6
-r07-1 633fb19 gde_top   final            +55.8    0        +18.8    +11.6    0        0         2,652.4
-r07   496555e gde_top   final            +50.7    0        +13.7    +12.0    4        0         2,712.6
-r08   496555e gde_slice ECO round 1      n/a      n/a      +12.8    +12.4    n/a      0         4,430.7
-r08   496555e gde_cal   ECO round 1      n/a      n/a      +37.5    +12.5    n/a      0         2,905.8
-r08   496555e gde_top   ECO round 1      n/a      n/a      +30.9    +12.0    n/a      n/r       n/r
-r09   d0bcd1f gde_slice final            +16.1    0        +9.8     +12.4    4        0         4,430.7
-r09   d0bcd1f gde_cal   final            +63.1    0        +26.1    +12.5    3        0         2,905.6
-r09   d0bcd1f gde_top   final            +50.7    0        +13.7    +12.0    4        0         2,712.6
-r09   db39133 gde_slice ECO round 1      n/a      n/a      +12.8    +12.4    n/a      0         4,430.7
-r09   db39133 gde_cal   ECO round 1      n/a      n/a      +37.5    +12.5    n/a      0         2,905.8
-r09   db39133 gde_top   ECO round 1      n/a      n/a      +30.9    +12.0    n/a      0         2,713.2
-r10   65900d1 all       release run      as r09   as r09   as r09   as r09   as r09   0         as r09
-===== ======= ========= ================ ======== ======== ======== ======== ======== ========= ==========
+===== ======= ========= ================ ======== ======== ======== ======== ======== ======== ========= ==========
+Run   Commit  Level     Stage reached    WNS 930  TNS 930  WNS 893  WNS 870  Hold     Overflow DRC       Area (um2)
+===== ======= ========= ================ ======== ======== ======== ======== ======== ======== ========= ==========
+r01   n/a     all       synthesis        n/a      n/a      n/a      n/a      not run  not run  not run   n/a
+r02-1 n/a     gde_slice placement        n/r      n/r      +7.0     n/a      not run  not run  not run   n/r
+r02-1 n/a     gde_cal   global placement n/r      n/r      n/r      n/a      not run  not run  not run   n/r
+r02-2 n/a     gde_slice placement        n/r      n/r      +8.8     n/a      not run  not run  not run   n/r
+r02-2 n/a     gde_cal   placement        n/r      n/r      +18.9    n/a      not run  not run  not run   n/r
+r02-3 n/a     gde_top   placement        -575.6   n/r      n/r      n/a      not run  not run  not run   n/r
+r02-4 n/a     all       invalid          n/a      n/a      n/a      n/a      not run  not run  not run   n/a
+r02-5 n/a     gde_top   placement        +2.1     n/r      -16.4    n/a      not run  not run  not run   n/r
+r02-6 n/a     gde_top   placement        +61.1    0        +42.6    n/a      not run  not run  not run   n/r
+r03   3046ee2 gde_slice placement        +52.0    0        +15.0    n/a      not run  not run  not run   4,019.1
+r03   3046ee2 gde_cal   placement        +81.0    0        +44.0    n/a      not run  not run  not run   2,577.2
+r03   3046ee2 gde_top   placement        +68.1    0        +49.6    n/a      not run  not run  not run   2,139.3
+r04   n/a     gde_top   final            +35.7    0        +16.6    n/a      +12.2    0        0         2,618.3
+r04   a8ebdb5 gde_slice final            +14.4    0        +1.3     n/a      +8.9     0        0         4,442.4
+r04   a8ebdb5 gde_cal   final            +62.9    0        +25.9    n/a      +11.9    0        0         2,910.3
+r04   a8ebdb5 gde_top   final            -41.7    -41.7    -60.3    n/a      +9.8     0        0         2,591.2
+r06   123fc1d gde_slice final            +10.3    0        +4.0     n/a      +12.3    0        0         4,435.0
+r06   123fc1d gde_cal   final            +66.7    0        +29.7    n/a      +11.2    0        0         2,876.5
+r06   41d48d4 gde_top   final            +41.9    0        +23.4    n/a      +13.8    1        0         2,642.7
+r07   f649985 gde_slice final            +16.1    0        +9.8     n/a      +12.4    4        0         4,430.7
+r07   496555e gde_cal   final            +63.1    0        +26.1    n/a      +12.5    3        0         2,905.6
+r07-1 633fb19 gde_top   final            +55.8    0        +18.8    n/a      +11.6    0        0         2,652.4
+r07   496555e gde_top   final            +50.7    0        +13.7    n/a      +12.0    4        0         2,712.6
+r08   496555e gde_slice ECO round 1      n/a      n/a      +12.8    n/a      +12.4    n/a      0         4,430.7
+r08   496555e gde_cal   ECO round 1      n/a      n/a      +37.5    n/a      +12.5    n/a      0         2,905.8
+r08   496555e gde_top   ECO round 1      n/a      n/a      +30.9    n/a      +12.0    n/a      n/r       n/r
+r09   d0bcd1f gde_slice final            +16.1    0        +9.8     n/a      +12.4    4        0         4,430.7
+r09   d0bcd1f gde_cal   final            +63.1    0        +26.1    n/a      +12.5    3        0         2,905.6
+r09   d0bcd1f gde_top   final            +50.7    0        +13.7    n/a      +12.0    4        0         2,712.6
+r09   db39133 gde_slice ECO round 1      n/a      n/a      +12.8    n/a      +12.4    n/a      0         4,430.7
+r09   db39133 gde_cal   ECO round 1      n/a      n/a      +37.5    n/a      +12.5    n/a      0         2,905.8
+r09   db39133 gde_top   ECO round 1      n/a      n/a      +30.9    n/a      +12.0    n/a      0         2,713.2
+r10   65900d1 all       release run      as r09   as r09   as r09   n/a      as r09   as r09   0         as r09
+r11   80a32e3 gde_slice correlation      n/a      n/a      n/a      -4.8     n/a      n/a      n/a       n/a
+r11   80a32e3 gde_top   correlation      n/a      n/a      n/a      +18.7    n/a      n/a      n/a       n/a
+r12   80a32e3 gde_slice ECO round 1      n/a      n/a      n/a      +9.9     +11.6    n/a      0         4,432.7
+r12   80a32e3 gde_cal   ECO round 1      n/a      n/a      n/a      +20.5    +11.7    n/a      0         2,905.8
+r12   80a32e3 gde_top   ECO round 1      n/a      n/a      n/a      +20.2    +13.0    n/a      0         2,713.2
+===== ======= ========= ================ ======== ======== ======== ======== ======== ======== ========= ==========
 
 Slacks are in ps. From r06 on, overflow is the total of the global
 router's final congestion report, which the detailed router then clears.

@@ -34,6 +34,24 @@ gde_cal-revb,synth_cells,15357
 gde_cal-revb,timed_endpoints,14270
 gde_cal-revb,touched_pct,0.0972414
 gde_cal-revb,wire_length_um,86603.6
+gde_cal-revc,bench_fd_latency_cycles,8
+gde_cal-revc,bench_samples_per_cycle,1
+gde_cal-revc,bench_td_latency_cycles,14
+gde_cal-revc,bench_window_from_ns,23737.3
+gde_cal-revc,bench_window_to_ns,24666.4
+gde_cal-revc,cell_area_um2,2905.82
+gde_cal-revc,core_area_um2,6199.65
+gde_cal-revc,die_area_um2,6544.67
+gde_cal-revc,excepted_endpoints,0
+gde_cal-revc,exceptions,3
+gde_cal-revc,hold_slack_ns,0.011655
+gde_cal-revc,period_ns,0.87
+gde_cal-revc,power_mw,13.1737
+gde_cal-revc,setup_slack_ns,0.021163
+gde_cal-revc,synth_cells,15357
+gde_cal-revc,timed_endpoints,14270
+gde_cal-revc,touched_pct,0.138185
+gde_cal-revc,wire_length_um,86604.2
 gde_slice,bench_fd_latency_cycles,8
 gde_slice,bench_samples_per_cycle,1
 gde_slice,bench_td_latency_cycles,14
@@ -69,6 +87,24 @@ gde_slice-revb,synth_cells,22365
 gde_slice-revb,timed_endpoints,23450
 gde_slice-revb,touched_pct,0.0107813
 gde_slice-revb,wire_length_um,125127
+gde_slice-revc,bench_fd_latency_cycles,8
+gde_slice-revc,bench_samples_per_cycle,1
+gde_slice-revc,bench_td_latency_cycles,14
+gde_slice-revc,bench_window_from_ns,23737.3
+gde_slice-revc,bench_window_to_ns,24666.4
+gde_slice-revc,cell_area_um2,4432.66
+gde_slice-revc,core_area_um2,9653.59
+gde_slice-revc,die_area_um2,10112.5
+gde_slice-revc,excepted_endpoints,0
+gde_slice-revc,exceptions,3
+gde_slice-revc,hold_slack_ns,0.011557
+gde_slice-revc,period_ns,0.87
+gde_slice-revc,power_mw,26.892
+gde_slice-revc,setup_slack_ns,0.011331
+gde_slice-revc,synth_cells,22365
+gde_slice-revc,timed_endpoints,23450
+gde_slice-revc,touched_pct,0.592971
+gde_slice-revc,wire_length_um,125152
 gde_top,bench_fd_latency_cycles,8
 gde_top,bench_samples_per_cycle,1
 gde_top,bench_td_latency_cycles,14
@@ -106,3 +142,22 @@ gde_top-revb,synth_cells,7292
 gde_top-revb,timed_endpoints,16667
 gde_top-revb,touched_pct,0.164294
 gde_top-revb,wire_length_um,190901
+gde_top-revc,bench_fd_latency_cycles,8
+gde_top-revc,bench_samples_per_cycle,1
+gde_top-revc,bench_td_latency_cycles,14
+gde_top-revc,bench_window_from_ns,23737.3
+gde_top-revc,bench_window_to_ns,24666.4
+gde_top-revc,cell_area_um2,2713.16
+gde_top-revc,core_area_um2,64160.6
+gde_top-revc,die_area_um2,65381.2
+gde_top-revc,excepted_endpoints,8510
+gde_top-revc,exceptions,9
+gde_top-revc,hold_slack_ns,0.01301
+gde_top-revc,max_delays_ns,10.87
+gde_top-revc,period_ns,0.87
+gde_top-revc,power_mw,122.68
+gde_top-revc,setup_slack_ns,0.020737
+gde_top-revc,synth_cells,7292
+gde_top-revc,timed_endpoints,16667
+gde_top-revc,touched_pct,0.16977
+gde_top-revc,wire_length_um,190901
