@@ -11,26 +11,29 @@ in ASAP7, with four panel slices (``gde_slice``) and the calibration engine
 the partitions' layouts, so the chip places one block. It routes signals on
 M1 to M7 and carries its supply mesh on M8 and M9.
 
-Two revisions share one netlist function, one outline, one pin list and one
-clock tree.
+Three revisions share one netlist function, one outline, one pin list and
+one clock tree.
 
 ========== ============ =========== ==============================================
 Revision   dfe_clk      Run         Made by
 ========== ============ =========== ==============================================
 A          930 ps       r07         the full flow, RTL at commit 123fc1d
 B          893 ps       r08         ECO round 1 on the routed databases of r07
+C          870 ps       r12         ECO round 1 on revision B's routed databases
 ========== ============ =========== ==============================================
 
-Figures of revision A below come from run r07 and figures of revision B from
-run r08. Run r09 rebuilt both revisions from a clean clone with
-``make signoff`` and gave the same figures, and the sign-off run of revision
-B's top, which run r08 lost, comes from run r09.
+Figures of revision A below come from run r07, figures of revision B from
+run r08 and figures of revision C from run r12. Run r09 rebuilt revisions A
+and B from a clean clone with ``make signoff`` and gave the same figures,
+and the sign-off run of revision B's top, which run r08 lost, comes from
+run r09.
 
 1.1 Hand-off files
 ------------------
 
 ``make handoff`` writes one folder for each revision and level,
-``handoff/revA/LEVEL`` and ``handoff/revB/LEVEL`` under the build folder.
+``handoff/revA/LEVEL``, ``handoff/revB/LEVEL`` and ``handoff/revC/LEVEL``
+under the build folder.
 Each folder holds the files below and a ``manifest.txt`` with their SHA-256
 sums.
 
@@ -70,8 +73,8 @@ equal to that mean arrival, which lies inside the ranges of section 3.
 
 Pins lie on the edges below, on M6 on the west and east edges and on M7 on
 the north and south edges. Positions are the pin centres along the edge
-from the block's origin, from the top's final layout (run r07). Revision B
-keeps every pin.
+from the block's origin, from the top's final layout (run r07). Revisions B
+and C keep every pin.
 
 ==================== ===== ====== ===== =============== ===================================
 Port                 Bits  Dir    Edge  Layer           Along the edge (um)
@@ -142,28 +145,31 @@ layout. The top's own registers and the partition pins are read by
 ``flow/check_clock.tcl``, and every register of the block by flat timing
 with the sign-off parasitics (revision B's flat timing is from run r09).
 
-========================== ============= ============== ==============
-Sinks                      Window        Revision A     Revision B
-                                         (r07)          (r08)
-========================== ============= ============== ==============
-top's own registers        495 to 595    532.8 to 565.1 532.8 to 565.2
-the five partition pins    225 to 265    243.1 to 254.2 243.1 to 254.2
-every register, flat       495 to 595    522.5 to 582.1 522.5 to 582.1
-========================== ============= ============== ==============
+========================== ============= ============== ============== ==============
+Sinks                      Window        Revision A     Revision B     Revision C
+                                         (r07)          (r08)          (r12)
+========================== ============= ============== ============== ==============
+top's own registers        495 to 595    532.8 to 565.1 532.8 to 565.2 532.8 to 565.2
+the five partition pins    225 to 265    243.1 to 254.2 243.1 to 254.2 243.0 to 254.2
+every register, flat       495 to 595    522.5 to 582.1 522.5 to 582.1 522.5 to 582.1
+========================== ============= ============== ============== ==============
 
-Times are in ps. The ECO holds the clock nets and their drivers, so
-revision B keeps the tree.
+Times are in ps. The ECOs hold the clock nets and their drivers, so
+revisions B and C keep the tree. The earliest partition pin reads 0.1 ps
+earlier in revision C. The top's check reads the pins through the
+partitions' timing views, which revision C writes on OpenRCX parasitics and
+revision B on the layout tool's own extraction.
 
 Each partition balances its own tree from its ``dfe_clk`` pin, so a
 partition used alone must be driven so that its pin sees the clock at the
 arrival above.
 
-=========== ============= ============================ ============================
-Level       Window        Revision A (r07)             Revision B (r08)
-=========== ============= ============================ ============================
-gde_slice   270 to 330    279.1 to 313.1               279.1 to 313.1
-gde_cal     270 to 330    281.9 to 321.2               281.9 to 321.2
-=========== ============= ============================ ============================
+=========== ============= ================== ================== ==================
+Level       Window        Revision A (r07)   Revision B (r08)   Revision C (r12)
+=========== ============= ================== ================== ==================
+gde_slice   270 to 330    279.1 to 313.1     279.1 to 313.1     279.1 to 313.1
+gde_cal     270 to 330    281.9 to 321.2     281.9 to 321.2     281.9 to 321.2
+=========== ============= ================== ================== ==================
 
 ``apb_clk`` has no insertion window. Its budgets count from the mean arrival
 at the APB bridge's registers in the same way.
@@ -179,21 +185,21 @@ changes no earlier than that arrival (a minimum delay of 0). Every port is
 timed as driven by ``BUFx4_ASAP7_75t_L`` and loaded with 10 fF, so the
 chip's driver must be at least that strong and its load at most that large.
 
-============================ ======= ======= ============ ============
-Ports                        Dir     Share   930 ps       893 ps
-============================ ======= ======= ============ ============
-``fh_*``                     in      50%     465.0        446.5
-``ifft_in_*``                in      40%     372.0        357.2
-``ifft_out_*``               out     40%     372.0        357.2
-``cfr_*``                    out     40%     372.0        357.2
-``lb_*``                     in      45%     418.5        401.9
-``test_mode``, ``scan_en``   in      50%     465.0        446.5
-``scan_in[22:0]``            in      50%     465.0        446.5
-``scan_out[22:0]``           out     50%     465.0        446.5
-============================ ======= ======= ============ ============
+============================ ======= ======= ============ ============ ============
+Ports                        Dir     Share   930 ps       893 ps       870 ps
+============================ ======= ======= ============ ============ ============
+``fh_*``                     in      50%     465.0        446.5        435.0
+``ifft_in_*``                in      40%     372.0        357.2        348.0
+``ifft_out_*``               out     40%     372.0        357.2        348.0
+``cfr_*``                    out     40%     372.0        357.2        348.0
+``lb_*``                     in      45%     418.5        401.9        391.5
+``test_mode``, ``scan_en``   in      50%     465.0        446.5        435.0
+``scan_in[22:0]``            in      50%     465.0        446.5        435.0
+``scan_out[22:0]``           out     50%     465.0        446.5        435.0
+============================ ======= ======= ============ ============ ============
 
 Budgets are in ps. The APB ports, ``scan_in[23]`` and ``scan_out[23]`` have
-50% of the ``apb_clk`` period, 5,000 ps in both revisions. In ``shift`` both
+50% of the ``apb_clk`` period, 5,000 ps in every revision. In ``shift`` both
 clocks run at 10 ns, and the same shares apply to that period.
 
 Inside the block each stream's period is split between the neighbour, the
@@ -202,15 +208,15 @@ also delays every fronthaul lane by at least 6% of the period and every
 ``ifft_in_`` lane by at least 3%, so that the slices need no hold buffers on
 these inputs.
 
-============== ========== ======= ========= ====================== ======================
-Stream         Neighbour  Top     Partition 930 ps                 893 ps
-============== ========== ======= ========= ====================== ======================
-``fh_*``       50%        33%     17%       465.0, 306.9, 158.1    446.5, 294.7, 151.8
-``ifft_in_*``  40%        35%     25%       372.0, 325.5, 232.5    357.2, 312.6, 223.3
-``ifft_out_*`` 40%        27%     33%       372.0, 251.1, 306.9    357.2, 241.1, 294.7
-``cfr_*``      40%        27%     33%       372.0, 251.1, 306.9    357.2, 241.1, 294.7
-``lb_*``       45%        5%      50%       418.5, 46.5, 465.0     401.9, 44.7, 446.5
-============== ========== ======= ========= ====================== ======================
+============== ========== ======= ========= ====================== ====================== ======================
+Stream         Neighbour  Top     Partition 930 ps                 893 ps                 870 ps
+============== ========== ======= ========= ====================== ====================== ======================
+``fh_*``       50%        33%     17%       465.0, 306.9, 158.1    446.5, 294.7, 151.8    435.0, 287.1, 147.9
+``ifft_in_*``  40%        35%     25%       372.0, 325.5, 232.5    357.2, 312.6, 223.3    348.0, 304.5, 217.5
+``ifft_out_*`` 40%        27%     33%       372.0, 251.1, 306.9    357.2, 241.1, 294.7    348.0, 234.9, 287.1
+``cfr_*``      40%        27%     33%       372.0, 251.1, 306.9    357.2, 241.1, 294.7    348.0, 234.9, 287.1
+``lb_*``       45%        5%      50%       418.5, 46.5, 465.0     401.9, 44.7, 446.5     391.5, 43.5, 435.0
+============== ========== ======= ========= ====================== ====================== ======================
 
 The partitions' budgets are the sum of the first two shares: 83% at the
 slice's fronthaul inputs, 75% at its ``ifft_in_`` inputs, 67% at its stream
@@ -261,8 +267,8 @@ is open. Capture with ``scan_en`` at 0 and ``test_mode`` at 1 is not timed
 by any mode.
 
 The chains are these, with their lengths in flip-flops from the chain lists
-of the final layouts (run r07). The ECO of revision B adds no flip-flop and
-keeps the chains.
+of the final layouts (run r07). The ECOs of revisions B and C add no
+flip-flop and keep the chains.
 
 ============ ============================ ========== =========== ==============
 Chains       Through                      Clock      Flip-flops  Slice or engine
@@ -302,17 +308,17 @@ partition stands at 8.1 um above the top's origin. A partition used in
 another top needs the same grid.
 
 The table gives the power at TT on the bench's workload, at each revision's
-period, and the worst drop of each rail, from the sign-off runs of revision
-A and revision B (run r09, which gave the same figures as runs r07 and r08
-for every run that those had recorded).
+period, and the worst drop of each rail, from the sign-off runs of revisions
+A and B (run r09, which gave the same figures as runs r07 and r08 for every
+run that those had recorded) and of revision C (run r12).
 
-=========== ========== ========== ============= ============= ============= =============
-Level       Power A    Power B    Drop A VDD    Drop A VSS    Drop B VDD    Drop B VSS
-=========== ========== ========== ============= ============= ============= =============
-gde_slice   25.84      26.44      0.167         0.286         0.174         0.291
-gde_cal     12.73      12.99      0.379         0.309         0.388         0.316
-gde_top     117.90     120.65     1.088         1.189         1.113         1.217
-=========== ========== ========== ============= ============= ============= =============
+=========== ======== ======== ======== ========== ========== ========== ========== ========== ==========
+Level       Power A  Power B  Power C  Drop A VDD Drop A VSS Drop B VDD Drop B VSS Drop C VDD Drop C VSS
+=========== ======== ======== ======== ========== ========== ========== ========== ========== ==========
+gde_slice   25.84    26.44    26.89    0.167      0.286      0.174      0.291      0.179      0.295
+gde_cal     12.73    12.99    13.17    0.379      0.309      0.388      0.316      0.394      0.321
+gde_top     117.90   120.65   122.68   1.088      1.189      1.113      1.217      1.132      1.238
+=========== ======== ======== ======== ========== ========== ========== ========== ========== ==========
 
 Power is in mW and drop in % of the supply. A partition's power is one copy's.
 The top's power is the whole block's, with the four slices and the engine,
@@ -321,8 +327,8 @@ and its drop is taken from the bump array.
 8 Open items
 ============
 
-Every level passes sign-off in both revisions, revision A at 930 ps and
-revision B at 893 ps (run r09). The sign-off configuration's pending list
+Every level passes sign-off in the three revisions, revision A at 930 ps and
+revision B at 893 ps (run r09), and revision C at 870 ps (run r12). The sign-off configuration's pending list
 holds no row. These items are open for integration:
 
 - the bump array of section 7, which chip integration must agree to;

@@ -9,8 +9,8 @@ Leafbird-GDE aligns the PRS of a 32-antenna radio unit so that positioning
 receivers see one delay on every antenna. It sits in the transmit digital
 front end between the fronthaul beamformer, the iFFT and crest-factor
 reduction (CFR). It is built in ASAP7 and runs at 1.075 GHz (930 ps) at SS,
-0.63 V, 100 C. A later stepping runs the same netlist at 1.12 GHz (893 ps)
-after a timing ECO on the routed databases.
+0.63 V, 100 C. Later steppings run the same netlist at 1.12 GHz (893 ps)
+and 1.15 GHz (870 ps) after timing ECOs on the routed databases.
 
 The block has three levels. Four copies of the panel slice ``gde_slice`` serve
 eight antennas each. One calibration engine ``gde_cal`` measures the loopback
@@ -1185,7 +1185,7 @@ RTL's.
 CI proves the slice's netlist after global placement and the engine's
 synthesized netlist. ``make equiv-final-LEVEL`` proves revision A's routed
 netlist of a partition, which is the first link of the chain from the RTL
-through revision A to revision B (section 14). A proof passes only when the
+through revision A to revisions B and C (sections 14 and 15). A proof passes only when the
 checker proves equality. A difference found, no answer, a refusal or a
 time-out fails the target, and a proof that ends undecided is recorded as
 open. ``make equiv-bad``, also in CI, changes one XOR2 of the engine's
@@ -1249,3 +1249,41 @@ touched in the slice (0.011%), 19 in the engine (0.097%, two of them moved)
 and 30 at the top (0.164%: 2 added, 23 resized and 5 neighbours that
 legalization moved). Every level of revision B gives SIGNOFF PASS at 893 ps
 (run r09).
+
+15 Revision C
+=============
+
+Revision C runs the same netlist at 870 ps (1.15 GHz). It is made from
+revision B's routed databases by ECO rounds (``eco/revc/``) under the rules
+of revision B: the outline, pins, macros, power grid and clock tree stay as
+revision A left them, the RTL is that of commit 123fc1d, at most 4% of each
+partition's cells are added, resized or moved across the rounds of B and C
+together, and SLVT stays at most 28% for each level and the whole. Each
+revision C configuration (``signoff/revc/``) holds revision A's final layout
+as the frozen start, so its ``touched_pct`` counts both revisions. Every
+round is proved equal to revision B's final netlist of its level.
+
+A round times its result on parasitics that OpenRCX extracts from the
+round's DEF, as the sign-off command does. The layout tool's own
+extraction read 3 to 24% more capacitance a micron (run r11), which would
+have spent touched cells on paths that already met.
+
+One round on each level closed 870 ps. The table gives the round's own
+report at 870 ps, setup at SS and hold at FF, and the sign-off slack of the
+whole run (run r12).
+
+=========== ======= ================================================ ========== ========== ==========
+Level       Round   Changes                                          Setup      Hold       Sign-off
+=========== ======= ================================================ ========== ========== ==========
+gde_slice   1       142 cells resized (106 threshold swaps, 44       +9.9 ps    +11.6 ps   +11.3 ps
+                    sizings), mostly the Farrow filter's full adders
+                    and registers, and 2 hold buffers
+gde_cal     1       6 cells to SLVT, 1 repeater sized, 1 hold buffer +20.5 ps   +11.7 ps   +21.2 ps
+gde_top     1       1 hold buffer sized down                         +20.2 ps   +13.0 ps   +20.7 ps
+=========== ======= ================================================ ========== ========== ==========
+
+Against revision A, the ``[frozen]`` check counts 0.593% of the slice's
+cells touched, 0.138% of the engine's and 0.170% of the top's. No leaf clock
+buffer was resized. SLVT is 15.1%, 12.9% and 11.5% of the levels' cells and
+14.3% of the whole.
+

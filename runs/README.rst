@@ -64,6 +64,11 @@ since its sign-off run was lost with the machine. Run r09 rebuilt every
 level from a clean clone and came out the same as r07 and r08. Row r07's
 overflow of the top was first recorded as 0; the final congestion report of
 the same layout in run r09 gives 4, which the row now holds.
+Rows of r11 give the worst slack at 870 ps of revision B's final layouts on
+the sign-off parasitics. Rows of r12 are the round's own report at 870 ps,
+read on OpenRCX parasitics of the round's layout, with DRC and area from the
+revision C sign-off run. Rows r11 and r12 name the commit that holds the
+flow they ran; the comments of two of its scripts were reworded after.
 Row r07-1 is the first top of run r07, routed again after the engine's grid
 was mended (``r07_power_grid.rst``). "n/r" marks a figure that the run did
 not record. Run
@@ -97,3 +102,7 @@ so they name no commit. Their records give the settings that differed.
   clone, every whole run recorded, and revision B's top signed off.
 - ``r10_release.rst``: the release run of release 1.0, ``make signoff``
   with the release bars on a clean clone, every figure against the record.
+- ``r11_correlation.rst``: the layout tool's and OpenRCX's extractions of
+  revision B's slice and top against the sign-off parasitics, net by net.
+- ``r12_revc_round1.rst``: revision C by one ECO round a level at 870 ps,
+  its sign-off runs, flat timing and SLVT share.

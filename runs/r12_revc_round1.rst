@@ -101,3 +101,35 @@ a register behind a clock gate, the layout tool read +9.85 ps and sign-off
 +11.3 ps, where at 893 ps on revision B the layout tool had read 2.0 ps
 better than sign-off. The timers' gap on such paths is therefore not a
 fixed offset, and it was not traced further.
+
+5 Flat timing and the project's checks
+======================================
+
+``make flat-c`` timed the whole block from revision C's final netlists and
+sign-off parasitics, and ``make check-vt-c`` counted the SLVT share.
+
+::
+
+   mode   corner     setup   setup_tns      hold    hold_tns    at_870 under40 clk_min clk_max   annot  verdict
+   func   SS          72.5         0.0      25.2         0.0      12.5    1020   522.5   582.1    99.8  PASS
+   func   FF         220.5         0.0      11.6         0.0         -       -       -       -    99.8  PASS
+   shift  SS        4562.2         0.0      25.2         0.0         -       -       -       -    99.8  PASS
+   shift  FF        4753.1         0.0      11.6         0.0         -       -       -       -    99.8  PASS
+
+   level           cells     SLVT    share
+   gde_slice       27828     4192    15.1%
+   gde_cal         19541     2524    12.9%
+   gde_top         18262     2103    11.5%
+   whole          149115    21395    14.3%
+   check_vt: PASS, 0 faults, bar 28.0% (limit 28.0%)
+
+At 870 ps the flat worst path lies in every slice alike, from the Farrow
+filter's ``mu_s6[2]`` register into
+``g_channel[0].u_step_a2.partial_low[27]`` at +12.48 ps, as the slice's own
+sign-off run reads that endpoint (+12.5 ps). 1,020 endpoints lie under 40
+ps, against 400 at 893 ps in revision B. The ``setup`` column is at the base
+period of 930 ps. ``make handoff-revC`` wrote the hand-off folders of all
+three levels.
+
+The exception cover, the fronthaul lane report and the drop maps were not
+run on revision C.
