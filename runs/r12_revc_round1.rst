@@ -21,8 +21,11 @@ products reduce through chains of full adders into the product registers.
 The engine kept 18.4 ps and the top 18.7 ps. The round sized cells and
 swapped them to SLVT on paths under the level's margin (12 ps in the slice,
 20 ps in the engine and the top), buffered nets where that was faster, and
-would have repaired hold at FF had a swap broken it. No leaf clock buffer
-was resized, so no ``[frozen]`` table lists an exception.
+repaired hold at FF where a swap broke it. No leaf clock buffer was
+resized, so no ``[frozen]`` table lists an exception: sizing and swaps
+reached the margin on every level, and a later capture clock in a partition
+would move its insertion, on which the top's balance of the partition pins
+counts.
 
 2 Rounds
 ========
