@@ -3,7 +3,8 @@
 # mutant_tools.sh : reference, netlist and equivalence run of a mutant proof
 # ----------------------------------------------------------------------------
 # tests/mutants/prove.sh calls this with one step and its arguments. The
-# libraries come in MUTANT_LIBS and the thread count in THREADS.
+# libraries come in MUTANT_LIBS, the thread count in THREADS and the
+# checker's wall budget in seconds in MUTANT_WALL.
 set -euo pipefail
 
 tools_dir=$(cd "$(dirname "$0")" && pwd)
@@ -65,6 +66,8 @@ equiv() {
       -e "s|@LIBS@|${quoted_libs%, }|" \
       -e "s|@CLOCKS@|${clock_list%, }|" \
       -e "s|@RESETS@|${reset_map%, }|" \
+      -e "s|@THREADS@|${THREADS:-4}|" \
+      -e "s|@WALL@|${MUTANT_WALL:-600}|" \
       "$tools_dir/eqcheck_mutant.yaml" > "$dir/job.yaml"
   [ -n "$extra" ] && echo "$extra" >> "$dir/job.yaml"
   cd "$dir"
