@@ -20,7 +20,8 @@ if [ -z "$row" ]; then
   echo "$mutant at $level: not in $table"
   exit 2
 fi
-read -r _ _ boxes models held expect <<< "$row"
+read -r _ _ boxes models held wall expect <<< "$row"
+export MUTANT_WALL=$wall
 
 # LEVEL/HARNESS: the harness of tests/mutants/HARNESS.sv on the RTL of LEVEL
 design=${level%%/*}
@@ -97,9 +98,15 @@ run_direction() {
   "$MUTANT_TOOLS" equiv "$job" "$top" "$clocks" "$resets" "$held"
 }
 
-run_direction forward original mutant
+# The two directions share nothing, so they run side by side, each with
+# THREADS threads.
+run_direction forward original mutant &
+forward_pid=$!
+run_direction backward mutant original &
+backward_pid=$!
+wait $forward_pid
 forward=$?
-run_direction backward mutant original
+wait $backward_pid
 backward=$?
 
 if [ $forward = 0 ] && [ $backward = 0 ]; then
