@@ -58,13 +58,14 @@ def design_files(level):
     design, _, harness = level.partition("/")
     spec = json.loads((ROOT / "designs" / f"{design}.json").read_text())
     files = [f for f in spec["files"] if not f.startswith("rtl/models/")]
-    models = [f"rtl/models/{m}.sv" for m in spec.get("macros", [])]
-    models.append("rtl/models/ICGx1_ASAP7_75t_L.sv")
+    macros = spec.get("macros", [])
+    files += [f"rtl/models/{m}.sv" for m in macros]
+    files.append("rtl/models/ICGx1_ASAP7_75t_L.sv")
     top = design
     if harness:
         files.append(f"rtl/{harness}.sv")
         top = harness
-    return files + models, top
+    return files, macros, top
 
 
 def prepare_tree(out, mutant, harness):
@@ -83,12 +84,16 @@ def prepare_tree(out, mutant, harness):
 # Flattened sides
 # ============================================================================
 
-def flatten_side(out, side, name, files, top):
+# The macros stay black boxes. Their inputs become outputs of the flattened
+# design and their outputs become inputs, which the miter shares between the
+# two sides, so each macro is compared at its pins.
+def flatten_side(out, side, name, files, macros, top):
     tree = out / side
     script = out / f"{name}.ys"
     sources = " ".join(str(tree / f) for f in files)
+    boxes = " ".join(f"--blackboxed-module {m}" for m in macros)
     script.write_text(
-        f"read_slang {sources} --top {top}\n"
+        f"read_slang {sources} --top {top} {boxes}\n"
         f"hierarchy -top {top}\n"
         "proc\n"
         "flatten\n"
@@ -96,19 +101,22 @@ def flatten_side(out, side, name, files, top):
         "memory_map\n"
         "opt_clean\n"
         f"write_rtlil {out / name}_ports.il\n"
-        "expose -dff\n"
+        "expose -evert -dff\n"
         f"rename {top} {name}\n"
         f"write_rtlil {out / name}.il\n")
     subprocess.run(["yosys", "-q", "-l", str(out / f"{name}.log"), str(script)],
                    check=True)
 
 
-def read_ports(rtlil):
+def read_ports(rtlil, module):
     ports = {}
     pattern = re.compile(r"^\s*wire (?:width (\d+) )?(input|output) \d+ \\(\S+)$")
+    inside = False
     for line in rtlil.read_text().splitlines():
+        if line.startswith("module "):
+            inside = line.split()[1] == f"\\{module}"
         match = pattern.match(line)
-        if match:
+        if inside and match:
             width, direction, name = match.groups()
             ports[name] = (direction, int(width or 1))
     return ports
@@ -147,7 +155,7 @@ def write_miter(out, level_ports, gold_ports, gate_ports, clock, reset, held, di
         guards[register] = condition(guard)
 
     lines = ["module miter ("]
-    lines.append(",\n".join(f"  input wire [{w - 1}:0] {n}" for n, w in inputs.items()))
+    lines.append(",\n".join(f"  input wire [{w - 1}:0] {local('', n)}" for n, w in inputs.items()))
     lines.append(");")
     for prefix, module in (("gold_", "gold"), ("gate_", "gate")):
         side_outputs = {n: w for n, (d, w) in
@@ -155,7 +163,7 @@ def write_miter(out, level_ports, gold_ports, gate_ports, clock, reset, held, di
                         if d == "output"}
         for n, w in side_outputs.items():
             lines.append(f"  wire [{w - 1}:0] {local(prefix, n)};")
-        connections = [f".{n}({n})" for n in inputs]
+        connections = [f".{escaped(n)}({local('', n)})" for n in inputs]
         connections += [f".{escaped(n)}({local(prefix, n)})" for n in side_outputs]
         lines.append(f"  {module} u_{module} (" + ", ".join(connections) + ");")
 
@@ -180,7 +188,8 @@ def write_miter(out, level_ports, gold_ports, gate_ports, clock, reset, held, di
     # settled while the clock gates' latches are open.
     for name in inputs:
         if name != clock:
-            lines.append(f"    if (!init && !($past({clock}) && !{clock})) assume ({name} == $past({name}));")
+            wire = local("", name)
+            lines.append(f"    if (!init && !($past({clock}) && !{clock})) assume ({wire} == $past({wire}));")
     lines.append("  end")
 
     # Every register starts equal to its twin, which is how registers that
@@ -240,17 +249,17 @@ def main():
     level, depth, differ, holds = read_invariant(args.mutant)
     out = Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
-    files, top = design_files(level)
+    files, macros, top = design_files(level)
     harness = top if "/" in level else ""
     prepare_tree(out, args.mutant, harness)
-    flatten_side(out, "original", "gold", files, top)
-    flatten_side(out, "mutant", "gate", files, top)
+    flatten_side(out, "original", "gold", files, macros, top)
+    flatten_side(out, "mutant", "gate", files, macros, top)
 
     design = json.loads((ROOT / "designs" / f"{level.split('/')[0]}.json").read_text())
     clock = design["clocks"][0]["port"]
     reset = design["reset"]["port"]
-    unpaired = write_miter(out, read_ports(out / "gold_ports.il"),
-                           read_ports(out / "gold.il"), read_ports(out / "gate.il"),
+    unpaired = write_miter(out, read_ports(out / "gold_ports.il", top),
+                           read_ports(out / "gold.il", "gold"), read_ports(out / "gate.il", "gate"),
                            clock, reset, {"scan_en": 0}, differ, holds)
     if unpaired:
         print("registers of the original alone:", " ".join(unpaired))
