@@ -69,6 +69,11 @@ the sign-off parasitics. Rows of r12 are the round's own report at 870 ps,
 read on OpenRCX parasitics of the round's layout, with DRC and area from the
 revision C sign-off run. Rows r11 and r12 name the commit that holds the
 flow they ran; the comments of two of its scripts were reworded after.
+The r06 record's own table (slice +10.1, engine +52.5, top +45.4 ps at
+930 ps) disagrees with the r06 rows here. The top's two figures belong to two
+layouts, before and after the pin pads of commit 41d48d4, but the
+partitions' could not be traced, because r06's build folders are gone; both
+sets stay as recorded, and this disagreement is open.
 Row r07-1 is the first top of run r07, routed again after the engine's grid
 was mended (``r07_power_grid.rst``). "n/r" marks a figure that the run did
 not record. Run
