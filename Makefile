@@ -359,17 +359,19 @@ bumps: $(OUT)/gde_top/gde_top_final.def
 # Whole sign-off
 # ============================================================================
 
-# Three revisions from the RTL: every level of revision A to GDS, the
-# sign-off command on each with its figures recorded, revision B's ECO rounds
-# at 893 ps and revision C's at 870 ps with their proofs and sign-off runs,
-# then the project's own checks on the final layouts of all three. Steps that
-# do not read each other's results run side by side, at most four at a time.
-# A top's run starts only when its revision's partition runs have ended,
-# since its levels, power and drop checks read their reports. A failing step
-# does not stop the others, and the target fails at the end if any step
-# failed. SIGNOFF_ARGS goes to every sign-off run: by default --record, which
-# writes its figures to runs/signoff.csv, and for a release --release, which
-# applies the release bars and compares the figures with that record.
+# Three revisions from the RTL: every level of revision A to GDS, the sign-off
+# command on each with its figures recorded, revision B's ECO rounds at 893 ps
+# and revision C's at 870 ps with their proofs and sign-off runs, then the
+# project's own checks on the final layouts of all three. Steps that do not
+# read each other's results run side by side, at most four at a time. A top's
+# run starts only when its revision's partition runs have ended, since its
+# levels, power and drop checks read their reports. A failing step does not
+# stop the others, and the target fails at the end if any step failed. Every
+# layout step is made before the runs and proofs that read it start, so that
+# no two make calls build one file. SIGNOFF_ARGS goes to every sign-off run:
+# by default --record, which writes its figures to runs/signoff.csv, and for a
+# release --release, which applies the release bars and compares the figures
+# with that record.
 SIGNOFF_ARGS ?= --record
 
 # Cores of each sign-off run. Its figures do not depend on them, while the
@@ -390,8 +392,8 @@ signoff:
 	{ step eco-gde_cal; step signoff-b-gde_cal; step equiv-b-gde_cal; \
 	  step eco-c-gde_cal; step signoff-c-gde_cal; step equiv-c-gde_cal; } & wait; \
 	step flat-timing & \
-	{ step eco-gde_top && { step signoff-b-gde_top & step equiv-b-gde_top & \
-	  { step eco-c-gde_top && { step signoff-c-gde_top & step equiv-c-gde_top & wait; }; } & wait; }; } & wait; \
+	{ step eco-gde_top; step eco-c-gde_top; \
+	  step signoff-b-gde_top & step equiv-b-gde_top & step signoff-c-gde_top & step equiv-c-gde_top & wait; } & wait; \
 	step flat-b & step flat-c & step check-vt-b & step check-vt-c & wait; \
 	if [ -s $(OUT)/signoff_failed.txt ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(OUT)/signoff_failed.txt)"; exit 1; fi
 

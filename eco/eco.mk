@@ -72,16 +72,18 @@ eco-c: $(foreach level,$(LEVELS),eco-c-$(level))
 # ============================================================================
 
 # A round is redone when the content of its inputs changes, not their dates:
-# its checksum file is rewritten only when a sum differs.
+# its checksum file is rewritten only when a sum differs. Several make calls
+# may check one round at once, so each writes its sums to a file of its own
+# before comparing; a shared scratch file let one call replace the checksum
+# file with another's half-written sums, which redid a finished round.
 # $(call eco_round,level,round,previous database,previous SS SPEF,previous FF SPEF,revision)
 define eco_round
 $(ECO_DIR_$(6))/$(1)/$(2).sum: $(3) $(4) $(5) $(call ECO_SCRIPT_$(6),$(2)) $(ECO_SCRIPTS) $(ECO_EXTRA_$(6)) \
     constraints/$(ECO_NAME_$(6))/$(1)_func.sdc constraints/$(1).sdc flow/$(1)/config.mk \
     $(if $(filter gde_top,$(1)),$(foreach part,$(PARTITIONS),$(ECO_DIR_$(6))/$(part)/$(part)_slow.lib $(ECO_DIR_$(6))/$(part)/$(part)_fast.lib)) FORCE
 	@mkdir -p $$(@D)
-	@md5sum $$(filter-out FORCE,$$^) > $$@.new
-	@echo '$$(DONT_USE)' | md5sum >> $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$; md5sum $$(filter-out FORCE,$$^) > $$$$new && echo '$$(DONT_USE)' | md5sum >> $$$$new && \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 
 $(ECO_DIR_$(6))/$(1)/$(2).odb: $(ECO_DIR_$(6))/$(1)/$(2).sum
 	rm -f $(ECO_DIR_$(6))/$(1)/$(2)_slack.txt
