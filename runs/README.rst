@@ -54,6 +54,7 @@ r11   80a32e3 gde_top   correlation      n/a      n/a      n/a      +18.7    n/a
 r12   80a32e3 gde_slice ECO round 1      n/a      n/a      n/a      +9.9     +11.6    n/a      0         4,432.7
 r12   80a32e3 gde_cal   ECO round 1      n/a      n/a      n/a      +20.5    +11.7    n/a      0         2,905.8
 r12   80a32e3 gde_top   ECO round 1      n/a      n/a      n/a      +20.2    +13.0    n/a      0         2,713.2
+r13   08ec62e all       release run      as r09   as r09   as r09   as r12   as r09   as r09   0         as r09
 ===== ======= ========= ================ ======== ======== ======== ======== ======== ======== ========= ==========
 
 Slacks are in ps. From r06 on, overflow is the total of the global
@@ -111,3 +112,6 @@ so they name no commit. Their records give the settings that differed.
   revision B's slice and top against the sign-off parasitics, net by net.
 - ``r12_revc_round1.rst``: revision C by one ECO round a level at 870 ps,
   its sign-off runs, flat timing and SLVT share.
+- ``r13_release_attempt.rst``: the release run of release 1.1 on the three
+  revisions, failed at revision B's top by two make calls that shared a
+  scratch file, with the fix.
