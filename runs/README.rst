@@ -55,6 +55,7 @@ r12   80a32e3 gde_slice ECO round 1      n/a      n/a      n/a      +9.9     +11
 r12   80a32e3 gde_cal   ECO round 1      n/a      n/a      n/a      +20.5    +11.7    n/a      0         2,905.8
 r12   80a32e3 gde_top   ECO round 1      n/a      n/a      n/a      +20.2    +13.0    n/a      0         2,713.2
 r13   08ec62e all       release run      as r09   as r09   as r09   as r12   as r09   as r09   0         as r09
+r15   cafbdc9 all       release run      as r09   as r09   as r09   as r12   as r09   as r09   0         as r09
 ===== ======= ========= ================ ======== ======== ======== ======== ======== ======== ========= ==========
 
 Slacks are in ps. From r06 on, overflow is the total of the global
@@ -75,6 +76,8 @@ The r06 record's own table (slice +10.1, engine +52.5, top +45.4 ps at
 layouts, before and after the pin pads of commit 41d48d4, but the
 partitions' could not be traced, because r06's build folders are gone; both
 sets stay as recorded, and this disagreement is open.
+Run r14, a release run on commit d0cb653, was stopped unfinished and
+decided nothing, so it has no row.
 Row r07-1 is the first top of run r07, routed again after the engine's grid
 was mended (``r07_power_grid.rst``). "n/r" marks a figure that the run did
 not record. Run
@@ -115,3 +118,6 @@ so they name no commit. Their records give the settings that differed.
 - ``r13_release_attempt.rst``: the release run of release 1.1 on the three
   revisions, failed at revision B's top by two make calls that shared a
   scratch file, with the fix.
+- ``r15_release.rst``: the release run of release 1.1, ``make signoff``
+  with the release bars on a clean clone, all three revisions signed off
+  with every figure against the record, and the hand-off views built.

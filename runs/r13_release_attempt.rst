@@ -73,4 +73,5 @@ top run or proof starts, so that no two make calls build one file.
 
 The hand-off folders were not built in this run. The exception cover, the
 fronthaul lane report, the drop maps and the pictures were not run. Run
-r14 repeats the release run on commit d0cb653.
+r14 on commit d0cb653 was stopped unfinished; run r15 repeated the release
+run on commit cafbdc9 and passed (``r15_release.rst``).
