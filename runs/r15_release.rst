@@ -166,3 +166,44 @@ Liberty views, netlist, parasitics, constraints and checksum manifest.
 Each folder is built only from a sign-off run whose layout equals the
 level's final DEF. Revision C's functional constraints read
 ``set dfe_period 870``. The clone had no changed file afterwards.
+
+6 The timers' gap on the slice's fronthaul port paths, traced
+==============================================================
+
+Runs r11 and r12 left a gap between the layout tool and the sign-off
+command on the slice's fronthaul input paths, on the same parasitics. On
+this run's build, ``flow/reference_pin.tcl`` read each revision's final
+slice with its sign-off run's SS parasitics and functional SDC, once in the
+layout tool and once in OpenROAD, whose timer the sign-off command runs
+(``tools/README.rst``, section 3, gives the commands). Path: ``fh_valid``
+to ``u_fd.s1_valid``.
+
+======== ======== ================================ ========= ========= ========= ==========
+Revision Timer    Reference register               Mean (ps) Registers Late (ps) Slack (ps)
+======== ======== ================================ ========= ========= ========= ==========
+B, 893   layout   ``u_td.newest_pipe[177]``        291.818   5,720     312.87    +15.38
+B, 893   OpenROAD ``u_coef.g_shadow[4].start[24]`` 291.858   5,718     314.92    +13.42
+C, 870   layout   ``u_td.newest_pipe[206]``        291.854   5,720     312.98    +11.53
+C, 870   OpenROAD ``u_fd.s4_sample[0]``            291.894   5,718     313.27    +11.33
+======== ======== ================================ ========= ========= ========= ==========
+
+OpenROAD's figures equal the sign-off run's reports (+13.4 ps at 893 on
+revision B, +11.3 ps at 870 on revision C, same reference register). The
+cause is the SDC's reference register, not the delays: the input delays
+count from the clock pin of the register whose mean clock arrival lies
+nearest the mean over all registers, chosen when the SDC is read. The
+helper that the SDC sources measures the registers one way in OpenROAD and
+another in the layout tool, which lacks OpenSTA's inner commands; the
+layout tool counts two registers more, its mean comes out 0.04 ps lower,
+and it picks another register among many within hundredths of a ps of the
+mean. Those registers share their mean arrival but not their late arrival,
+which is what the setup check reads, so the reference moves by 0.3 ps on
+revision C and 2.05 ps on revision B. Register-to-register paths do not
+depend on it.
+
+Not done: the rounds still time port paths against the layout tool's own
+choice, so this gap stays in their margin. The fix at the cause, for a
+later round, is to read the reference register that the previous sign-off
+run chose (its effective SDC names it) and give it to the round's
+input and output delays. The two registers that only the layout tool
+counts were not identified.
