@@ -107,3 +107,6 @@ it reads those paths 2 ps better than sign-off. Register-to-register paths
 agree to 0.1 ps (the slice's worst Farrow path read +18.23 in the layout
 tool and +18.3 in flat timing on the same parasitics at 893 ps). This gap was not traced further, and
 rounds keep it in their margin. Only the sign-off run judges a round.
+Its cause was traced later, on run r15's build: the two programs choose
+different reference registers for the input delays
+(``r15_release.rst``, section 6).
