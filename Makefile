@@ -455,25 +455,71 @@ pictures:
 	mkdir -p doc/layout
 	$(foreach level,$(LEVELS),convert $(OUT)/$(level)/$(level)_$(PICTURE_STAGE).png -resize $(PICTURE_WIDTH_$(level))x -strip -colors 64 doc/layout/$(level)_$(PICTURE_STAGE).png &&) true
 
+# Revision A's checks read the build folder itself. A later revision's read
+# its own folder, SDCs, period and sign-off runs, as eco/eco.mk names them,
+# and revision D1, a new top alone, takes its partitions from revision D.
+# Each has the targets drop-maps-REV, exception-cover-REV and
+# fronthaul-lane-REV (drop-maps-c for revision C).
+CHECK_REVISIONS = b c d d1
+CHECK_LEVELS_d1 = gde_top
+CHECK_PARTS_d1  = d
+
+# A revision that runs on another's constraints names their folder in
+# ECO_SDC_REV; any other reads constraints/ under its own name.
+revision_out     = $(if $(1),$(ECO_DIR_$(1)),$(OUT))
+revision_signoff = $(if $(1),$(OUT)/signoff/$(ECO_NAME_$(1)),$(OUT)/signoff)
+revision_sdc     = constraints$(if $(1),/$(or $(ECO_SDC_$(1)),$(ECO_NAME_$(1))))
+revision_suffix  = $(if $(1),_$(ECO_NAME_$(1)))
+revision_levels  = $(or $(CHECK_LEVELS_$(1)),$(LEVELS))
+revision_parts   = $(or $(CHECK_PARTS_$(1)),$(1))
+revision_label   = $(or $(subst d,D,$(subst c,C,$(subst b,B,$(1)))),A)
+
+# The timer scripts' inputs
+revision_env = GDE_ROOT=$(ROOT) FLOW_HOME=$(FLOW_HOME) GDE_REVISION=$(call revision_label,$(1)) \
+  GDE_OUT=$(call revision_out,$(1)) GDE_SIGNOFF=$(call revision_signoff,$(1)) \
+  GDE_PARTITION_OUT=$(call revision_out,$(call revision_parts,$(1))) \
+  GDE_PARTITION_SIGNOFF=$(call revision_signoff,$(call revision_parts,$(1))) \
+  GDE_SDC_DIR=$(call revision_sdc,$(1))
+
+# A revision that eco/eco.mk does not name yet, or whose folders are not
+# built, stops here, because its scripts would otherwise be pointed at the
+# build folder itself and read revision A's files.
+revision_named = $(and $(ECO_NAME_$(1)),$(ECO_DIR_$(1)),$(ECO_PERIOD_$(1)))
+revision_ready = $(if $(1),$(if $(and $(call revision_named,$(1)),$(call revision_named,$(call revision_parts,$(1)))),\
+  for folder in $(sort $(foreach rev,$(1) $(call revision_parts,$(1)),$(ECO_DIR_$(rev)) $(call revision_signoff,$(rev)))); do \
+    test -d $$folder || { echo "revision $(1): no folder $$folder"; exit 1; }; \
+  done,\
+  echo "revision $(1): eco/eco.mk names no folder or period for it"; exit 1),true)
+
 # Drop maps of each level's whole sign-off run, each rail drawn red at the
-# level's share of the drop (3.5 mV in a partition, 10.5 mV at the top)
-DIE_gde_slice   = 69.876 144.72
-DIE_gde_cal     = 78.192 83.70
-DIE_gde_top     = 406.296 160.92
-DROP_MV_gde_slice = 3.5
-DROP_MV_gde_cal   = 3.5
-DROP_MV_gde_top   = 10.5
+# level's share of the drop (3.5 mV in a partition, 10.5 mV at the top).
+# A later revision's maps are named by it (LEVEL_drop_NET_revc.png).
+DIE_gde_slice       = 69.876 144.72
+DIE_gde_cal         = 78.192 83.70
+DIE_gde_top         = 406.296 160.92
+DROP_MV_gde_slice   = 3.5
+DROP_MV_gde_cal     = 3.5
+DROP_MV_gde_top     = 10.5
 DROP_ZOOM_gde_slice = 3
 DROP_ZOOM_gde_cal   = 3
 DROP_ZOOM_gde_top   = 2
 
-.PHONY: drop-maps
+# $(call drop_maps,revision), with no revision for revision A
+define drop_maps
+@$(call revision_ready,$(1))
+mkdir -p doc/layout
+$(foreach level,$(call revision_levels,$(1)),$(foreach net,VDD VSS,\
+  $(PYTHON) scripts/drop_map.py --voltage $(call revision_signoff,$(1))/$(level)/ir/$(net).voltage.csv \
+    $(if $(filter VSS,$(net)),--ground) --die $(DIE_$(level)) --full-scale $(DROP_MV_$(level)) \
+    --zoom $(DROP_ZOOM_$(level)) --out doc/layout/$(level)_drop_$(net)$(call revision_suffix,$(1)).png &&)) true
+endef
+
+.PHONY: drop-maps $(addprefix drop-maps-,$(CHECK_REVISIONS))
 drop-maps:
-	mkdir -p doc/layout
-	$(foreach level,$(LEVELS),$(foreach net,VDD VSS,\
-	  $(PYTHON) scripts/drop_map.py --voltage $(OUT)/signoff/$(level)/ir/$(net).voltage.csv \
-	    $(if $(filter VSS,$(net)),--ground) --die $(DIE_$(level)) --full-scale $(DROP_MV_$(level)) \
-	    --zoom $(DROP_ZOOM_$(level)) --out doc/layout/$(level)_drop_$(net).png &&)) true
+	$(call drop_maps,)
+
+$(addprefix drop-maps-,$(CHECK_REVISIONS)): drop-maps-%:
+	$(call drop_maps,$*)
 
 # ============================================================================
 # Threshold mix
@@ -535,36 +581,68 @@ $(foreach mode,func shift,$(foreach corner,SS FF,$(eval $(call flat_session,$(mo
 # ============================================================================
 
 # Every exception's endpoints by register group, judged against the groups
-# that its comment names, in each level and mode
+# that its comment names, in each level and mode. Revision A's results go to
+# exceptions/, a later revision's to exceptions_revc/ and the like.
 COVER_DIR  = $(OUT)/exceptions
-COVER_RUNS = $(foreach level,$(LEVELS),$(foreach mode,func shift,$(level)_$(mode)))
+cover_dir  = $(OUT)/exceptions$(call revision_suffix,$(1))
+cover_runs = $(foreach level,$(call revision_levels,$(1)),$(foreach mode,func shift,$(level)_$(mode)))
 
-.PHONY: exception-cover check-exceptions-bad fronthaul-lane
+# $(call exception_cover,revision), with no revision for revision A
+define exception_cover
+@$(call revision_ready,$(1))
+@mkdir -p $(call cover_dir,$(1))
+for level in $(call revision_levels,$(1)); do for mode in func shift; do \
+  rm -f $(call cover_dir,$(1))/cover_$${level}_$$mode.tsv; \
+  (cd $(call cover_dir,$(1)) && $(call revision_env,$(1)) GDE_LEVEL=$$level \
+    GDE_MODE=$$mode GDE_CORNER=SS GDE_COVER_STAGE=$(FLAT_STAGE) \
+    $(STA) -no_init -threads $(THREADS) -exit $(ROOT)/flow/exception_cover.tcl > $${level}_$$mode.log 2>&1) || \
+  { tail -3 $(call cover_dir,$(1))/$${level}_$$mode.log; exit 1; }; \
+done; done
+$(PYTHON) scripts/check_exceptions.py $(foreach run,$(call cover_runs,$(1)),$(call cover_dir,$(1))/cover_$(run).tsv)
+endef
+
+.PHONY: exception-cover check-exceptions-bad check-revision-bad fronthaul-lane
+.PHONY: $(addprefix exception-cover-,$(CHECK_REVISIONS)) $(addprefix fronthaul-lane-,$(CHECK_REVISIONS))
 exception-cover:
-	@mkdir -p $(COVER_DIR)
-	for level in $(LEVELS); do for mode in func shift; do \
-	  (cd $(COVER_DIR) && GDE_ROOT=$(ROOT) GDE_OUT=$(OUT) FLOW_HOME=$(FLOW_HOME) GDE_LEVEL=$$level \
-	    GDE_MODE=$$mode GDE_CORNER=SS GDE_COVER_STAGE=$(FLAT_STAGE) \
-	    $(STA) -no_init -threads $(THREADS) -exit $(ROOT)/flow/exception_cover.tcl > $${level}_$$mode.log 2>&1) || \
-	  { tail -3 $(COVER_DIR)/$${level}_$$mode.log; exit 1; }; \
-	done; done
-	$(PYTHON) scripts/check_exceptions.py $(foreach run,$(COVER_RUNS),$(COVER_DIR)/cover_$(run).tsv)
+	$(call exception_cover,)
+
+$(addprefix exception-cover-,$(CHECK_REVISIONS)): exception-cover-%:
+	$(call exception_cover,$*)
 
 # the check must fail on a pattern narrower than its exception
 check-exceptions-bad:
 	! $(PYTHON) scripts/check_exceptions.py $(COVER_DIR)/cover_gde_top_func.tsv \
 	  --pattern 'constraints/gde_top.sdc:137=u_apb_bridge.u_ack_sync.stage1/D,u_apb_bridge.error/D'
 
-# The fronthaul lane to slice 3, flat at both periods. The flat session can
-# stop in the timer, so a run without its table fails.
-LANE_DIR = $(OUT)/lane
+# A revision's checks must stop where its sign-off runs are missing, here
+# those of a revision C named revnone, rather than read another revision's.
+check-revision-bad:
+	@output=$$($(MAKE) --no-print-directory exception-cover-c ECO_NAME_c=revnone 2>&1); status=$$?; \
+	  echo "$$output"; test $$status -ne 0 && grep -q "revision c: no folder $(OUT)/signoff/revnone" <<< "$$output"
+
+# The fronthaul lane to slice 3, flat: revision A's at 893 and 930 ps, a
+# later revision's at its own period, unless LANE_PERIODS gives others. The
+# flat session can stop in the timer, so a run without its table fails.
+LANE_PERIODS ?=
+lane_dir     = $(OUT)/lane$(call revision_suffix,$(1))
+lane_periods = $(or $(LANE_PERIODS),$(if $(1),$(ECO_PERIOD_$(1)),893 930))
+
+# $(call fronthaul_lane,revision), with no revision for revision A
+define fronthaul_lane
+@$(call revision_ready,$(1))
+@mkdir -p $(call lane_dir,$(1))
+rm -f $(call lane_dir,$(1))/lane.txt
+cd $(call lane_dir,$(1)) && $(call revision_env,$(1)) GDE_CORNER=SS \
+  GDE_FLAT_STAGE=$(FLAT_STAGE) GDE_LANE_SLICE=u_slice3 GDE_LANE_PERIODS="$(call lane_periods,$(1))" \
+  $(STA) -no_init -threads $(THREADS) -exit $(ROOT)/flow/fronthaul_lane.tcl > lane.log 2>&1 || { tail -3 lane.log; exit 1; }
+cat $(call lane_dir,$(1))/lane.txt
+endef
 
 fronthaul-lane:
-	@mkdir -p $(LANE_DIR)
-	cd $(LANE_DIR) && GDE_ROOT=$(ROOT) GDE_OUT=$(OUT) FLOW_HOME=$(FLOW_HOME) GDE_CORNER=SS \
-	  GDE_FLAT_STAGE=$(FLAT_STAGE) GDE_LANE_SLICE=u_slice3 GDE_LANE_PERIODS="893 930" \
-	  $(STA) -no_init -threads $(THREADS) -exit $(ROOT)/flow/fronthaul_lane.tcl > lane.log 2>&1 || { tail -3 lane.log; exit 1; }
-	cat $(LANE_DIR)/lane.txt
+	$(call fronthaul_lane,)
+
+$(addprefix fronthaul-lane-,$(CHECK_REVISIONS)): fronthaul-lane-%:
+	$(call fronthaul_lane,$*)
 
 # ============================================================================
 # Revision B

@@ -14,13 +14,31 @@ set run    ${level}_$mode
 # Inputs
 # ============================================================================
 
-set netlist $out/$level/${level}_$stage.v
-set spef    $out/signoff/$level/parasitics/$corner.spef
+# A revision reads its own folder, sign-off runs and SDCs. A top-only
+# revision takes its partitions from the folders that GDE_PARTITION_OUT and
+# GDE_PARTITION_SIGNOFF name.
+set signoff       $out/signoff
+set partition_out $out
+set sdc_dir       constraints
+set revision      A
+foreach {name variable} {signoff GDE_SIGNOFF partition_out GDE_PARTITION_OUT sdc_dir GDE_SDC_DIR revision GDE_REVISION} {
+  if {[info exists ::env($variable)]} {
+    set $name $::env($variable)
+  }
+}
+set partition_signoff $signoff
+if {[info exists ::env(GDE_PARTITION_SIGNOFF)]} {
+  set partition_signoff $::env(GDE_PARTITION_SIGNOFF)
+}
+
+set top     [expr {$level eq "gde_top"}]
+set netlist [expr {$top ? $out : $partition_out}]/$level/${level}_$stage.v
+set spef    [expr {$top ? $signoff : $partition_signoff}]/$level/parasitics/$corner.spef
 set view    [dict get {SS slow FF fast TT typical} $corner]
 set blocks  {}
 if {$level eq "gde_top"} {
   foreach block {gde_slice gde_cal} {
-    lappend blocks $out/$block/${block}_$view.lib
+    lappend blocks $partition_out/$block/${block}_$view.lib
   }
 }
 foreach file [list $netlist $spef {*}$blocks] {
@@ -126,7 +144,7 @@ interp alias {} set_case_analysis {} cover::case
 
 set here [pwd]
 cd $root
-if {[catch {source constraints/${level}_$mode.sdc} message]} {
+if {[catch {source $sdc_dir/${level}_$mode.sdc} message]} {
   puts $::errorInfo
   exit 1
 }
@@ -197,7 +215,8 @@ proc cover::group {endpoint} {
 
 set table [open cover_$run.tsv w]
 set text  [open cover_$run.txt w]
-puts $text [format "%s %s mode at %s, %s netlist, %s" $level $mode $corner $stage [file tail $spef]]
+puts $text [format "%s %s mode at %s, revision %s, %s netlist, %s, %s" $level $mode $corner $revision $stage \
+  [file tail $spef] $sdc_dir/${level}_$mode.sdc]
 puts $text ""
 
 foreach exception $cover::exceptions {

@@ -14,11 +14,34 @@ set here    [pwd]
 # Inputs
 # ============================================================================
 
+# A revision reads its own folder, sign-off runs and SDCs. A top-only
+# revision takes its partitions from the folders that GDE_PARTITION_OUT and
+# GDE_PARTITION_SIGNOFF name.
+set signoff       $out/signoff
+set partition_out $out
+set sdc_dir       constraints
+foreach {name variable} {signoff GDE_SIGNOFF partition_out GDE_PARTITION_OUT sdc_dir GDE_SDC_DIR} {
+  if {[info exists ::env($variable)]} {
+    set $name $::env($variable)
+  }
+}
+set partition_signoff $signoff
+if {[info exists ::env(GDE_PARTITION_SIGNOFF)]} {
+  set partition_signoff $::env(GDE_PARTITION_SIGNOFF)
+}
+
 set copies [dict create u_slice0 gde_slice u_slice1 gde_slice u_slice2 gde_slice u_slice3 gde_slice u_cal gde_cal]
 set levels {gde_slice gde_cal gde_top}
+set netlists [dict create]
+set spefs    [dict create]
+foreach level $levels {
+  set top [expr {$level eq "gde_top"}]
+  dict set netlists $level [expr {$top ? $out : $partition_out}]/$level/${level}_$stage.v
+  dict set spefs $level [expr {$top ? $signoff : $partition_signoff}]/$level/parasitics/$corner.spef
+}
 
 foreach level $levels {
-  foreach file [list $out/$level/${level}_$stage.v $out/signoff/$level/parasitics/$corner.spef] {
+  foreach file [list [dict get $netlists $level] [dict get $spefs $level]] {
     if {![file isfile $file] || [file size $file] == 0} {
       puts "Error: missing $file"
       exit 1
@@ -57,7 +80,7 @@ foreach macro {fakeram7_256x32 fakeregfile_128x64 fakeram_32x46} {
 # ============================================================================
 
 foreach level $levels {
-  read_verilog $out/$level/${level}_$stage.v
+  read_verilog [dict get $netlists $level]
 }
 link_design gde_top
 
@@ -67,9 +90,9 @@ with_output_to_variable before {
   report_parasitic_annotation
 }
 
-read_spef $out/signoff/gde_top/parasitics/$corner.spef
+read_spef [dict get $spefs gde_top]
 dict for {copy level} $copies {
-  read_spef -path $copy $out/signoff/$level/parasitics/$corner.spef
+  read_spef -path $copy [dict get $spefs $level]
 }
 report_parasitic_annotation
 
@@ -114,11 +137,11 @@ proc split_path {path slice} {
   return [list [expr {$last_top - $start}] [expr {$first_slice - $last_top}] [expr {$end - $first_slice}] $end]
 }
 
-# The SDC is read as flat_timing.tcl reads it: the functional mode first,
-# then the top's file at each period, so that the port delays refer to a
-# propagated clock.
+# The SDC is read as flat_timing.tcl reads it: the revision's functional
+# mode first, then the top's file at each period, so that the port delays
+# refer to a propagated clock.
 cd $root
-read_sdc constraints/gde_top_func.sdc
+read_sdc $sdc_dir/gde_top_func.sdc
 cd $here
 set_propagated_clock [all_clocks]
 

@@ -10,6 +10,7 @@ scale); bins without a terminal stay black."""
 
 import argparse
 import csv
+import os
 import struct
 import sys
 import zlib
@@ -25,7 +26,7 @@ def colour(fraction):
     return stops[-1][1]
 
 
-def write_png(path, width, height, pixels):
+def write_png(path, width, height, pixels, notes):
     raw = b"".join(b"\x00" + bytes(v for rgb in row for v in rgb) for row in pixels)
 
     def chunk(kind, data):
@@ -35,6 +36,8 @@ def write_png(path, width, height, pixels):
     with open(path, "wb") as out:
         out.write(b"\x89PNG\r\n\x1a\n")
         out.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        for key, text in notes.items():
+            out.write(chunk(b"tEXt", key.encode("latin-1") + b"\x00" + text.encode("latin-1")))
         out.write(chunk(b"IDAT", zlib.compress(raw, 9)))
         out.write(chunk(b"IEND", b""))
 
@@ -56,6 +59,9 @@ def main():
     worst = [[None] * width for _ in range(height)]
     count = 0
     peak = 0.0
+    peak_at = None
+    if not os.path.isfile(args.voltage):
+        sys.exit(f"drop_map: no voltage table {args.voltage}")
     with open(args.voltage) as table:
         for row in csv.DictReader(table):
             volts = float(row["Voltage"])
@@ -66,7 +72,9 @@ def main():
                 sys.exit(f"drop_map: terminal outside the die at line {count + 2}")
             if worst[y][x] is None or drop > worst[y][x]:
                 worst[y][x] = drop
-            peak = max(peak, drop)
+            if peak_at is None or drop > peak:
+                peak = drop
+                peak_at = (row["Instance"], float(row["X location"]), float(row["Y location"]))
             count += 1
     if count == 0:
         sys.exit("drop_map: no terminal in the table")
@@ -76,8 +84,18 @@ def main():
         line = [(0, 0, 0) if value is None else colour(value / args.full_scale) for value in row]
         line = [rgb for rgb in line for _ in range(args.zoom)]
         pixels += [line] * args.zoom
-    write_png(args.out, width * args.zoom, height * args.zoom, pixels)
-    print(f"drop_map: {count} terminals, largest drop {peak:.2f} mV, full scale {args.full_scale:g} mV")
+    # The picture names its generator and table, since it is committed.
+    source = os.path.normpath(args.voltage)
+    if "/signoff/" in source:
+        source = "signoff/" + source.split("/signoff/", 1)[1]
+    notes = {
+        "Software": "scripts/drop_map.py",
+        "Comment": f"Generated from {source}, full scale {args.full_scale:g} mV",
+    }
+    write_png(args.out, width * args.zoom, height * args.zoom, pixels, notes)
+    instance, x, y = peak_at
+    print(f"drop_map: {count} terminals, largest drop {peak:.2f} mV at {instance} ({x:g}, {y:g}), "
+          f"full scale {args.full_scale:g} mV")
     return 0
 
 
