@@ -65,6 +65,7 @@
       "+test=registers",
       "+test=resets",
       "+test=traffic",
+      "+test=partitions",
       "+test=random +seed=2",
       "+test=resets +seed=2",
       "+test=random +seed=3 +verilator+rand+reset+2"

@@ -266,6 +266,12 @@ Every input is registered on each rising edge at which ``dfe_rst_n`` is high,
 and every output is driven from a register. The data outputs of a stream hold
 their last value while its valid is low, and are 0 after reset.
 
+The reset acts on each rising edge at which ``dfe_rst_n`` is low, so one such
+edge is a complete reset of the slice. On that edge both valid outputs fall
+and the data outputs clear to 0. No transfer taken before the edge leaves the
+slice, and a transfer presented on the next edge is taken and leaves with the
+latency of its path.
+
 5.2 Coefficient sets
 --------------------
 
