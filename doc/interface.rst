@@ -76,12 +76,12 @@ RO (read only), W1P (write 1 to pulse, reads 0) and W1C (write 1 to clear).
 =========== ====================== ===== ============ ==========================================
 Address     Register               Type  Reset        Fields
 =========== ====================== ===== ============ ==========================================
-0x000       ``ID``                 RO    0x4744_0001  identifier
+0x000       ``ID``                 RO    by revision  identifier
 0x004       ``CTRL``               RW    0            [0] fd_enable, [1] td_enable,
                                                       [2] track_enable, [3] frac_time
 0x008       ``STATUS``             W1C   0            [0] tbl_drop, [1] cal_done, [2] cal_void,
                                                       [3] cal_clamp, [4] est_taken
-0x00C       ``COMMIT``             RW    0            [0] arm (write 1 arms, 0 is ignored),
+0x00C       ``COMMIT``             RW    0            [0] arm (write 1 arms, 0 by revision),
                                                       [1] pending (RO, commits under way)
 0x010       ``SEQ_OFFSET``         RW    0            [23:0] cycles from frame strobe to opening
 0x014       ``SEQ_LENGTH``         RW    0            [23:0] occasion length in cycles
@@ -116,6 +116,18 @@ Address     Register               Type  Reset        Fields
                                                       TONE_ADDR[7:0] += 1
 =========== ====================== ===== ============ ==========================================
 
+Two registers differ by revision, as the table below gives. Every other
+register is the same in all revisions.
+
+=========================== ================== ====================================
+Register                    Revisions A to D   Revision D1
+=========================== ================== ====================================
+``ID``                      0x4744_0001        0x4744_0002
+``COMMIT.arm``, write of 0  ignored            withdraws an arm whose fd commit
+                                               has not been issued, also one
+                                               queued behind pending commits
+=========================== ================== ====================================
+
 ``STATUS`` bits are set by these events and cleared by software:
 
 - tbl_drop, when a slice drops a sine table write;
@@ -129,7 +141,9 @@ Address     Register               Type  Reset        Fields
 ================
 
 Each rule below states the outcome where two requests meet on one register,
-set or memory.
+set or memory. A withdrawal is a write of 0 to ``COMMIT.arm`` in revision
+D1, and its rows hold for that revision alone, since revisions A to D ignore
+the write.
 
 ============================================= =================================================
 Requests                                      Outcome
@@ -143,6 +157,18 @@ Sine table write while fd_enable is 1         dropped, STATUS.tbl_drop set, and 
 Tone table write during a measurement          written; the measurement may be wrong, so
                                                software writes the table before starting
 Commit arm while commits are pending          the arm is kept and starts the next pair
+Commit arm in the cycle of the fd commit      starts the next pair
+Withdrawal and the fd commit in one cycle     the commit is issued, COMMIT.pending shows
+                                              it, and the withdrawal has no effect
+Withdrawal of an arm waiting for an           the arm clears and no pair is issued for it
+occasion, a dirty set or a beat
+Withdrawal of an arm queued behind pending    the arm clears, and the pending pair runs to
+commits                                       its end
+Withdrawal with nothing armed                 no effect, also on a pair under way
+Commit arm after a withdrawal                 arms as in revision D
+Commit arm, then a withdrawal                 one pair if the fd commit was issued between
+                                              the writes, else none (two writes are at least
+                                              one APB access apart)
 A set written to the store between the        stays dirty and is sent after the td commit
 fd and td commits
 Engine estimate between the fd and td         stays dirty, and windows of its antenna are

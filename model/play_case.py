@@ -26,10 +26,11 @@ class Player:
     and pipeline latencies, all within what the specification leaves open.
     The case must pass whatever the choice."""
 
-    def __init__(self, seed, taps=4, apb=(53, 200)):
+    def __init__(self, seed, taps=4, apb=(53, 200), revision="A"):
         self.rng = random.Random(seed)
         self.apb = apb
-        self.top = Top(taps)
+        self.revision = revision
+        self.top = Top(taps, revision)
         self.cycle = 0
         self.actions = collections.defaultdict(list)
         self.expected = {"ifft": [collections.deque() for _ in range(4)],
@@ -45,7 +46,7 @@ class Player:
         self.clear()
 
     def clear(self):
-        self.sequencer = Sequencer()
+        self.sequencer = Sequencer(self.revision)
 
         # broadcast
         self.dirty = [False] * 32
@@ -61,6 +62,7 @@ class Player:
         self.last_commit = None
         self.frame_now = False
         self.arm_now = False
+        self.withdraw_now = False
 
     # ========================================================================
     # Cycle
@@ -79,9 +81,10 @@ class Player:
 
         busy = any(self.dirty) or self.in_flight > 0
         fd, td = self.sequencer.step(strobe=self.frame_now, arm_write=self.arm_now,
-                                     busy=busy)
+                                     busy=busy, withdraw=self.withdraw_now)
         self.frame_now = False
         self.arm_now = False
+        self.withdraw_now = False
         if fd:
             # The engine learns of the fd commit two or more cycles later, but
             # takes the sets that the store held when the commit was decided.
@@ -265,6 +268,8 @@ class Player:
         if address == regs.COMMIT:
             if data & 1:
                 self.arm_now = True
+            else:
+                self.withdraw_now = True
             return False
         if address == regs.CAL_START:
             if data & 0x100:
@@ -357,6 +362,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("files", nargs="+")
     parser.add_argument("--seeds", type=int, default=3)
+    parser.add_argument("--revision", choices=regs.REVISIONS, default="A")
     arguments = parser.parse_args()
     failed = 0
     for path in arguments.files:
@@ -364,7 +370,7 @@ def main():
             text = handle.read()
         for seed in range(arguments.seeds):
             try:
-                outputs, reads = Player(seed, taps=TAPS).play(text)
+                outputs, reads = Player(seed, taps=TAPS, revision=arguments.revision).play(text)
                 print("%s seed %d: %d outputs and %d reads match"
                       % (os.path.basename(path), seed, outputs, reads))
             except Mismatch as error:

@@ -10,13 +10,15 @@ import sys
 import traceback
 
 from arith import round_shift, saturate, unsigned, wrap
+from casefile import Case
 import engine as cal
 from engine import Engine, Settings, cordic, fit, ramp_delay
 import gen_cases
 import gen_farrow_pkg
 from panel import CoefSet, Slice, farrow, rotate
-from play_case import Player
+from play_case import Mismatch, Player
 import tables
+import timeline
 from top import Sequencer, Top
 import top as regs
 
@@ -388,6 +390,51 @@ def test_sequencer_keeps_an_arm_written_during_a_pair():
     assert unit.arm is False
 
 
+def test_sequencer_withdrawal_by_revision():
+    for revision, pairs in (("D", 1), ("D1", 0)):
+        unit = Sequencer(revision)
+        unit.length = 50
+        unit.step(strobe=True)
+        unit.step(arm_write=True)
+        unit.step(withdraw=True)
+        events = [unit.step() for _ in range(100)]
+        assert sum(fd for fd, _ in events) == pairs
+
+
+def test_sequencer_withdraws_a_queued_arm():
+    unit = Sequencer("D1")
+    unit.td_delay = 10
+    unit.step(arm_write=True)
+    assert unit.step()[0]
+    unit.step(arm_write=True)
+    unit.step(withdraw=True)
+    assert unit.pending and not unit.arm
+    events = [unit.step() for _ in range(30)]
+    assert not any(fd for fd, _ in events) and sum(td for _, td in events) == 1
+
+
+def test_sequencer_issue_wins_over_a_withdrawal_in_its_cycle():
+    unit = Sequencer("D1")
+    unit.td_delay = 10
+    unit.step(arm_write=True)
+    fd, _ = unit.step(withdraw=True)
+    assert fd and unit.pending and not unit.arm
+    earlier = Sequencer("D1")
+    earlier.step(strobe=True)
+    earlier.length = 3
+    earlier.step(arm_write=True)
+    fd, _ = earlier.step(withdraw=True)
+    assert not fd and not any(earlier.step()[0] for _ in range(10))
+
+
+def test_sequencer_withdrawal_with_nothing_armed():
+    unit = Sequencer("D1")
+    assert unit.step(withdraw=True) == (False, False)
+    assert not unit.arm and not unit.pending
+    unit.step(arm_write=True)
+    assert unit.step() == (True, True)
+
+
 def test_store_write_between_commits_is_held():
     chip = Top()
     chip.write(regs.STAGE_DELAY, (5 << 17) | 100)
@@ -449,9 +496,64 @@ def test_register_file_behaviour():
     assert chip.slices[0].sine_table[0xFF] == 2 and chip.slices[2].sine_table[0xFE] is None
 
 
+def test_register_file_by_revision():
+    for revision in ("A", "B", "C", "D"):
+        chip = Top(revision=revision)
+        assert chip.read(regs.ID) == 0x47440001
+        chip.write(regs.COMMIT, 1)
+        chip.write(regs.COMMIT, 0)
+        assert chip.read(regs.COMMIT) == 1
+    chip = Top(revision="D1")
+    assert chip.read(regs.ID) == 0x47440002
+    chip.write(regs.COMMIT, 1)
+    chip.write(regs.COMMIT, 0)
+    assert chip.read(regs.COMMIT) == 0
+    try:
+        Top(revision="E")
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("revision E taken")
+
+
 # ============================================================================
 # Case files
 # ============================================================================
+
+def withdrawal_case(revision):
+    """An arm held by an occasion and withdrawn, then an arm that commits."""
+    case = Case("withdrawal", 7, revision=revision)
+    case.apbr(regs.ID)
+    case.apbw(regs.SEQ_PERIOD, 2)
+    case.apbw(regs.SEQ_LENGTH, 0xFFFFFF)
+    case.apbw(regs.TD_DELAY, 300)
+    case.frame()
+    case.tick(8)
+    case.apbw(regs.COMMIT, 1)
+    case.apbr(regs.COMMIT, mask=3)
+    case.apbw(regs.COMMIT, 0)
+    case.apbr(regs.COMMIT, mask=3)
+    case.frame()
+    case.tick(timeline.GUARD + timeline.LATENCY + 4)
+    case.apbr(regs.COMMIT, mask=3)
+    case.tick(400)
+    case.commit()
+    return case.text()
+
+
+def test_withdrawal_case_by_revision():
+    texts = {revision: withdrawal_case(revision) for revision in ("D", "D1")}
+    assert "apbr 000 47440002 ffffffff" in texts["D1"] and "apbr 000 47440001 ffffffff" in texts["D"]
+    for revision, text in texts.items():
+        for seed in (1, 2):
+            Player(seed, revision=revision).play(text)
+    try:
+        Player(1, revision="D").play(texts["D1"])
+    except Mismatch:
+        pass
+    else:
+        raise AssertionError("revision D plays D1's withdrawal")
+
 
 def test_cases_play_under_random_timing():
     for build in gen_cases.BUILDERS:

@@ -44,6 +44,18 @@ TONE_DATA = 0x20C
 
 ID_VALUE = 0x47440001
 
+# Revisions A to D share one register file. D1 reads its own ID, and a write
+# of 0 to COMMIT.arm withdraws an arm whose fd commit has not been issued.
+REVISIONS = ("A", "B", "C", "D", "D1")
+ID_VALUE_D1 = 0x47440002
+WITHDRAWAL = {"D1"}
+
+
+def revision_id(revision):
+    if revision not in REVISIONS:
+        raise ValueError("no revision %s" % revision)
+    return ID_VALUE_D1 if revision == "D1" else ID_VALUE
+
 # writable registers and their field masks
 WRITE_MASK = {
     CTRL: 0xF,
@@ -85,7 +97,9 @@ class Sequencer:
     caller adds where it needs the arrival.
     """
 
-    def __init__(self):
+    def __init__(self, revision="A"):
+        revision_id(revision)
+        self.withdrawal = revision in WITHDRAWAL
         self.offset = 0
         self.length = 0
         self.period = 1
@@ -106,8 +120,10 @@ class Sequencer:
     def pending(self):
         return self.td_wait is not None
 
-    def step(self, strobe=False, arm_write=False, busy=False):
-        """busy: a set is dirty or a beat is in flight. Returns (fd, td)."""
+    def step(self, strobe=False, arm_write=False, busy=False, withdraw=False):
+        """busy: a set is dirty or a beat is in flight. withdraw: a write of
+        0 to COMMIT.arm, which comes too late in the cycle of the fd commit.
+        Returns (fd, td)."""
         if strobe:
             self.frame = 0 if self.frame is None else (self.frame + 1) % 256
             self.count = 0
@@ -125,6 +141,8 @@ class Sequencer:
                 self.td_wait = None
             else:
                 self.td_wait -= 1
+        if withdraw and self.withdrawal:
+            self.arm = False
         if arm_write:
             self.arm = True
         return fd, td
@@ -135,7 +153,9 @@ class Sequencer:
 # ============================================================================
 
 class Top:
-    def __init__(self, taps=4):
+    def __init__(self, taps=4, revision="A"):
+        self.id_value = revision_id(revision)
+        self.withdrawal = revision in WITHDRAWAL
         self.slices = [Slice(taps) for _ in range(4)]
         self.engine = Engine(taps)
         self.reset_registers()
@@ -175,6 +195,8 @@ class Top:
         elif address == COMMIT:
             if data & 1:
                 self.arm = True
+            elif self.withdrawal:
+                self.arm = False
         elif address == STAGE_WRITE:
             if data & 0x100:
                 coef = CoefSet.from_beats(self.regs[STAGE_DELAY], self.regs[STAGE_RAMP],
@@ -195,7 +217,7 @@ class Top:
 
     def read(self, address):
         if address == ID:
-            return ID_VALUE
+            return self.id_value
         if address == STATUS:
             return self.status
         if address == COMMIT:
