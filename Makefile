@@ -359,11 +359,12 @@ bumps: $(OUT)/gde_top/gde_top_final.def
 # Whole sign-off
 # ============================================================================
 
-# Three revisions from the RTL: every level of revision A to GDS, the sign-off
+# Five revisions from the RTL: every level of revision A to GDS, the sign-off
 # command on each with its figures recorded, revision B's ECO rounds at 893 ps
-# and revision C's at 870 ps with their proofs and sign-off runs, then the
-# project's own checks on the final layouts of all three. Steps that do not
-# read each other's results run side by side, at most four at a time. A top's
+# and revision C's at 870 ps, revision D's spare field on C and revision D1's
+# metal change on D's top, with their proofs and sign-off runs, then the
+# project's own checks on the final layouts of all five. Steps that do not
+# read each other's results run side by side, at most five at a time. A top's
 # run starts only when its revision's partition runs have ended, since its
 # levels, power and drop checks read their reports. A failing step does not
 # stop the others, and the target fails at the end if any step failed. Every
@@ -388,13 +389,21 @@ signoff:
 	step signoff-gde_slice & step signoff-gde_cal & { step check-floorplan; step check-vt; step check-scan; step equiv-final; } & wait; \
 	step signoff-gde_top & \
 	{ step eco-gde_slice; step signoff-b-gde_slice; step equiv-b-gde_slice; \
-	  step eco-c-gde_slice; step signoff-c-gde_slice; step equiv-c-gde_slice; } & \
+	  step eco-c-gde_slice; step signoff-c-gde_slice; step equiv-c-gde_slice; \
+	  step eco-d-gde_slice; step signoff-d-gde_slice; step equiv-d-gde_slice; } & \
 	{ step eco-gde_cal; step signoff-b-gde_cal; step equiv-b-gde_cal; \
-	  step eco-c-gde_cal; step signoff-c-gde_cal; step equiv-c-gde_cal; } & wait; \
+	  step eco-c-gde_cal; step signoff-c-gde_cal; step equiv-c-gde_cal; \
+	  step eco-d-gde_cal; step signoff-d-gde_cal; step equiv-d-gde_cal; } & wait; \
 	step flat-timing & \
 	{ step eco-gde_top; step eco-c-gde_top; \
 	  step signoff-b-gde_top & step equiv-b-gde_top & step signoff-c-gde_top & step equiv-c-gde_top & wait; } & wait; \
-	step flat-b & step flat-c & step check-vt-b & step check-vt-c & wait; \
+	step revd1-sources; step synth-revd1; step eco-d-gde_top; step eco-d1-gde_top; \
+	step signoff-d-gde_top & step equiv-d-gde_top & step signoff-d1-gde_top & \
+	{ step flat-b; step flat-c; step check-vt-b; step check-vt-c; step check-vt-d; } & \
+	{ step spare-field; step gds-xor; step check-scan-d; step check-scan-d1; step check-floorplan-d; step check-floorplan-d1; } & wait; \
+	step flat-d & step flat-d1 & \
+	{ step exception-cover-c; step exception-cover-d; step exception-cover-d1; } & \
+	{ step fronthaul-lane-c; step fronthaul-lane-d; step fronthaul-lane-d1; } & wait; \
 	if [ -s $(OUT)/signoff_failed.txt ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(OUT)/signoff_failed.txt)"; exit 1; fi
 
 $(addprefix signoff-,$(LEVELS)): signoff-%:
@@ -649,3 +658,4 @@ $(addprefix fronthaul-lane-,$(CHECK_REVISIONS)): fronthaul-lane-%:
 # ============================================================================
 
 include eco/eco.mk
+include eco/revd1/revd1.mk

@@ -148,3 +148,77 @@ Target                      Does
 Each round is proved equal to revision B's final netlist of its level.
 Chained with revision B's proofs and revision A's proof to the RTL, that
 proves revision C to the RTL.
+
+5 Revision D
+============
+
+Revision D adds a field of spare cells to revision C at every level, in one
+step of its own (``eco/revd/spares.tcl``), with no timing repair. The
+specification's section 16 derives the field. The step reads revision C's
+final database and OpenRCX parasitics of a level, places one group of 20
+spares in each cell of a grid over the level's control registers
+(``eco/revd/control.txt``), legalizes the spares alone with every cell of
+revision C locked, ties the gate inputs, clocks each spare flip-flop from the
+nearest ungated leaf of its group's clock and stitches it into the chain on
+that leaf, and routes the changed nets. Besides the files of a round it
+writes ``spares_field.txt``, which names each spare flip-flop's leaf net, the
+distance to that leaf's buffer and its place in the chain.
+
+=========================== ===================================================
+Target                      Does
+=========================== ===================================================
+``make eco-d-LEVEL``        revision D's field of a level, its final DEF,
+                            netlist and GDS, the clock window and SLVT share
+``make views-d-LEVEL``      LEF and timing views of a partition
+``make equiv-d-LEVEL``      proves the level equal to revision C's netlist
+``make signoff-d-LEVEL``    the sign-off command on ``signoff/revd/LEVEL.toml``
+``make check-scan-d``       scan shift through every chain, spares included
+``make check-floorplan-d``  the floorplan and scan targets on D's layouts
+``make spare-field``        spares by kind, share, reach and utilization
+``make flat-d``             flat timing, judged at 870 ps
+=========================== ===================================================
+
+The spare flip-flops have no partner in revision C and the chain flops after
+them see a new SI, so ``equiv-d-LEVEL`` matches registers freely
+(``tools/eqcheck_spares.yaml``, mode settled) with ``scan_en`` held at 0.
+The sign-off command's own equiv and rtl checks prove each level to its
+synthesis netlist and to the RTL.
+
+6 Revision D1
+=============
+
+Revision D1 changes the top's own logic in metal alone (specification,
+section 17). The RTL and bench changes are patches (``eco/revd1/rtl.patch``,
+``tb.patch``) that ``make revd1-sources`` applies to copies, and
+``make synth-revd1`` synthesizes the patched top as the reference netlist.
+No tool computes the patch, so ``eco/revd1/map.tcl`` builds it by hand on
+revision D's top:
+
+1. It finds the nets it reuses by query: each reused net must be exactly a
+   conjunction of register outputs through AND gates, buffers and
+   inverters (for example the address decode of ``COMMIT``), and among equal
+   nets it takes one wired no higher than M4, nearest the change.
+2. It maps only the difference at the changed registers' D pins onto free
+   spares, each taken nearest the mean of the pins it will be wired to, and
+   writes its choice and reason to ``metal_spares.txt``.
+3. It writes the DEF with the changed nets' old wires removed. A second
+   session (``eco/revd1/route.tcl``) reads that DEF, turns every other net
+   into a special net so that the router must keep clear of it, and routes
+   the changed nets on M2 to M4. Their wires are spliced back into the DEF,
+   and a third session (``eco/revd1/finish.tcl``) reads it, writes the
+   database and netlist, extracts and times the result.
+
+=========================== ===================================================
+Target                      Does
+=========================== ===================================================
+``make eco-d1-gde_top``     the metal change, final DEF, netlist and GDS
+``make gds-xor``            per-layer XOR of revision D's and D1's top GDS,
+                            failing on any held mask that changed
+``make signoff-d1-gde_top`` the sign-off command on ``signoff/revd1/gde_top.toml``
+``make check-scan-d1``      scan shift through every chain of the top
+``make flat-d1``            flat timing of D1's top on revision D's partitions
+=========================== ===================================================
+
+D1's netlist is proved equal to the patched RTL by the sign-off command's
+equiv check (against ``synth-revd1``'s netlist) and rtl check (against the
+patched copies).

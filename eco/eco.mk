@@ -4,6 +4,8 @@
 
 REVB        = $(OUT)/revb
 REVC        = $(OUT)/revc
+REVD        = $(OUT)/revd
+REVD1       = $(OUT)/revd1
 ECO_SIGNOFF = $(OUT)/signoff
 ECO_SCRIPTS = eco/eco.tcl flow/libraries.tcl
 
@@ -21,25 +23,48 @@ ECO_ROUNDS_C_gde_top   ?= round1
 # ============================================================================
 
 # Each revision starts from the one before: B from revision A's final
-# databases and sign-off parasitics, C from revision B's.
+# databases and sign-off parasitics, C from revision B's, and D, which adds
+# the spare field in one step of its own, from revision C's final databases
+# and their OpenRCX parasitics. D runs at C's period on C's constraints.
 ECO_DIR_b     = $(REVB)
 ECO_DIR_c     = $(REVC)
+ECO_DIR_d     = $(REVD)
+ECO_DIR_d1    = $(REVD1)
 ECO_NAME_b    = revb
 ECO_NAME_c    = revc
+ECO_NAME_d    = revd
+ECO_NAME_d1   = revd1
+ECO_SDC_b     = revb
+ECO_SDC_c     = revc
+ECO_SDC_d     = revc
+ECO_SDC_d1    = revc
 ECO_PERIOD_b  = 893
 ECO_PERIOD_c  = 870
+ECO_PERIOD_d  = 870
+ECO_PERIOD_d1 = 870
 ECO_ROUNDS_b  = $(ECO_ROUNDS_$(1))
 ECO_ROUNDS_c  = $(ECO_ROUNDS_C_$(1))
+ECO_ROUNDS_d  = spares
+ECO_ROUNDS_d1 = metal
 ECO_SCRIPT_b  = eco/$(1).tcl
 ECO_SCRIPT_c  = eco/revc/$(1).tcl
+ECO_SCRIPT_d  = eco/revd/$(1).tcl
+ECO_SCRIPT_d1 = eco/revd1/map.tcl
 ECO_EXTRA_b   =
 ECO_EXTRA_c   = eco/revc/eco.tcl flow/extract_rcx.tcl
+ECO_EXTRA_d   = eco/revc/eco.tcl eco/revd/control.txt flow/extract_rcx.tcl
+ECO_EXTRA_d1  = eco/revc/eco.tcl eco/revd1/route.tcl eco/revd1/finish.tcl flow/extract_rcx.tcl
 ECO_START_b   = $(call results,$(1))/6_final.odb
 ECO_START_c   = $(REVB)/$(1)/$(lastword $(ECO_ROUNDS_$(1))).odb
+ECO_START_d   = $(REVC)/$(1)/$(lastword $(ECO_ROUNDS_C_$(1))).odb
+ECO_START_d1  = $(REVD)/$(1)/spares.odb
 ECO_PARA_b    = $(ECO_SIGNOFF)/$(1)/parasitics
 ECO_PARA_c    = $(if $(filter gde_top,$(1)),$(REVC)/gde_top/start,$(ECO_SIGNOFF)/revb/$(1)/parasitics)
+ECO_PARA_d    = $(REVD)/$(1)/start
+ECO_PARA_d1   = $(REVD1)/$(1)/start
 ECO_GOLDEN_b  = $(OUT)/$(1)/$(1)_final.v
 ECO_GOLDEN_c  = $(REVB)/$(1)/$(1)_final.v
+ECO_GOLDEN_d  = $(REVC)/$(1)/$(1)_final.v
 
 rounds_of = $(call ECO_ROUNDS_$(2),$(1))
 
@@ -54,6 +79,9 @@ EXTRACT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 ECO_ENV_b     =
 ECO_ENV_c     = GDE_ECO_SDC=$(ROOT)/constraints/revc/$(1)_func.sdc GDE_EXTRACT_RUN='$(EXTRACT_RUN)' \
   GDE_EXTRACT_LEFS='$(EXTRACT_LEFS) $(if $(filter gde_top,$(1)),$(foreach part,$(PARTITIONS),$(REVC)/$(part)/$(part).lef))'
+ECO_ENV_d     = GDE_ECO_SDC=$(ROOT)/constraints/revc/$(1)_func.sdc GDE_EXTRACT_RUN='$(EXTRACT_RUN)' \
+  GDE_EXTRACT_LEFS='$(EXTRACT_LEFS) $(if $(filter gde_top,$(1)),$(foreach part,$(PARTITIONS),$(REVD)/$(part)/$(part).lef))'
+ECO_ENV_d1    = $(ECO_ENV_d) GDE_PNR_RUN='$(PNR_RUN)'
 
 # The level's layout scripts, run in the revision's folder, which stands in
 # for the level's build folder: views, clock checks and the top's libraries
@@ -63,9 +91,10 @@ in_rev   = $(subst $(OUT)/,$(ECO_DIR_$(2))/,$(call in_level,$(1))) GDE_OUT=$(ECO
 orfs_rev = $(subst $(OUT)/,$(ECO_DIR_$(2))/,$(call orfs,$(1))) GDE_OUT=$(ECO_DIR_$(2))
 in_revb  = $(call in_rev,$(1),b)
 
-.PHONY: eco eco-c check-vt-b check-vt-c FORCE
+.PHONY: eco eco-c eco-d eco-d1-gde_top check-vt-b check-vt-c check-vt-d FORCE
 eco: $(foreach level,$(LEVELS),eco-$(level))
 eco-c: $(foreach level,$(LEVELS),eco-c-$(level))
+eco-d: $(foreach level,$(LEVELS),eco-d-$(level))
 
 # ============================================================================
 # Rounds
@@ -79,7 +108,7 @@ eco-c: $(foreach level,$(LEVELS),eco-c-$(level))
 # $(call eco_round,level,round,previous database,previous SS SPEF,previous FF SPEF,revision)
 define eco_round
 $(ECO_DIR_$(6))/$(1)/$(2).sum: $(3) $(4) $(5) $(call ECO_SCRIPT_$(6),$(2)) $(ECO_SCRIPTS) $(ECO_EXTRA_$(6)) \
-    constraints/$(ECO_NAME_$(6))/$(1)_func.sdc constraints/$(1).sdc flow/$(1)/config.mk \
+    constraints/$(ECO_SDC_$(6))/$(1)_func.sdc constraints/$(1).sdc flow/$(1)/config.mk \
     $(if $(filter gde_top,$(1)),$(foreach part,$(PARTITIONS),$(ECO_DIR_$(6))/$(part)/$(part)_slow.lib $(ECO_DIR_$(6))/$(part)/$(part)_fast.lib)) FORCE
 	@mkdir -p $$(@D)
 	@new=$$@.$$$$$$$$; md5sum $$(filter-out FORCE,$$^) > $$$$new && echo '$$(DONT_USE)' | md5sum >> $$$$new && \
@@ -108,6 +137,27 @@ $(REVC)/gde_top/start/SS.spef: $(REVB)/gde_top/gde_top_final.def flow/extract_rc
 	cp $@ $(@D)/FF.spef
 $(REVC)/gde_top/start/FF.spef: $(REVC)/gde_top/start/SS.spef
 
+# Revision D starts from the OpenRCX extraction of revision C's last round,
+# for both corners.
+$(REVD)/%/start/SS.spef: $(REVC)/%/round1.spef
+	mkdir -p $(@D)
+	cp $< $@
+$(REVD)/%/start/FF.spef: $(REVC)/%/round1.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+# Revision D1 changes the top alone, on revision D's extraction and
+# partitions. The partitions' folders are links to revision D's, so that the
+# top's views, libraries and GDS merge find them where they look.
+$(REVD1)/gde_top/start/SS.spef $(REVD1)/gde_top/start/FF.spef: $(REVD)/gde_top/spares.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+REVD1_LINKED = $(foreach part,$(PARTITIONS),$(foreach file,$(part)_slow.lib $(part)_fast.lib $(part).lef $(part)_final.def,$(REVD1)/$(part)/$(file)))
+$(REVD1_LINKED): $(REVD1)/%: $(REVD)/%
+	mkdir -p $(REVD1)
+	ln -sfn $(REVD)/$(firstword $(subst /, ,$*)) $(REVD1)/$(firstword $(subst /, ,$*))
+
 # $(call eco_level,level,revision)
 define eco_level
 $(eval $(call eco_round,$(1),$(firstword $(call rounds_of,$(1),$(2))),$(call ECO_START_$(2),$(1)),$(call ECO_PARA_$(2),$(1))/SS.spef,$(call ECO_PARA_$(2),$(1))/FF.spef,$(2)))
@@ -133,15 +183,18 @@ $(ECO_DIR_$(2))/$(1)/$(1)_final.def: $(ECO_DIR_$(2))/$(1)/$(lastword $(call roun
 endef
 
 define eco_targets
-.PHONY: eco-$(1) eco-c-$(1)
+.PHONY: eco-$(1) eco-c-$(1) eco-d-$(1)
 eco-$(1): $(REVB)/$(1)/$(1)_final.def
 eco-c-$(1): $(REVC)/$(1)/$(1)_final.def
+eco-d-$(1): $(REVD)/$(1)/$(1)_final.def
 endef
 $(foreach level,$(LEVELS),$(eval $(call eco_targets,$(level))))
-$(foreach revision,b c,$(foreach level,$(LEVELS),$(eval $(call eco_level,$(level),$(revision)))))
+$(foreach revision,b c d,$(foreach level,$(LEVELS),$(eval $(call eco_level,$(level),$(revision)))))
+$(eval $(call eco_level,gde_top,d1))
+eco-d1-gde_top: $(REVD1)/gde_top/gde_top_final.def
 
 # SLVT share of every level and of the whole, against the revision's cap
-check-vt-b check-vt-c: check-vt-%:
+check-vt-b check-vt-c check-vt-d: check-vt-%:
 	$(PYTHON) scripts/check_vt.py --bar 28 $(foreach level,$(LEVELS),$(level)=$(ECO_DIR_$*)/$(level)/$(level)_final.v)
 
 # ============================================================================
@@ -153,8 +206,10 @@ check-vt-b check-vt-c: check-vt-%:
 # round.
 ECO_VIEWS_ENV_b =
 ECO_VIEWS_ENV_c = GDE_VIEWS_SPEF=$(REVC)/$(1)/$(lastword $(ECO_ROUNDS_C_$(1))).spef
+ECO_VIEWS_ENV_d = GDE_VIEWS_SPEF=$(REVD)/$(1)/spares.spef
 ECO_VIEWS_DEP_b = flow/write_views.tcl
 ECO_VIEWS_DEP_c = flow/write_views.tcl $(REVC)/$(1)/$(lastword $(ECO_ROUNDS_C_$(1))).spef
+ECO_VIEWS_DEP_d = flow/write_views.tcl $(REVD)/$(1)/spares.spef
 
 # $(call eco_views,level,revision)
 define eco_views
@@ -170,7 +225,7 @@ $(ECO_DIR_$(2))/$(1)/$(1).lef $(ECO_DIR_$(2))/$(1)/$(1)_slow.lib $(ECO_DIR_$(2))
 	    { tail -20 $(ECO_DIR_$(2))/$(1)/views_$$$$corner.log; exit 1; }; \
 	done
 endef
-$(foreach revision,b c,$(foreach level,$(PARTITIONS),$(eval $(call eco_views,$(level),$(revision)))))
+$(foreach revision,b c d,$(foreach level,$(PARTITIONS),$(eval $(call eco_views,$(level),$(revision)))))
 
 # ============================================================================
 # Equivalence
@@ -181,8 +236,10 @@ $(foreach revision,b c,$(foreach level,$(PARTITIONS),$(eval $(call eco_views,$(l
 # partitions stand at the top as boxes, by the revision's views. The checker
 # refuses links in its path, so each proof runs in its real folder.
 ECO_JOB = $(dir $(EQUIV_JOB))$(subst gde_slice,eco,$(notdir $(EQUIV_JOB)))
+ECO_JOB_d = $(dir $(EQUIV_JOB))$(subst gde_slice,spares,$(notdir $(EQUIV_JOB)))
 ECO_LIBS_gde_top_b = $(foreach part,$(PARTITIONS),$(REVB)/$(part)/$(part)_slow.lib)
 ECO_LIBS_gde_top_c = $(foreach part,$(PARTITIONS),$(REVC)/$(part)/$(part)_slow.lib)
+ECO_LIBS_gde_top_d = $(foreach part,$(PARTITIONS),$(REVD)/$(part)/$(part)_slow.lib)
 ECO_CLOCKS_gde_top = 'dfe_clk', 'apb_clk'
 ECO_CONTROL_gde_top = control_rule: off
 
@@ -198,13 +255,13 @@ equiv-$(2)-$(1): $(ECO_DIR_$(2))/$(1)/$(1)_final.def
 	  sed -e "s|@TOP@|$(1)|" \
 	      -e "s|@LIBS@|$$(subst $$(space),$$(comma) ,$$(patsubst %,'%',$$(SYNTH_LIBS) $$(ECO_LIBS_$(1)_$(2))))|" \
 	      -e "s|@CLOCKS@|$(or $(ECO_CLOCKS_$(1)),'dfe_clk')|" \
-	      -e "s|@CONTROL@|$(ECO_CONTROL_$(1))|" $$(ECO_JOB) > $$$$dir/job.yaml && \
+	      -e "s|@CONTROL@|$(ECO_CONTROL_$(1))|" $$(or $$(ECO_JOB_$(2)),$$(ECO_JOB)) > $$$$dir/job.yaml && \
 	  (cd $$$$(realpath $$$$dir) && $(EQUIV_RUN) job.yaml > equiv.log 2>&1) || \
 	    { tail -30 $$$$dir/equiv.log; exit 1; }; \
 	  echo "$(1) $$$$round: $$$$(grep -o 'Verdict: [A-Z]*' $$$$dir/equiv.log)"; \
 	done
 endef
-$(foreach revision,b c,$(foreach level,$(LEVELS),$(eval $(call eco_equiv,$(level),$(revision)))))
+$(foreach revision,b c d,$(foreach level,$(LEVELS),$(eval $(call eco_equiv,$(level),$(revision)))))
 
 # ============================================================================
 # Sign-off
@@ -217,7 +274,8 @@ signoff-$(2)-$(1):
 	signoff run signoff/$(ECO_NAME_$(2))/$(1).toml -D build=$(OUT) -j $(SIGNOFF_THREADS) --out $(OUT)/signoff/$(ECO_NAME_$(2))/$(1) \
 	  $(SIGNOFF_ARGS) 2>&1 | tee $(ECO_DIR_$(2))/signoff_$(1).log
 endef
-$(foreach revision,b c,$(foreach level,$(LEVELS),$(eval $(call eco_signoff,$(level),$(revision)))))
+$(foreach revision,b c d,$(foreach level,$(LEVELS),$(eval $(call eco_signoff,$(level),$(revision)))))
+$(eval $(call eco_signoff,gde_top,d1))
 
 # ============================================================================
 # Flat timing
@@ -226,10 +284,19 @@ $(foreach revision,b c,$(foreach level,$(LEVELS),$(eval $(call eco_signoff,$(lev
 # The flat check of the Makefile on the revision's netlists and the
 # parasitics of its sign-off runs, which it finds under the revision's
 # folder. Its column at the revision's period is the one that counts here.
-.PHONY: flat-b flat-c
-flat-b flat-c: flat-%:
+.PHONY: flat-b flat-c flat-d
+flat-b flat-c flat-d: flat-%:
 	ln -sfn $(OUT)/signoff/$(ECO_NAME_$*) $(ECO_DIR_$*)/signoff
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flat-timing BUILD=$(ECO_DIR_$*) FLAT_PERIOD=$(ECO_PERIOD_$*)
+
+# Revision D1's flat design is its own top on revision D's partitions, each
+# with the parasitics of its own sign-off run.
+.PHONY: flat-d1
+flat-d1: $(REVD1_LINKED)
+	rm -rf $(REVD1)/signoff && mkdir -p $(REVD1)/signoff
+	ln -sfn $(OUT)/signoff/revd1/gde_top $(REVD1)/signoff/gde_top
+	$(foreach part,$(PARTITIONS),ln -sfn $(OUT)/signoff/revd/$(part) $(REVD1)/signoff/$(part) &&) true
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flat-timing BUILD=$(REVD1) FLAT_PERIOD=$(ECO_PERIOD_d1)
 
 # ============================================================================
 # Extraction correlation
@@ -271,3 +338,38 @@ correlate-$(1):
 	done
 endef
 $(foreach level,gde_slice gde_top,$(eval $(call eco_correlate,$(level))))
+
+# ============================================================================
+# Scan and floorplan checks of revisions D and D1
+# ============================================================================
+
+# The spare flip-flops join the chains, so the chains are traced again from
+# the revision's final databases, and the scan shift and floorplan checks
+# read them there. The trace writes its own DEF and netlist (LEVEL_traced),
+# since sign-off runs may read the final ones at the same time. D1's
+# partitions are D's.
+REV_LEVELS_d  = $(LEVELS)
+REV_LEVELS_d1 = gde_top
+
+# $(call rev_checks,revision)
+define rev_checks
+.PHONY: scan-chains-$(1) check-scan-$(1) check-floorplan-$(1)
+scan-chains-$(1): $(foreach level,$(REV_LEVELS_$(1)),$(ECO_DIR_$(1))/$(level)/$(level)_final.def)
+	for level in $(REV_LEVELS_$(1)); do \
+	  (cd $(ECO_DIR_$(1))/$$$$level && GDE_LEVEL=$$$$level GDE_RESULTS=$(ECO_DIR_$(1))/$$$$level/results/asap7/$$$$level/base \
+	    GDE_ROOT=$(ROOT) GDE_STAGE=6_final GDE_NAME=traced $(PNR_RUN) $(ROOT)/flow/export.tcl > export_traced.log 2>&1) || \
+	    { tail -20 $(ECO_DIR_$(1))/$$$$level/export_traced.log; exit 1; }; \
+	done
+
+check-scan-$(1): scan-chains-$(1) $(if $(filter d1,$(1)),scan-chains-d)
+	THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/check_scan.py --build $(ECO_DIR_$(1)) --stage traced $(LEVELS)
+
+check-floorplan-$(1): scan-chains-$(1)
+	for level in $(REV_LEVELS_$(1)); do \
+	  $(PYTHON) scripts/check_floorplan.py --level $$$$level --stage final --def $(ECO_DIR_$(1))/$$$$level/$$$${level}_traced.def \
+	    --config flow/$$$$level/config.mk --scan $(ECO_DIR_$(1))/$$$$level/scan_chains_traced.txt \
+	    $$$$([ $$$$level = gde_top ] && echo --lef $(foreach part,$(PARTITIONS),$(ECO_DIR_$(1))/$(part)/$(part).lef)) || exit 1; \
+	done
+endef
+$(foreach revision,d d1,$(eval $(call rev_checks,$(revision))))
+include eco/revd/field.mk

@@ -1,24 +1,36 @@
 # ----------------------------------------------------------------------------
-# handoff.mk : hand-off views of revisions A, B and C
+# handoff.mk : hand-off views of revisions A to D1
 # ----------------------------------------------------------------------------
 
 HANDOFF      = $(OUT)/handoff
 HANDOFF_WORK = $(HANDOFF)/work
-REVISIONS    = revA revB revC
+REVISIONS    = revA revB revC revD revD1
 
 # where each revision keeps its layouts, sign-off runs and mode SDCs
 HANDOFF_BUILD_revA   = $(OUT)
 HANDOFF_BUILD_revB   = $(OUT)/revb
 HANDOFF_BUILD_revC   = $(OUT)/revc
+HANDOFF_BUILD_revD   = $(OUT)/revd
+HANDOFF_BUILD_revD1  = $(OUT)/revd1
 HANDOFF_SIGNOFF_revA = $(OUT)/signoff
 HANDOFF_SIGNOFF_revB = $(OUT)/signoff/revb
 HANDOFF_SIGNOFF_revC = $(OUT)/signoff/revc
+HANDOFF_SIGNOFF_revD = $(OUT)/signoff/revd
+HANDOFF_SIGNOFF_revD1 = $(OUT)/signoff/revd1
 HANDOFF_SDC_revA     = constraints
 HANDOFF_SDC_revB     = constraints/revb
 HANDOFF_SDC_revC     = constraints/revc
+HANDOFF_SDC_revD     = constraints/revc
+HANDOFF_SDC_revD1    = constraints/revc
 HANDOFF_PERIOD_revA  = 930
 HANDOFF_PERIOD_revB  = 893
 HANDOFF_PERIOD_revC  = 870
+HANDOFF_PERIOD_revD  = 870
+HANDOFF_PERIOD_revD1 = 870
+
+# Revision D1 changes the top alone; its partitions are revision D's.
+HANDOFF_LEVELS_revD1 = gde_top
+handoff_levels = $(or $(HANDOFF_LEVELS_$(1)),$(LEVELS))
 
 HANDOFF_VIEWS   = slow typical fast
 HANDOFF_CORNERS = SS TT FF
@@ -44,8 +56,8 @@ handoff: $(addprefix handoff-,$(REVISIONS))
 # ============================================================================
 
 # The top's LEF and Liberty from its final database, one corner a session, on
-# its revision's partition views. Revision C's views read the sign-off
-# parasitics of the corner, as its partitions' views read OpenRCX's. The top's SDC sets the port driver for
+# its revision's partition views. From revision C on, the views read the
+# sign-off parasitics of the corner, as its partitions' views read OpenRCX's. The top's SDC sets the port driver for
 # every flow step, and write_timing_model would count it into every arc, so
 # the sessions read a copy without it from a root of their own. The top's
 # database is written again whenever its partitions' views change, so it
@@ -61,7 +73,7 @@ $(HANDOFF_WORK)/$(1)/gde_top/gde_top.lef: $(HANDOFF_BUILD_$(1))/gde_top/results/
 	for corner in FF TT SS; do \
 	  (cd $$(@D) && GDE_LEVEL=gde_top GDE_RESULTS=$$(<D) GDE_ROOT=$$(@D)/root GDE_OUT=$(HANDOFF_BUILD_$(1)) \
 	    FLOW_HOME=$(FLOW_HOME) GDE_CORNER=$$$$corner GDE_STAGE=6_final GDE_DFE_PERIOD_PS=$(HANDOFF_PERIOD_$(1)) \
-	    $(if $(filter revC,$(1)),GDE_VIEWS_SPEF=$(HANDOFF_SIGNOFF_$(1))/gde_top/parasitics/$$$$corner.spef) \
+	    $(if $(filter revC revD revD1,$(1)),GDE_VIEWS_SPEF=$(HANDOFF_SIGNOFF_$(1))/gde_top/parasitics/$$$$corner.spef) \
 	    $(PNR_RUN) $(ROOT)/flow/write_views.tcl > views_$$$$corner.log 2>&1) || \
 	  { tail -20 $$(@D)/views_$$$$corner.log; exit 1; }; \
 	done
@@ -106,4 +118,4 @@ handoff-$(1)-$(2): $(if $(filter gde_top,$(2)),$(HANDOFF_WORK)/$(1)/gde_top/gde_
 	mv $(HANDOFF)/$(1)/$(2).part $(HANDOFF)/$(1)/$(2)
 	ls -l $(HANDOFF)/$(1)/$(2)
 endef
-$(foreach revision,$(REVISIONS),$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(revision),$(level)))))
+$(foreach revision,$(REVISIONS),$(foreach level,$(call handoff_levels,$(revision)),$(eval $(call handoff_level,$(revision),$(level)))))

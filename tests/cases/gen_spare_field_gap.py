@@ -1,0 +1,139 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# gen_spare_field_gap.py : writes the spare field case with a missing group
+# ----------------------------------------------------------------------------
+"""Write a small slice-level DEF with a spare field of three groups along the
+middle row band and control registers beside each group. By default the third
+group is left out, so that the control register on its point stands 40 um
+from the nearest group (spare_field_gap.def); --complete keeps it."""
+
+import argparse
+import glob
+import os
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, os.path.join(ROOT, "scripts"))
+
+import check_floorplan as floorplan  # noqa: E402
+from spare_field import GROUP, read_pins  # noqa: E402
+
+DBU = 1000
+DIE = (120.0, 50.0)
+MARGIN = 1.08
+ROW_HEIGHT = 0.27
+SITE = 0.054
+GROUP_CENTRES = [(20.0, 25.0), (60.0, 25.0), (100.0, 25.0)]
+GROUP_ROW_CELLS = 10
+REGISTER_OFFSETS = [(0.0, 0.0), (-6.0, 4.0), (6.0, -4.0)]
+GAP = 40.0
+TAKEN = ("spare_00_inv0", "A")
+FILL_CELLS = 4400
+FILL_MASTER = "INVx1_ASAP7_75t_L"
+REGISTER_MASTER = "SDFHx1_ASAP7_75t_L"
+
+
+def dbu(value):
+    return int(round(value * DBU))
+
+
+def snap(value, step):
+    return round(value / step) * step
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("output")
+    parser.add_argument("--complete", action="store_true", help="keep the third group")
+    args = parser.parse_args()
+
+    lefs = glob.glob(os.path.join(floorplan.PLATFORM, "lef", "asap7sc7p5t_28_L_1x_220121a.lef"))
+    sizes = floorplan.read_sizes(lefs)
+    masters = {master for master, _ in GROUP.values()} | {FILL_MASTER, REGISTER_MASTER}
+    pins = read_pins(lefs, masters)
+
+    rows = int((DIE[1] - 2 * MARGIN) / ROW_HEIGHT)
+    sites = int((DIE[0] - 2 * MARGIN) / SITE)
+    components = []
+    nets = []
+
+    # spare groups, two rows of ten cells centred on each point
+    centres = []
+    for number, (gx, gy) in enumerate(GROUP_CENTRES):
+        cells = [(f"spare_{number:02d}_{kind}{index}", master)
+                 for kind, (master, count) in GROUP.items() for index in range(count)]
+        base_row = round((gy - MARGIN) / ROW_HEIGHT) - 1
+        tie_low = f"spare_{number:02d}_tielo0"
+        ties = [(tie_low, "L")]
+        placed = []
+        for row in range(2):
+            members = cells[row * GROUP_ROW_CELLS:(row + 1) * GROUP_ROW_CELLS]
+            width = sum(sizes[master][0] for _, master in members)
+            x = MARGIN + snap(gx - width / 2 - MARGIN, SITE)
+            y = MARGIN + (base_row + row) * ROW_HEIGHT
+            for name, master in members:
+                orient = "FS" if (base_row + row) % 2 == 0 else "N"
+                placed.append((name, master, x, y, orient))
+                x += sizes[master][0]
+                ties += [(name, pin) for pin, (direction, _) in pins[master].items()
+                         if direction == "INPUT" and (name, pin) != TAKEN]
+        centres.append((sum(x + sizes[master][0] / 2 for _, master, x, _, _ in placed) / len(placed),
+                        sum(y + ROW_HEIGHT / 2 for _, _, _, y, _ in placed) / len(placed)))
+        if number < 2 or args.complete:
+            components += placed
+            nets.append((f"spare_{number:02d}_low", ties))
+
+    # Control registers stand beside the first two groups. The one on the
+    # third point stands 40 um east of the second group's centre, on the row
+    # above the group's own two.
+    registers = []
+    width, height = sizes[REGISTER_MASTER]
+    for number, (gx, gy) in enumerate(centres):
+        if number == 2:
+            gx = centres[1][0] + GAP
+        offsets = REGISTER_OFFSETS if number < 2 else REGISTER_OFFSETS[:1]
+        for dx, dy in offsets:
+            name = f"u_coef.mode_q\\[{len(registers)}\\]"
+            row = round((gy + dy - height / 2 - MARGIN) / ROW_HEIGHT)
+            if (dx, dy) == (0.0, 0.0):
+                row = round((gy - MARGIN) / ROW_HEIGHT) + 1
+            x = MARGIN + snap(gx + dx - width / 2 - MARGIN, SITE)
+            orient = "FS" if row % 2 == 0 else "N"
+            components.append((name, REGISTER_MASTER, x, MARGIN + row * ROW_HEIGHT, orient))
+            registers.append(name)
+    nets.append(("dfe_clk", [("PIN", "dfe_clk")] + [(name, "CLK") for name in registers]))
+
+    # One spare inverter is taken by a metal change, to show it as used.
+    nets.append(("u_coef.mode_n", [(registers[0], "QN"), TAKEN]))
+
+    # other logic on the bottom rows
+    per_row = sites // round(sizes[FILL_MASTER][0] / SITE)
+    for index in range(FILL_CELLS):
+        row, slot = divmod(index, per_row)
+        orient = "FS" if row % 2 == 0 else "N"
+        components.append((f"u_td.inv_{index}", FILL_MASTER, MARGIN + slot * sizes[FILL_MASTER][0],
+                           MARGIN + row * ROW_HEIGHT, orient))
+
+    with open(args.output, "w") as out:
+        out.write(f"# generated by tests/cases/gen_spare_field_gap.py{' --complete' if args.complete else ''}\n")
+        out.write('VERSION 5.8 ;\nDIVIDERCHAR "/" ;\nBUSBITCHARS "[]" ;\nDESIGN gde_slice ;\n')
+        out.write(f"UNITS DISTANCE MICRONS {DBU} ;\nDIEAREA ( 0 0 ) ( {dbu(DIE[0])} {dbu(DIE[1])} ) ;\n")
+        for row in range(rows):
+            out.write(f"ROW ROW_{row} asap7sc7p5t {dbu(MARGIN)} {dbu(MARGIN + row * ROW_HEIGHT)} "
+                      f"{'FS' if row % 2 == 0 else 'N'} DO {sites} BY 1 STEP {dbu(SITE)} 0 ;\n")
+        out.write(f"COMPONENTS {len(components)} ;\n")
+        for name, master, x, y, orient in components:
+            out.write(f"    - {name} {master} + PLACED ( {dbu(x)} {dbu(y)} ) {orient} ;\n")
+        out.write("END COMPONENTS\nPINS 1 ;\n")
+        out.write("    - dfe_clk + NET dfe_clk + DIRECTION INPUT + USE SIGNAL\n"
+                  "      + PORT\n        + LAYER M5 ( -12 0 ) ( 12 84 )\n"
+                  f"        + PLACED ( {dbu(DIE[0] / 2)} 84 ) N ;\nEND PINS\n")
+        out.write(f"NETS {len(nets)} ;\n")
+        for name, connections in nets:
+            out.write(f"    - {name} " + " ".join(f"( {inst} {pin} )" for inst, pin in connections)
+                      + " + USE SIGNAL ;\n")
+        out.write("END NETS\nEND DESIGN\n")
+
+
+if __name__ == "__main__":
+    main()
