@@ -425,6 +425,7 @@ ci: model-check xprop
 	$(MAKE) equiv-bad
 	$(MAKE) check-floorplan-gde_slice STAGE=gp
 	$(MAKE) check-floorplan-bad
+	$(MAKE) spare-field-bad gds-xor-bad revd1-sources-bad
 	$(MAKE) early STAGE=gp
 
 # ============================================================================
