@@ -52,6 +52,23 @@ gde_cal-revc,synth_cells,15357
 gde_cal-revc,timed_endpoints,14270
 gde_cal-revc,touched_pct,0.138185
 gde_cal-revc,wire_length_um,86604.2
+gde_cal-revd,bench_fd_latency_cycles,8
+gde_cal-revd,bench_samples_per_cycle,1
+gde_cal-revd,bench_td_latency_cycles,14
+gde_cal-revd,bench_window_from_ns,23737.3
+gde_cal-revd,bench_window_to_ns,24666.4
+gde_cal-revd,cell_area_um2,2931.32
+gde_cal-revd,core_area_um2,6199.65
+gde_cal-revd,die_area_um2,6544.67
+gde_cal-revd,excepted_endpoints,0
+gde_cal-revd,exceptions,3
+gde_cal-revd,hold_slack_ns,0.011467
+gde_cal-revd,period_ns,0.87
+gde_cal-revd,power_mw,13.2223
+gde_cal-revd,setup_slack_ns,0.021163
+gde_cal-revd,synth_cells,15357
+gde_cal-revd,timed_endpoints,14314
+gde_cal-revd,wire_length_um,87275.1
 gde_slice,bench_fd_latency_cycles,8
 gde_slice,bench_samples_per_cycle,1
 gde_slice,bench_td_latency_cycles,14
@@ -105,6 +122,23 @@ gde_slice-revc,synth_cells,22365
 gde_slice-revc,timed_endpoints,23450
 gde_slice-revc,touched_pct,0.592971
 gde_slice-revc,wire_length_um,125152
+gde_slice-revd,bench_fd_latency_cycles,8
+gde_slice-revd,bench_samples_per_cycle,1
+gde_slice-revd,bench_td_latency_cycles,14
+gde_slice-revd,bench_window_from_ns,23737.3
+gde_slice-revd,bench_window_to_ns,24666.4
+gde_slice-revd,cell_area_um2,4467.43
+gde_slice-revd,core_area_um2,9653.59
+gde_slice-revd,die_area_um2,10112.5
+gde_slice-revd,excepted_endpoints,0
+gde_slice-revd,exceptions,3
+gde_slice-revd,hold_slack_ns,0.011557
+gde_slice-revd,period_ns,0.87
+gde_slice-revd,power_mw,26.9521
+gde_slice-revd,setup_slack_ns,0.012438
+gde_slice-revd,synth_cells,22365
+gde_slice-revd,timed_endpoints,23510
+gde_slice-revd,wire_length_um,125688
 gde_top,bench_fd_latency_cycles,8
 gde_top,bench_samples_per_cycle,1
 gde_top,bench_td_latency_cycles,14
@@ -161,3 +195,39 @@ gde_top-revc,synth_cells,7292
 gde_top-revc,timed_endpoints,16667
 gde_top-revc,touched_pct,0.16977
 gde_top-revc,wire_length_um,190901
+gde_top-revd,bench_fd_latency_cycles,8
+gde_top-revd,bench_samples_per_cycle,1
+gde_top-revd,bench_td_latency_cycles,14
+gde_top-revd,bench_window_from_ns,23737.3
+gde_top-revd,bench_window_to_ns,24666.4
+gde_top-revd,cell_area_um2,2738.66
+gde_top-revd,core_area_um2,64160.6
+gde_top-revd,die_area_um2,65381.2
+gde_top-revd,excepted_endpoints,8510
+gde_top-revd,exceptions,9
+gde_top-revd,hold_slack_ns,0.012187
+gde_top-revd,max_delays_ns,10.87
+gde_top-revd,period_ns,0.87
+gde_top-revd,power_mw,123.003
+gde_top-revd,setup_slack_ns,0.020478
+gde_top-revd,synth_cells,7292
+gde_top-revd,timed_endpoints,16711
+gde_top-revd,wire_length_um,191474
+gde_top-revd1,bench_fd_latency_cycles,8
+gde_top-revd1,bench_samples_per_cycle,1
+gde_top-revd1,bench_td_latency_cycles,14
+gde_top-revd1,bench_window_from_ns,23737.3
+gde_top-revd1,bench_window_to_ns,24666.4
+gde_top-revd1,cell_area_um2,2738.66
+gde_top-revd1,core_area_um2,64160.6
+gde_top-revd1,die_area_um2,65381.2
+gde_top-revd1,excepted_endpoints,8510
+gde_top-revd1,exceptions,9
+gde_top-revd1,hold_slack_ns,0.012187
+gde_top-revd1,max_delays_ns,10.87
+gde_top-revd1,period_ns,0.87
+gde_top-revd1,power_mw,123.004
+gde_top-revd1,setup_slack_ns,0.020473
+gde_top-revd1,synth_cells,7328
+gde_top-revd1,timed_endpoints,16711
+gde_top-revd1,wire_length_um,191872

@@ -144,12 +144,14 @@ workload = "test=workload +period_ns=0.870"
 # ============================================================================
 
 # The changed logic is mapped onto revision D's spare gates and routed on
-# M2 to M4 with vias V1 to V3, so the base layers and every other mask stay
-# as in revision D.
+# M2 to M4 with vias V1 to V3, so the base layers and every mask from V4 up
+# stay as in revision D. M1's wires stay too, but the command counts a via
+# with the metal below it, and the new VIA12 cuts land on M1 pins, so M1
+# cannot be held here; the GDS XOR (make gds-xor) holds it.
 [frozen]
 start  = "$build/revd/gde_top/gde_top_final.def"
 keep   = ["ports", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["M1", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 
 # period
 [[goal]]
