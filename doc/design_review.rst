@@ -9,7 +9,9 @@ The plan was reviewed before design work, from the statement of work and the
 plan alone, and again from a second reading of the plan. Each finding below
 gives its failing case, its severity, the fix now in the specification and the
 test or run that covers it. Findings S8 and S9 come from the layout and
-sign-off runs of this revision. Section 3 lists the status of each cover.
+sign-off runs of this revision. Findings R17 to R20 come from a review of the
+plan's revisions D and D1 (spare cells and the first metal-only change),
+before any work on them. Section 3 lists the status of each cover.
 
 2 Findings
 ==========
@@ -90,6 +92,23 @@ S9    The reset synchronizer's output reaches    moderate  three synchronizer st
       partition as it asserts, asynchronously,             pin, so the reset acts on F2 after the fall   a ``test_mode`` pulse is served; the top's
       so a flip-flop can go metastable on the              and still releases for E5 (3.2, 3.3)          sign-off crossings check
       assertion edge
+R17   Tied spare flip-flops are unclocked        serious   every spare flip-flop clocked from the        D's whole sign-off runs (constrained and
+      registers, and their data pins                       nearest ungated leaf of its own clock and     frozen checks), the insertion-delay and scan
+      unconstrained endpoints, which the                   stitched into the nearest chain of that       shift checks on D
+      constrained check refuses at every level             clock, data input tied; new sinks listed
+                                                           under except (16.2)
+R18   The first D1 change (a STATUS[5] flag)     serious   D1's change is the ID stepping and the        D1's record of the spares used by kind and
+      needed about 60 gates at one place against           withdrawal of an arm by a write of 0, about   their distance from the changed registers
+      a field sized for 30                                 10 to 20 gates; the flag is not in D1 (17)
+R19   Whole fan-in cones fit no spare field:     serious   only the logic difference is mapped at the    D1's proof against the patched RTL, the
+      each read data bit is registered in the              changed registers' D pins, reusing D's own    sign-off command's equiv and rtl checks
+      bridge (ack_rdata) behind the whole read             nets (17)
+      selection
+R20   The nearest leaf or chain can be of the    moderate  nearest ungated leaf of the group's own       D1's proof and the scan shift check through
+      wrong clock: most top dfe_clk sinks sit              clock, nearest chain of the same domain       every chain
+      behind the store's per-antenna gates, and            (16.2)
+      the bridge's apb_clk registers stand
+      beside the register file
 ===== ========================================== ========= ============================================= ==============================================
 
 3 Status of the covers

@@ -11,8 +11,9 @@ in ASAP7, with four panel slices (``gde_slice``) and the calibration engine
 the partitions' layouts, so the chip places one block. It routes signals on
 M1 to M7 and carries its supply mesh on M8 and M9.
 
-Three revisions share one netlist function, one outline, one pin list and
-one clock tree.
+Five revisions share one outline, one pin list and one clock tree.
+Revisions A to D have one netlist function, and revision D1 changes two
+registers of the top (section 8).
 
 ========== ============ =========== ==============================================
 Revision   dfe_clk      Run         Made by
@@ -20,6 +21,8 @@ Revision   dfe_clk      Run         Made by
 A          930 ps       r07         the full flow, RTL at commit 123fc1d
 B          893 ps       r08         ECO round 1 on the routed databases of r07
 C          870 ps       r12         ECO round 1 on revision B's routed databases
+D          870 ps       r16         a spare-cell field on revision C, all layers
+D1         870 ps       r17         a metal-only change on revision D's top
 ========== ============ =========== ==============================================
 
 Figures of revision A below come from run r07, figures of revision B from
@@ -32,8 +35,9 @@ run r09.
 ------------------
 
 ``make handoff`` writes one folder for each revision and level,
-``handoff/revA/LEVEL``, ``handoff/revB/LEVEL`` and ``handoff/revC/LEVEL``
-under the build folder.
+``handoff/revA/LEVEL`` to ``handoff/revD/LEVEL`` under the build folder, and
+``handoff/revD1/gde_top`` for revision D1, whose partitions are those of
+``handoff/revD``.
 Each folder holds the files below and a ``manifest.txt`` with their SHA-256
 sums.
 
@@ -268,7 +272,9 @@ by any mode.
 
 The chains are these, with their lengths in flip-flops from the chain lists
 of the final layouts (run r07). The ECOs of revisions B and C add no
-flip-flop and keep the chains.
+flip-flop and keep the chains. Revision D stitches its spare flip-flops
+into them, and its lengths follow in the second table; revision D1 keeps
+revision D's chains.
 
 ============ ============================ ========== =========== ==============
 Chains       Through                      Clock      Flip-flops  Slice or engine
@@ -283,7 +289,20 @@ Chains       Through                      Clock      Flip-flops  Slice or engine
 23           top's own registers          apb_clk    82
 ============ ============================ ========== =========== ==============
 
-A load of the longest chain takes 1,430 cycles, 14.3 us at 10 ns.
+The table gives revision D's chains, traced from its final layouts
+(``make check-scan-d``, run r16).
+
+============ ========== ====================
+Chains       Clock      Flip-flops
+============ ========== ====================
+0 to 15      dfe_clk    1,430 to 1,446
+16 to 19     dfe_clk    861 to 864
+20 to 22     dfe_clk    1,146 or 1,147
+23           apb_clk    90
+============ ========== ====================
+
+A load of the longest chain takes 1,430 cycles, 14.3 us at 10 ns, and 1,446
+cycles in revision D.
 ``make check-scan`` shifts a walking one and a random word
 through every chain of the final netlists.
 
@@ -324,7 +343,54 @@ Power is in mW and drop in % of the supply. A partition's power is one copy's.
 The top's power is the whole block's, with the four slices and the engine,
 and its drop is taken from the bump array.
 
-8 Open items
+8 Spare cells and metal-only changes
+====================================
+
+From revision D on, every level carries a field of spare cells for fixes in
+metal alone. Each group holds two scan flip-flops, four inverters, three
+NAND2 and three NOR2 gates, one each of AOI21, AOI22, OAI21, OAI22 and XOR2,
+a BUFx4 for repair and its own tie-high and tie-low cells, all LVT. Groups
+stand within 25 um of every register of the level's control logic
+(specification, section 16). The table gives the field.
+
+=========== ======= ======= ======== ============================================
+Level       Groups  Spares  Share    Control logic covered
+=========== ======= ======= ======== ============================================
+gde_slice   15      300     1.07%    coefficient sets and commit logic
+gde_cal     11      220     1.11%    fit, loop and split
+gde_top     11      220     1.19%    bridge, registers, sequencer, store, broadcast
+=========== ======= ======= ======== ============================================
+
+The spare flip-flops are clocked and in the scan chains, so chains are longer
+than in revision C by two flops a group (section 6 gives revision D's
+lengths). Gate inputs are tied and outputs open.
+
+A metal-only change is made as revision D1 was:
+
+1. The RTL and bench changes are written as patches of the frozen sources
+   (``eco/revd1/``), and the patched RTL is synthesized for reference.
+2. Only the logic difference at the changed registers' D pins is mapped by
+   hand onto free spares, reusing the nets that the base netlist already
+   has, each spare taken nearest the pins that it will be wired to.
+3. The changed nets are routed in a session where every other net is held
+   as a special net, on the lowest layers that the change needs, and spliced
+   into the layout. No cell is added, moved or resized, fill included.
+4. The netlist is proved equal to the patched RTL, a per-layer XOR of the old
+   and new GDS lists the changed masks, and the top is signed off again with
+   the held masks under ``[frozen]``.
+
+Revision D1 changed M2, M3 and M4 and vias V1 to V3 of the top, with every
+base layer, M1 and V4 to M9 as in revision D. The partitions of D1 are those
+of D. The ``ID`` register tells the revisions apart.
+
+============== =============
+Revision       ``ID``
+============== =============
+A, B, C, D     0x4744_0001
+D1             0x4744_0002
+============== =============
+
+9 Open items
 ============
 
 Every level passes sign-off in the three revisions, revision A at 930 ps and

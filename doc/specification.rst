@@ -730,6 +730,10 @@ doc/interface.rst. They hold the path enables, the commit arm, the sequencer's
 offset, length, period and time-domain commit delay, the engine's settings, a
 staging set, indirect access to the tables, estimate read-back and status.
 
+Two registers differ by revision. ``ID`` reads 0x4744_0001 in revisions A to
+D and 0x4744_0002 in revision D1. A write of 0 to ``COMMIT.arm`` is ignored
+in revisions A to D and withdraws the arm in revision D1 (section 7.4).
+
 7.3 Coefficient store and broadcast
 -----------------------------------
 
@@ -782,6 +786,12 @@ the delay line. With a delay of 0 both commits are issued in one cycle. The
 arm clears when the frequency-domain commit is issued, so an arm written while
 commits are pending starts the next pair. ``COMMIT.pending`` is high from then
 until the time-domain commit has reached the slices.
+
+In revision D1 a write of 0 to ``COMMIT.arm`` withdraws an arm whose
+frequency-domain commit has not been issued, also one that waits behind
+pending commits, and no pair is issued for it. In the cycle in which the
+frequency-domain commit is issued the withdrawal comes too late: the pair is
+issued and ``COMMIT.pending`` shows it. Revisions A to D ignore the write.
 
 Both commits reach the slices two cycles after they are issued, and a slice
 applies a commit from the samples of the next cycle on. The sequencer
@@ -1293,3 +1303,243 @@ cells touched, 0.138% of the engine's and 0.170% of the top's. No leaf clock
 buffer was resized. SLVT is 15.1%, 12.9% and 11.5% of the levels' cells and
 14.3% of the whole.
 
+16 Revision D
+=============
+
+Revision D is revision C at 870 ps with a field of spare cells added at
+every level, so that a later functional fix can be made in metal alone. Its
+function is that of revisions A to C. The partitions get their field first,
+and the top gets its own on the partitions' revision D views. Outline, pins,
+macros, grid and clock tree stay as in revision C, and no cell of revision C
+is moved, resized or removed. Only fill is laid again around the spares.
+
+16.1 The fix to absorb
+----------------------
+
+A stepping should absorb a fix of up to about 30 gates and 4 flip-flops in
+one level's control logic. The control registers are found by instance name
+(``eco/revd/control.txt``), and the table gives them.
+
+=========== ========================================================= ==========
+Level       Control registers                                         Registers
+=========== ========================================================= ==========
+gde_slice   coefficient sets and commit logic (``u_coef``)            1,470
+gde_cal     fit, loop and split (``u_fit``, ``u_loop``, ``u_split``)  1,106
+gde_top     APB bridge, register file, sequencer, coefficient store   3,504
+            and broadcast
+=========== ========================================================= ==========
+
+The bridge is counted with the register file because the read data of every
+register is registered there (``ack_rdata``), so a change of a read value
+lands in the bridge.
+
+16.2 Groups
+-----------
+
+A group holds half of such a fix, so that two groups take a whole one. The
+table gives its cells. Every spare is LVT, and the flip-flops are of the type
+that the scan chains use.
+
+=================== ===== ===================================================
+Cell                Count Use
+=================== ===== ===================================================
+SDFHx1_ASAP7_75t_L  2     spare register, clocked and in a scan chain
+INVx1_ASAP7_75t_L   4     inversion, polarity of a reused net
+NAND2x1_ASAP7_75t_L 3     decode
+NOR2x1_ASAP7_75t_L  3     decode
+AOI21x1_ASAP7_75t_L 1     and-or logic
+AOI22x1_ASAP7_75t_L 1     and-or logic, two-way select
+OAI21x1_ASAP7_75t_L 1     or-and logic, a gated next state
+OAI22x1_ASAP7_75t_L 1     or-and logic
+XOR2x1_ASAP7_75t_L  1     inversion of a bit on a condition
+BUFx4_ASAP7_75t_L   1     repair of a long new net
+TIEHIx1_ASAP7_75t_L 1     tie of the NAND2, AOI and OAI inputs
+TIELOx1_ASAP7_75t_L 1     tie of all other inputs
+=================== ===== ===================================================
+
+Gate inputs are tied to the group's own tie cells and outputs left open. A
+flip-flop with a tied clock would be an unclocked register, which the timing
+checks refuse, so every spare flip-flop is clocked from the nearest leaf net
+of its group's clock that no clock gate stands before, and is stitched into
+the scan chain just ahead of the nearest chain flip-flop on that leaf. The
+new shift path then runs between two flip-flops of one leaf net and needs no
+hold buffer. It takes its chain neighbour's scan enable net, or, where that
+net already drives the 64 enables that the floorplan check allows, the
+nearest one with room. Its data input is tied low, and a later change
+rewires only the data input and the loads. The group's clock is that of the control register
+that anchors it, so a group by the bridge's ``apb_clk`` registers gets
+``apb_clk`` leaves and the ``apb_clk`` chain.
+
+16.3 Pitch and share
+--------------------
+
+Groups stand on a square grid over the control registers of the level, one
+in every grid cell that holds any, anchored on the control register nearest
+the cell's centre. At a pitch of 30 um the farthest register of a cell is
+21.2 um from its centre, which leaves about 4 um for the placement of the
+group around its anchor within the 25 um reach. The pitch is the largest of
+15, 18, 20, 25 and 30 um at which the field reaches 1% of the level's cells,
+so that in a partition several groups, and with them a whole fix, lie within
+reach of any control register. The field must stay between 0.8% and 1.5% of
+the level's cells, and the routed utilization under the floorplan check's
+bar. The table gives the field that ``scripts/spare_field.py`` reports on
+the final layouts (run r16).
+
+=========== ====== ======= ======= ======== ======== ================ ======
+Level       Pitch  Groups  Spares  Share    Reach    Utilization      Bar
+=========== ====== ======= ======= ======== ======== ================ ======
+gde_slice   15 um  15      300     1.07%    11.0 um  52.9% to 53.3%   55%
+gde_cal     18 um  11      220     1.11%    12.8 um  54.1% to 54.5%   56%
+gde_top     30 um  11      220     1.19%    21.0 um  77.8%            none
+=========== ====== ======= ======= ======== ======== ================ ======
+
+Reach is the largest distance from a control register to the centre of its
+nearest group. The top's utilization counts the partitions as placed area
+and has no bar of its own.
+
+16.4 Placement and routing
+--------------------------
+
+``eco/revd/spares.tcl`` runs on revision C's final database of a level. It
+creates the groups at their anchors, locks every cell of revision C and
+legalizes the spares alone into free sites, wires the ties, clocks and chain
+links, routes the changed nets and lays the fill again. The clock nets of
+revision C carry a dont_touch mark, which is lifted for each new clock pin
+alone. Its sign-off configurations (``signoff/revd/``) hold revision C's
+final layout as the frozen start with placement, clock tree, pins, pin order
+and outline kept, the spares listed under ``except``, and goals of zero
+cells resized and moved.
+
+17 Revision D1
+==============
+
+Revision D1 is the first metal-only change on revision D. It changes the
+top's own logic alone, mapped by hand onto revision D's spare gates, and
+keeps the partitions, outline, placement and clock tree of revision D. It
+runs at revision D's period. The table gives the two registers that change.
+
+=========================== ================== ====================================
+Register                    Revisions A to D   Revision D1
+=========================== ================== ====================================
+``ID``                      0x4744_0001        0x4744_0002
+``COMMIT.arm``, write of 0  ignored            withdraws an arm whose
+                                               frequency-domain commit has not
+                                               been issued
+=========================== ================== ====================================
+
+17.1 Withdrawal
+---------------
+
+A withdrawal acts in the ``dfe_clk`` cycle in which the register file
+performs the write (section 7.1). It clears an arm that waits for an
+occasion, for dirty sets or beats, or behind pending commits, and no pair is
+issued for that arm. A pair already issued runs to its end, and a withdrawal
+with nothing armed has no effect. In the cycle in which the sequencer issues
+the frequency-domain commit the issue wins, so the pair runs and
+``COMMIT.pending`` is high from the next cycle. An arm written after a
+withdrawal starts a pair as in revision D. Two writes to ``COMMIT`` are at
+least one APB access apart, about 50 ``dfe_clk`` cycles, so an arm followed
+by a withdrawal leaves one pair if the commit was issued between them and
+none otherwise.
+
+17.2 Logic
+----------
+
+The register file decodes a write of 0 to ``COMMIT`` into a one-cycle pulse
+``arm_clear`` beside ``arm_set``, and the sequencer's arm register takes
+``(arm & ~fd_issue & ~arm_clear) | arm_set``. The issue condition does not
+read the pulse, which is what lets the issue win. No flip-flop is added. The
+new ``ID`` changes bits 0 and 1 of the read data at address 0x000, which the
+bridge captures in ``ack_rdata``. The change is kept as a patch of the
+frozen RTL (``eco/revd1/rtl.patch``).
+
+``make synth-revd1`` synthesizes the patched top with the script, libraries,
+partition boxes and resets of the top's own synthesis, as the reference for
+the metal change. The table compares it with the frozen top synthesized the
+same way (893 ps).
+
+==================== ================== ==============
+Figure               Revisions A to D   Revision D1
+==================== ================== ==============
+cells                7,292              7,328
+registers            3,514              3,514
+area                 1,439.25 um2       1,441.70 um2
+worst setup slack    +14.6 ps           +15.2 ps
+==================== ================== ==============
+
+The 36 further cells come from the tool restructuring the read multiplexer
+and the sequencer around the change. The netlist is the reference for the
+changed function, while the metal change maps only the changed logic onto
+spare gates.
+
+17.3 Verification
+-----------------
+
+Revision D1's design file (``designs/gde_top_revd1.json``) names the patched
+RTL and the patched bench (``eco/revd1/tb.patch``), which ``make
+revd1-sources`` copies to ``build/revd1/src``. The bench expects the new ID,
+also where the case files, written by the model for revisions A to D, read
+0x4744_0001. After its last reset the ``registers`` run adds these cases:
+
+- a withdrawal with nothing armed, then an arm, which commits;
+- an arm queued behind a pending pair and withdrawn, after which ``COMMIT``
+  reads 2 and the pair ends within ``TD_DELAY`` (1,024 cycles) and 150
+  cycles of the first arm;
+- an arm held by an occasion and withdrawn, after which the end of the
+  occasion issues nothing, then an arm, which commits;
+- a sweep over the cycle of the issue.
+
+In the sweep an arm held by an occasion meets a second write to ``COMMIT``,
+and the strobe of a frame without an occasion ends the occasion 0 to 8
+``dfe_clk`` edges after the ``apb_clk`` edge that starts the write, with
+``TD_DELAY`` at 256. At each distance a write of 1 and a write of 0 are
+played in turn. A write of 1 that lands in or after the cycle of the issue
+starts the next pair, which ``COMMIT`` shows as 3 while the first pair is
+pending, and otherwise it reads 2. At the same distance the withdrawal must
+leave the one pair (2) in the first case and none (0) in the second. The
+sweep must hold both outcomes of the write of 1, so that one distance puts
+the withdrawal in the cycle of the issue (distance 2 at 930 ps).
+
+``make bench-revd1-bad`` shows the bench failing on the frozen RTL, on the
+ID and on the withdrawals of an arm, and on a top whose withdrawal holds
+back the issue in its cycle. The model takes the revision too, revision A
+by default, so the case files stay those of revisions A to D. The sign-off
+configuration of revision D1's top is ``signoff/revd1/gde_top.toml``.
+
+17.4 Metal change
+-----------------
+
+The patched netlist is the reference only. Its cells are not placed, since
+the fan-in cone of a read data bit is the whole read selection, about a
+hundred gates. ``eco/revd1/map.tcl`` maps the difference at the three
+changed registers' D pins onto revision D's spares, and reuses revision D's
+nets for every input that already exists. Revision D reads bit 0 of ``ID``
+as 1 and bit 1 as 0, so on a read of address 0x000 bit 0 is cleared and
+bit 1 set, and the arm's next state is cleared by the withdrawal.
+
+======================= ===================================================
+Net                     Logic
+======================= ===================================================
+``read``                ``reg_access & addr == 0`` (NAND2, NAND2, NOR2,
+                        NOR2 on revision D's decode of address bits 9 to 2)
+``ack_rdata[0]`` D      ``D & ~read`` (inverter, NOR2)
+``ack_rdata[1]`` D      ``D ^ read`` (XOR2)
+``arm`` D               ``D & ~(reg_access & reg_write & addr == 3 &
+                        ~wdata[0])`` (NAND2, NAND2, OAI21, inverter)
+======================= ===================================================
+
+At address 3 the register file raises no error, so ``write_ok`` there is
+``reg_access & reg_write``. The arm's old next state already holds the fd
+issue, which therefore still clears the arm and starts its pair in the
+cycle of a withdrawal. A reused net must be exactly a conjunction of
+register outputs through AND gates, buffers and inverters, which the script
+checks before it takes the net, and among equal nets it takes one wired no
+higher than M4. Each spare is taken nearest the pins that it will drive and
+be driven by, from the spares whose tie nets also stay at or under M4.
+
+The changed nets are routed on M2 to M4 in a session of their own, where
+every other net of the top is a special net that the router must keep clear
+of, and spliced into revision D's DEF. Revision D1 therefore keeps the base
+layers, M1 and V4 to M9 of revision D. The sign-off command's equiv and rtl
+checks prove D1's netlist equal to the patched synthesis and the patched RTL
+(run r17).
