@@ -56,6 +56,10 @@ r12   80a32e3 gde_cal   ECO round 1      n/a      n/a      n/a      +20.5    +11
 r12   80a32e3 gde_top   ECO round 1      n/a      n/a      n/a      +20.2    +13.0    n/a      0         2,713.2
 r13   08ec62e all       release run      as r09   as r09   as r09   as r12   as r09   as r09   0         as r09
 r15   cafbdc9 all       release run      as r09   as r09   as r09   as r12   as r09   as r09   0         as r09
+r16   fbef413 gde_slice spare field      n/a      n/a      n/a      +9.1     +11.6    n/a      0         4,467.4
+r16   fbef413 gde_cal   spare field      n/a      n/a      n/a      +20.5    +11.1    n/a      0         2,931.3
+r16   fbef413 gde_top   spare field      n/a      n/a      n/a      +20.0    +12.2    n/a      0         2,738.7
+r17   fbef413 gde_top   metal change     n/a      n/a      n/a      +20.0    +12.2    n/a      0         2,738.7
 ===== ======= ========= ================ ======== ======== ======== ======== ======== ======== ========= ==========
 
 Slacks are in ps. From r06 on, overflow is the total of the global
@@ -78,6 +82,9 @@ partitions' could not be traced, because r06's build folders are gone; both
 sets stay as recorded, and this disagreement is open.
 Run r14, a release run on commit d0cb653, was stopped unfinished and
 decided nothing, so it has no row.
+Rows of r16 and r17 are the step's own report at 870 ps on OpenRCX
+parasitics, after the step, with DRC and area from the sign-off runs of
+revisions D and D1; the whole runs' slacks are in their records.
 Row r07-1 is the first top of run r07, routed again after the engine's grid
 was mended (``r07_power_grid.rst``). "n/r" marks a figure that the run did
 not record. Run
@@ -121,3 +128,8 @@ so they name no commit. Their records give the settings that differed.
 - ``r15_release.rst``: the release run of release 1.1, ``make signoff``
   with the release bars on a clean clone, all three revisions signed off
   with every figure against the record, and the hand-off views built.
+- ``r16_revd.rst``: revision D, the spare-cell field on revision C at every
+  level, its sign-off runs, flat timing and project checks.
+- ``r17_revd1.rst``: revision D1, the first metal-only change on revision
+  D's top, the builds that came before, the masks changed and its sign-off
+  run.
