@@ -148,6 +148,17 @@ R15   passed in run r07: fed only at the landing grid, the partitions' drop is
 R16   reported in every run; in run r07 the flat design has +18.3 ps at
       893 ps with 421 endpoints under 40 ps, and revision B (run r08) closes
       893 ps by one ECO round
+R17   passed in run r16: the constrained and frozen checks of D's whole runs at
+      every level, insertion 279.1 to 313.3 ps (slice), 281.9 to 321.2 ps
+      (engine) and 243.0 to 254.1 ps to the partition pins, scan shift through
+      every chain (``make check-scan-d``)
+R18   passed in run r17: 11 gates (4 NAND2, 3 NOR2, 2 inverters, an OAI21 and
+      an XOR2) and no flip-flop, ten of them within 19 um of their pins
+R19   passed in run r17: the sign-off command's equiv and rtl checks prove
+      D1's netlist equal to the patched synthesis and the patched RTL
+R20   passed in runs r16 and r17: the top's 22 spare flip-flops on ungated
+      leaves of their groups' clocks (14 ``dfe_clk``, 8 ``apb_clk``) and in
+      chains of the same clock; scan shift and D1's proofs pass
 S1    passed, bench run ``calibration``
 S2    passed, bench run ``calibration``
 S3    passed, bench run ``commits``
