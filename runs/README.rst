@@ -60,6 +60,7 @@ r16   fbef413 gde_slice spare field      n/a      n/a      n/a      +9.1     +11
 r16   fbef413 gde_cal   spare field      n/a      n/a      n/a      +20.5    +11.1    n/a      0         2,931.3
 r16   fbef413 gde_top   spare field      n/a      n/a      n/a      +20.0    +12.2    n/a      0         2,738.7
 r17   fbef413 gde_top   metal change     n/a      n/a      n/a      +20.0    +12.2    n/a      0         2,738.7
+r18   e3ee6cd all       release run      as r09   as r09   as r09   as r12   as r09   as r09   0         as r09
 ===== ======= ========= ================ ======== ======== ======== ======== ======== ======== ========= ==========
 
 Slacks are in ps. From r06 on, overflow is the total of the global
@@ -133,3 +134,6 @@ so they name no commit. Their records give the settings that differed.
 - ``r17_revd1.rst``: revision D1, the first metal-only change on revision
   D's top, the builds that came before, the masks changed and its sign-off
   run.
+- ``r18_release.rst``: the release run of release 1.2, ``make signoff``
+  with the release bars on a clean clone, all five revisions signed off
+  with every figure against the record, exit status 0.
