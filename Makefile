@@ -460,10 +460,48 @@ PICTURE_WIDTH_gde_cal   = 420
 
 PICTURE_STAGE ?= final
 
-.PHONY: pictures
+# Revision D's spare groups and revision D1's change are drawn from the final
+# DEFs, D1's top with D's partitions, and the lists that D1's mapping and
+# routing wrote.
+PICTURE_LEFS   = $(REVD)/gde_slice/gde_slice.lef $(REVD)/gde_cal/gde_cal.lef
+PICTURE_NETS   = $(REVD1)/gde_top/metal_nets.txt
+PICTURE_SPARES = $(REVD1)/gde_top/metal_spares.txt
+PICTURE_INPUTS = $(foreach level,$(LEVELS),$(REVD)/$(level)/$(level)_final.def) \
+                 $(REVD1)/gde_top/gde_top_final.def $(PICTURE_LEFS) $(PICTURE_NETS) $(PICTURE_SPARES)
+
+# $(call draw_marked,name,mark,window,width,DEF[,LEFs]): the layout and the
+# marks drawn apart at the picture's own width, then merged with the layout
+# dimmed to 45%
+draw_marked = (cd $(OUT)/pictures && GDE_PICTURE_NAME=$(1) GDE_PICTURE_MARK=$(2) GDE_PICTURE_AREA=$(3) \
+    GDE_PICTURE_WIDTH=$(4) GDE_PICTURE_DEF=$(5) GDE_PICTURE_LEFS='$(6)' \
+    GDE_PICTURE_NETS=$(PICTURE_NETS) GDE_PICTURE_CELLS=$(PICTURE_SPARES) FLOW_HOME=$(FLOW_HOME) \
+    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(ROOT)/flow/picture_marked.tcl > $(1).log 2>&1) || \
+  { tail -20 $(OUT)/pictures/$(1).log; exit 1; }; \
+  convert $(OUT)/pictures/$(1)_layout.png -fill black -colorize 55% $(OUT)/pictures/$(1)_marks.png \
+    -compose lighten -composite -resize $(4)x -strip -colors 64 doc/layout/$(1).png
+
+.PHONY: pictures pictures-bad
 pictures:
-	mkdir -p doc/layout
+	for input in $(PICTURE_INPUTS); do test -f $$input || { echo "pictures: no $$input"; exit 1; }; done
+	mkdir -p doc/layout $(OUT)/pictures
 	$(foreach level,$(LEVELS),convert $(OUT)/$(level)/$(level)_$(PICTURE_STAGE).png -resize $(PICTURE_WIDTH_$(level))x -strip -colors 64 doc/layout/$(level)_$(PICTURE_STAGE).png &&) true
+	$(call draw_marked,gde_top_spares_revd,spares,die,1200,$(REVD)/gde_top/gde_top_final.def,$(PICTURE_LEFS))
+	$(call draw_marked,gde_cal_spares_revd,spares,die,600,$(REVD)/gde_cal/gde_cal_final.def)
+	$(call draw_marked,gde_slice_spares_revd,spares,die,450,$(REVD)/gde_slice/gde_slice_final.def)
+	$(call draw_marked,gde_top_metal_revd1,change,die,1200,$(REVD1)/gde_top/gde_top_final.def,$(PICTURE_LEFS))
+	$(call draw_marked,gde_top_metal_revd1_detail,change,change,900,$(REVD1)/gde_top/gde_top_final.def,$(PICTURE_LEFS))
+
+# The pictures must stop on a missing input, here every file of revision D
+# looked for in an empty folder, and on a layout without spares, revision C's
+# top. Neither case writes a picture.
+pictures-bad:
+	@output=$$($(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) pictures REVD=$(OUT)/pictures/none 2>&1); \
+	  status=$$?; echo "$$output" | tail -2; \
+	  test $$status -ne 0 && grep -q "pictures: no $(OUT)/pictures/none/" <<< "$$output"
+	@mkdir -p $(OUT)/pictures
+	@output=$$($(call draw_marked,bad_spares_revc,spares,die,600,$(REVC)/gde_top/gde_top_final.def,$(PICTURE_LEFS)) 2>&1); \
+	  status=$$?; echo "$$output" | tail -2; \
+	  test $$status -ne 0 && grep -q "no spare cells in" <<< "$$output" && test ! -e doc/layout/bad_spares_revc.png
 
 # Revision A's checks read the build folder itself. A later revision's read
 # its own folder, SDCs, period and sign-off runs, as eco/eco.mk names them,

@@ -390,6 +390,46 @@ A, B, C, D     0x4744_0001
 D1             0x4744_0002
 ============== =============
 
+8.1 Pictures
+------------
+
+The pictures below are drawn by ``make pictures`` from the final layouts of
+revisions D and D1. The layout is dimmed, and each spare group that a picture
+marks is boxed and numbered as in its cell names (``spare_NN_*``). Spare
+cells of the field are drawn in yellow.
+
+.. image:: layout/gde_top_spares_revd.png
+   :alt: revision D top with its eleven spare groups boxed
+
+Revision D's top keeps its 11 groups in its own logic, six in the centre
+column above the engine, three along the engine's east edge and two below it.
+
+.. image:: layout/gde_cal_spares_revd.png
+   :alt: revision D engine with its eleven spare groups boxed
+
+The engine's 11 groups lie among its fit, loop and split registers in the
+upper half, clear of its two macros.
+
+.. image:: layout/gde_slice_spares_revd.png
+   :alt: revision D slice with its fifteen spare groups boxed
+
+A slice's 15 groups follow its coefficient registers up the west half, below
+its two macros.
+
+.. image:: layout/gde_top_metal_revd1.png
+   :alt: revision D1 top with the changed nets and used spares marked
+
+Revision D1's change over the whole top has its rerouted nets in yellow, its
+extended nets in cyan and the 11 spares taken in magenta, ten of them in
+group 07 and one NAND2 in group 05.
+
+.. image:: layout/gde_top_metal_revd1_detail.png
+   :alt: close view of the revision D1 change around spare groups 07 and 05
+
+In the close view of the change, an extended net keeps its revision D wires
+and gains a branch to its new pin, so it is drawn whole and may leave the
+window.
+
 9 Open items
 ============
 
