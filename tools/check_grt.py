@@ -15,6 +15,8 @@ parser.add_argument("--least-setup", type=float, default=-40.0,
                     help="worst setup slack at 893 ps that detailed routing may start from, ps")
 parser.add_argument("--least-hold", type=float, default=0.0,
                     help="worst hold slack at FF, ps")
+parser.add_argument("--period", type=int, default=893,
+                    help="period in ps whose setup slack is judged")
 args = parser.parse_args()
 
 failures = []
@@ -46,18 +48,18 @@ for path in args.report:
         match = re.match(r"(.+?)\s+\((SS|FF)\)\s+(\S+)$", line.strip())
         if match:
             figures[match.group(1)] = float(match.group(3))
-setup = figures.get("WNS at 893 ps (ps)")
+setup = figures.get(f"WNS at {args.period} ps (ps)")
 hold = figures.get("worst hold (ps)")
 if setup is None or hold is None:
     failures.append("slack missing from the reports")
 else:
     if setup < args.least_setup:
-        failures.append(f"setup slack {setup} ps at 893 ps, under {args.least_setup}")
+        failures.append(f"setup slack {setup} ps at {args.period} ps, under {args.least_setup}")
     if hold < args.least_hold:
         failures.append(f"hold slack {hold} ps at FF, under {args.least_hold}")
 
 print(f"global route: overflow {overflow}, "
-      f"setup {setup} ps at 893 ps, hold {hold} ps at FF")
+      f"setup {setup} ps at {args.period} ps, hold {hold} ps at FF")
 for failure in failures:
     print(f"check_grt: {failure}")
 sys.exit(1 if failures else 0)

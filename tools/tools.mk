@@ -34,9 +34,9 @@ PNR_RUN  = $(LAYPNR) -no_init -exit -threads $(THREADS)
 PNR_CHECK = $(LAYPNR) --no-guess -no_init -exit -threads $(THREADS)
 
 # Judgement of a global route from the tool's log and the stage reports
-# $(call grt_check,log,report_stem)
+# $(call grt_check,log,report_stem[,period in ps])
 GRT_CHECK = tools/check_grt.py
-grt_check = $(PYTHON) $(GRT_CHECK) --log $(1) --report $(2)_SS.txt --report $(2)_FF.txt
+grt_check = $(PYTHON) $(GRT_CHECK) --log $(1) --report $(2)_SS.txt --report $(2)_FF.txt $(if $(3),--period $(3))
 
 # The detailed router's last count of violations must be 0.
 # $(call route_check,log)
