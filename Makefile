@@ -698,3 +698,6 @@ $(addprefix fronthaul-lane-,$(CHECK_REVISIONS)): fronthaul-lane-%:
 
 include eco/eco.mk
 include eco/revd1/revd1.mk
+
+# The compact derivative (flow/compact.mk)
+include flow/compact.mk

@@ -56,8 +56,9 @@ foreach inst [$block getInsts] {
     -offset [format %.3f [expr {$half_offset + 5.4 * $first}]] -number_of_straps [expr {$last - $first + 1}]
 }
 
-define_pdn_grid -name macros -voltage_domains CORE -macro -default \
-  -halo {2.0 2.0 2.0 2.0}
+# The halo follows the rows' halo around the macros (MACRO_ROWS_HALO_X and _Y).
+set macro_halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $macro_halo
 add_pdn_connect -grid macros -layers {M4 M5}
 
 # ============================================================================

@@ -13,7 +13,7 @@ foreach vt {L SL} {
 foreach macro {fakeram7_256x32 fakeregfile_128x64 fakeram_32x46} {
   read_lef $platform/lef/$macro.lef
 }
-foreach lef [glob -nocomplain ../gde_slice/gde_slice.lef ../gde_cal/gde_cal.lef] {
+foreach lef [glob -nocomplain $::env(GDE_OUT)/gde_slice/gde_slice.lef $::env(GDE_OUT)/gde_cal/gde_cal.lef] {
   if {$level eq "gde_top"} {
     read_lef $lef
   }

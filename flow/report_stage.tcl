@@ -25,7 +25,7 @@ proc time_functional {level period} {
   if {![info exists ::gde_annotated]} {
     if {[string match 5_1_grt* $stage]} {
       estimate_parasitics -global_routing
-    } elseif {[string match 4_* $stage]} {
+    } elseif {[string match 4_* $stage] || [string match 3_* $stage]} {
       set_wire_rc -clock -layer M5
       estimate_parasitics -placement
     } else {
@@ -35,9 +35,13 @@ proc time_functional {level period} {
   }
   set gde_mode func
   set dfe_period $period
-  set ::clock_tree_built 1
+  # before the tree, clocks stay ideal
+  set placed [string match 3_* $stage]
+  set ::clock_tree_built [expr {!$placed}]
   read_sdc $::env(GDE_ROOT)/constraints/$level.sdc
-  set_propagated_clock [all_clocks]
+  if {!$placed} {
+    set_propagated_clock [all_clocks]
+  }
 }
 
 set lines {}
@@ -50,15 +54,22 @@ proc record {name value} {
 # Slack
 # ============================================================================
 
+# The base reports at its sign-off and build periods, and the derivative
+# at its own (GDE_REPORT_PERIODS, the hold period last).
+set periods {930 893}
+if {[info exists ::env(GDE_REPORT_PERIODS)]} {
+  set periods $::env(GDE_REPORT_PERIODS)
+}
+
 if {$corner eq "SS"} {
-  foreach period {930 893} {
+  foreach period $periods {
     time_functional $level $period
     record "WNS at $period ps (ps)" [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
     record "TNS at $period ps (ps)" [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
     report_checks -path_delay max -group_path_count 5 > paths_${stage}_$period.txt
   }
 } else {
-  time_functional $level 930
+  time_functional $level [lindex $periods 0]
   record "worst hold (ps)" [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
   report_checks -path_delay min -group_path_count 5 > paths_${stage}_hold_$corner.txt
 }
