@@ -440,3 +440,151 @@ holds no row. These items are open for integration:
 - the bump array of section 7, which chip integration must agree to;
 - the partitions' landing grid of section 7, which a top other than this
   one must provide.
+
+10 Compact derivative
+=====================
+
+The compact derivative serves a chip that places the equalizer beside its
+iFFT in a region about 320 um wide. It is delivered as the hard block
+``gde_top``, 320.004 x 214.92 um, with revision D1's function, registers and
+``ID`` (0x4744_0002) at 870 ps. Its ports, port budgets (section 4), resets
+(section 5) and test modes (section 6) are those of revision D1, and every
+port group keeps its edge. As in the base block, the top's GDS holds the
+partitions' layouts, signals are routed on M1 to M7 and the supply mesh lies
+on M8 and M9. The specification derives the outline in its section 18.
+
+10.1 Blocks
+-----------
+
+The four slices along the north edge are revision D's hardened slices,
+unchanged, with the views of ``handoff/revD/gde_slice``. The engine stands
+below slices 0 and 1. It is the engine's frozen RTL synthesized and laid out
+again in a wide outline (the level ``gde_cal_wide``), with the module name
+``gde_cal``. The top's own logic fills the strip east of the engine, under
+slices 2 and 3. The table gives each block's origin, from the origin of
+``gde_top``, and its outline.
+
+============ ====================== ================ ==================
+Instance     Master                 Origin (um)      Outline (um)
+============ ====================== ================ ==================
+``u_cal``    ``gde_cal``, wide      (8.1, 8.1)       144.018 x 45.9
+``u_slice0`` ``gde_slice``, rev. D  (8.1, 62.1)      69.876 x 144.72
+``u_slice1`` ``gde_slice``, rev. D  (86.076, 62.1)   69.876 x 144.72
+``u_slice2`` ``gde_slice``, rev. D  (164.052, 62.1)  69.876 x 144.72
+``u_slice3`` ``gde_slice``, rev. D  (242.028, 62.1)  69.876 x 144.72
+============ ====================== ================ ==================
+
+The layout puts every block on the placer's 48 nm grid, up to 48 nm east and
+north of the origins above (the engine and slice 0 at 8.112 um from the
+west edge). Channels between the blocks and at the edges are 8.1 um wide and
+hold the top's repeaters.
+
+The wide engine's pins lie on M5 on its south edge and on M4 on its east
+edge. Its loopback pins lie on the south edge 2 to 40 um east of its tone
+table, its clock, reset and test pins at the east end of the south edge
+(``dfe_clk`` in the last 24 um of the core), and its ``cfg_``, ``tbl_``,
+``est_`` and ``sts_`` pins on the east edge, facing the top's own logic.
+
+10.2 Pins
+---------
+
+The layout places each group of the block's pins on the stretch of its edge
+that faces the partition pins it feeds. The table gives the stretches, from
+the block's origin, with the blocks at the origins of section 10.1. The
+block's LEF gives every pin's centre.
+
+====== ============================================ ===== ====== ====== ==========================
+Edge   Ports                                        Bits  Dir    Layer  Along the edge (um)
+====== ============================================ ===== ====== ====== ==========================
+west   ``fh_*`` of lane 0                           37    in     M6     y 149.8 to 161.7
+west   ``fh_*`` of lane 1                           37    in     M6     y 161.7 to 173.6
+west   ``fh_*`` of lane 2                           37    in     M6     y 137.9 to 149.8
+west   ``fh_*`` of lane 3                           37    in     M6     y 126.0 to 137.9
+west   ``fh_frame_strobe``                          1     in     M6     anywhere on the edge
+north  ``ifft_out_*`` and ``ifft_in_*`` of lane 0   73    both   M7     x 19.6 to 66.5
+north  ``ifft_out_*`` and ``ifft_in_*`` of lane 1   73    both   M7     x 97.6 to 144.5
+north  ``ifft_out_*`` and ``ifft_in_*`` of lane 2   73    both   M7     x 175.6 to 222.4
+north  ``ifft_out_*`` and ``ifft_in_*`` of lane 3   73    both   M7     x 253.6 to 300.4
+east   ``cfr_*``                                    144   out    M6     y 76.5 to 154.4
+south  ``lb_*``                                     38    in     M7     x 17.6 to 59.6 at most,
+                                                                        within 2 um of the
+                                                                        engine's loopback pins
+south  ``dfe_clk``                                  1     in     M7     x 152.1 to 160.2
+south  ``dfe_rst_n``, ``test_mode``, ``scan_en``,   51    both   M7     x 164.1 to 242.0
+       ``scan_in[23:0]``, ``scan_out[23:0]``
+south  ``apb_*``, ``apb_clk``, ``apb_rst_n``        83    both   M7     x 242.0 to 318.0
+====== ============================================ ===== ====== ====== ==========================
+
+``VDD`` and ``VSS`` are M9 straps of 1.6 um over the whole height, the nets
+alternating every 2.7 um, as in the base block. Lane k of every stream
+belongs to slice k, which stands k-th from the west, and the ``ifft_`` pins
+of a lane (37 outputs and 36 inputs) lie over its slice. The fronthaul lanes
+run east over the slices to their slice, and the CFR lanes of slices 0 to 2
+run east over the slices to the east edge, both on M6 and M7, so the chip
+must not route over the block on those layers.
+
+10.3 Clocks
+-----------
+
+``dfe_clk`` enters on the south edge in the channel between the engine and
+the top's own logic, and ``apb_clk`` with the APB pins under slice 3. The
+windows are those of the base block (section 3), and the chip must balance
+its own registers to the mean arrival in the same way. The table gives
+them.
+
+================================= =============
+Sinks                             Window (ps)
+================================= =============
+top's own registers               495 to 595
+the five partition pins           225 to 265
+a partition's sinks from its pin  270 to 330
+every register, flat              495 to 595
+================================= =============
+
+Times are at SS on the extracted layout, without the on-chip-variation
+derates, and the skew across every register is at most 100 ps. The top's
+tree aims at 252 ps at the partition pins and at 570 ps at its own
+registers.
+
+10.4 Supply
+-----------
+
+The supply is fed from the bump array of section 7, laid over the new die,
+and chip integration must still agree to it. Each rail's bumps lie on a
+50 um grid, the two rails alternating 25 um apart along rows 50 um apart,
+and each bump is a 16 um pad taken as three source points on every M9 strap
+of its rail under the pad. Over this block that gives 24 bumps a rail, VDD
+centred at x 25 to 275 um and VSS at x 50 to 300 um, every 50 um, in rows
+at y 30, 80, 130 and 180 um. Static IR drop is at most 0.5% of the supply
+inside a partition and 1.5% at the top.
+
+Every partition's origin lies 8.1 um plus a multiple of 5.4 um above the
+block's origin, the engine at 8.1 um and the slices at 62.1 um, so the top's
+M8 rows at 8.91 um (VDD) and 11.61 um (VSS), then every 5.4 um, meet the
+landing grid of section 7 in every partition.
+
+10.5 Hand-off files
+-------------------
+
+``make handoff-compact`` writes one folder a module under the build
+folder: ``handoff/compact/gde_cal`` for the wide engine,
+``handoff/compact/gde_top`` for the compact top and
+``handoff/compact/gde_slice``, a copy of revision D's slice views. Each
+holds the files of section 1.1, the GDS, the LEF, Liberty at SS, TT and FF,
+the final netlist, SPEF by corner and SDC by mode, with ``manifest.txt``.
+The SDCs are those of revisions C to D1, with ``dfe_clk`` at 870 ps in
+``func``. The top's GDS holds every partition's layout, so the chip places
+one block.
+
+10.6 Pictures
+-------------
+
+The pictures below show the compact top after placement and in its final
+layout. The slices stand in a row along the north edge, the engine in the
+south-west corner, and the top's own cells in the strip east of it.
+
+.. image:: layout/gde_top_compact_placed.png
+   :alt: compact derivative top after placement
+
+.. image:: layout/gde_top_compact_final.png
+   :alt: compact derivative top, final layout

@@ -10,7 +10,8 @@ receivers see one delay on every antenna. It sits in the transmit digital
 front end between the fronthaul beamformer, the iFFT and crest-factor
 reduction (CFR). It is built in ASAP7 and runs at 1.075 GHz (930 ps) at SS,
 0.63 V, 100 C. Later steppings run the same netlist at 1.12 GHz (893 ps)
-and 1.15 GHz (870 ps) after timing ECOs on the routed databases.
+and 1.15 GHz (870 ps) after timing ECOs on the routed databases. A compact
+derivative lays the 870 ps design out again in a die 320 um wide (section 18).
 
 The block has three levels. Four copies of the panel slice ``gde_slice`` serve
 eight antennas each. One calibration engine ``gde_cal`` measures the loopback
@@ -1543,3 +1544,245 @@ of, and spliced into revision D's DEF. Revision D1 therefore keeps the base
 layers, M1 and V4 to M9 of revision D. The sign-off command's equiv and rtl
 checks prove D1's netlist equal to the patched synthesis and the patched RTL
 (run r17).
+
+18 Compact derivative
+=====================
+
+The compact derivative carries revision D1's function, registers and ``ID``
+(0x4744_0002) at 870 ps to a second chip, which places the equalizer beside
+its iFFT in a region about 320 um wide. Every port keeps its edge: fronthaul
+on the west, iFFT on the north, CFR on the east, loopback and APB on the
+south. The four slices are revision D's hardened blocks, with their LEF,
+Liberty, GDS and sign-off runs unchanged. The engine's netlist is laid out
+again in a wide outline, and the top is laid out again around the five
+partitions. The two new levels are named after their layout configurations
+and build folders, ``gde_cal_wide`` for the engine and ``gde_top_compact``
+for the top. Their modules stay ``gde_cal`` and ``gde_top``.
+
+18.1 Outline
+------------
+
+Five columns of a slice's height, as in the base, fill no rectangle squarer
+than a single row without leaving an empty slot. The derivative therefore
+stands the four slices in a row along the north edge and places the engine
+and the top's own logic in a strip below them. The base engine's outline of
+78 x 84 um would set the strip's height and leave most of it empty, so the
+engine is laid out again in a low outline under two slices.
+
+Slices 0 to 3 stand from west to east. Each slice's ``ifft_`` pins lie under
+the die's iFFT pins, and its coefficient, control, clock and scan pins on its
+south edge face the strip. The strip holds the engine under slices 0 and 1
+and the top's own logic (APB bridge, register file, sequencer, coefficient
+store and broadcast) under slices 2 and 3. The broadcast reaches slices 2 and
+3 by a short hop north, and slices 0 and 1 along the channel above the
+engine, about 150 um, where the base's longest route crossed about 250 um
+of the die (section 11). At least half of the top's own cell area must lie
+under slices 2 and 3.
+
+Every channel, at the die's edges and between partitions, is 8.1 um wide,
+within the limit of 12 um. The die's width is four slices of 69.876 um and
+five channels, 320.004 um. Its height is a channel, the strip of 45.9 um, a
+channel, the slices' 144.72 um and a channel, 214.92 um. The die is 1.49
+times as wide as tall and covers 68,775 um2, against 65,381 um2 for the
+base. East of the engine's channel the strip leaves 151.7 x 45.9 um, about
+7,000 um2, for the top's own cells, where the base's centre column held
+about 4,100 um2. The floorplan check holds the derivative to an aspect of
+1.4 to 1.6 and its channels to 8.1 um.
+
+The table gives the outlines.
+
+================= =================== ==================== ============ =========================
+Level             Core (um)           Die (um)             Utilization  Macros
+================= =================== ==================== ============ =========================
+gde_slice         67.716 x 142.56     69.876 x 144.72      53%          sine table, delay line
+gde_cal_wide      141.858 x 43.74     144.018 x 45.9       54%          tone table, state SRAM
+gde_top_compact   317.844 x 212.76    320.004 x 214.92     n/a          four slices, one engine
+================= =================== ==================== ============ =========================
+
+The slice is revision D's, and the engine's 54% is a target, measured as in
+section 9.1.
+
+18.2 Wide engine
+----------------
+
+Every partition's origin lies 8.1 um plus a multiple of 5.4 um above the
+die's origin, so that the top's M8 rows meet each partition's landing grid
+(section 10.1). The engine stands at 8.1 um and the slices at 62.1 um
+(8.1 + 10 x 5.4), so the engine and the channel above it take 54 um and the
+engine is 45.9 um tall. Its core of 43.74 um holds the 42 um tone table, and
+one landing pitch less would leave 38.34 um, too little for it. The core
+keeps the base engine's area. At 141.858 x 43.74 um it covers 6,205 um2,
+against 76.032 x 81.54 = 6,200 um2 in the base, so the same netlist with
+revision D's spare share fills about 54%. Revision D's engine fills 54.1 to
+54.5% (section 16.3). The core margin is 1.08 um, as in every partition.
+
+The tone table (``fakeram7_256x32``, 8.36 x 42 um) stands at the west end,
+beside the correlator, which reads it for every loopback sample. It is
+mirrored so that its pins face east, and it stands three rows (0.81 um) up
+from the core's south edge, rounded down to the 48 nm grid of its pin
+tracks. The state SRAM (``fakeram_32x46``, 6.08 x 11.2 um) stands against
+the north edge at two thirds of the core's width, between the tracking loop
+and the split, with its pins facing west toward the loop. No macro stands
+against the east edge. Each macro keeps a halo of 2 um at its sides and of
+one row (0.27 um) above and below, so that rows remain over and under the
+tone table.
+
+The table gives the engine's pins. Pins on the south edge are on M5, and
+pins on the east edge on M4.
+
+====== ====================================================== ========================================
+Edge   Ports                                                  Place
+====== ====================================================== ========================================
+south  ``lb_*`` (38)                                          2 to 40 um east of the tone table, under
+                                                              the correlator
+south  ``dfe_clk``, ``dfe_rst_n``, ``test_mode``,             the east end, from 24 to 2 um short of
+       ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``       the core's east edge, next to the top's
+                                                              clock entry
+east   ``cfg_*``, ``tbl_*``, ``est_*``, ``sts_*`` (384)       the whole edge, facing the top's own
+                                                              logic
+====== ====================================================== ========================================
+
+The power grid is the partitions' grid of section 10.1, with M1 and M2
+rails, pairs of M5 straps every 5.4 um as the supply pins and a second set
+of straps over each macro's column. One step is added. The tone table fills
+all but 1.7 um of the core's height, and the tap step cuts every row in the
+table's column, also the rows that the table and its halo leave clear. The
+M5 straps over the table would then meet no rail, and the table's supply
+pins would be cut off from the grid. Before the grid is built, every row
+whose first segment starts east of the core's west edge is extended back to
+that edge where no macro or halo stands (``flow/gde_cal_wide/rows.tcl``).
+
+As in every partition, the engine's tree is padded at its root toward the
+centre of the window of section 10. The pads are ``BUFx2_ASAP7_75t_L``, half
+the step of the base's ``BUFx4_ASAP7_75t_L`` (24 ps), because with BUFx4 pads
+the routed sinks of the wide tree came out at 268 to 302 ps in the first
+build (run r19), under the window's floor of 270 ps.
+
+The engine's spare field follows section 16, over the registers of
+``u_fit``, ``u_loop`` and ``u_split`` at a pitch of 18 um.
+
+18.3 Top floorplan
+------------------
+
+The engine stands at (8.1, 8.1) um, and slice k at (8.1 + 77.976 k, 62.1)
+um, where 77.976 um is a slice's width and a channel. The macro placer moves
+every block onto its 48 nm grid, so the blocks land up to 48 nm east and
+north of these points (the engine at 8.112 um and the slices at 62.112 um
+above the die's origin), as the base's partitions land at 8.112 um. The M8
+rows are 1.6 um wide, so they still cover every landing. The layout scripts
+find each partition by its instance name, and the grid takes the blocks
+that get via stacks from the design's masters.
+
+18.4 Pins
+---------
+
+The die's pins are placed from the partitions' pins. The layout script
+reads the span of each slice's pins and the top ports wired to them, and
+gives those ports a stretch of the die's edge. Pins lie on M6 on the west
+and east edges and on M7 on the north and south edges. The table gives the
+stretches, from the die's origin, with the partitions at the points of
+section 18.3.
+
+====== ========================================== ===== ==========================================
+Edge   Ports                                      Bits  Along the edge (um)
+====== ========================================== ===== ==========================================
+west   ``fh_*`` of slice 0                        37    y 149.8 to 161.7, the height of the
+                                                        slices' fronthaul pins (87.7 to 99.6 um
+                                                        in a slice)
+west   ``fh_*`` of slice 1                        37    y 161.7 to 173.6
+west   ``fh_*`` of slice 2                        37    y 137.9 to 149.8
+west   ``fh_*`` of slice 3                        37    y 126.0 to 137.9
+west   ``fh_frame_strobe``                        1     anywhere on the edge
+north  ``ifft_out_*``, ``ifft_in_*`` of slice k   73    over the slice's own iFFT pins, x 19.6 to
+                                                        66.5, 97.6 to 144.5, 175.6 to 222.4 and
+                                                        253.6 to 300.4 for slices 0 to 3
+east   ``cfr_*``                                  144   y 76.5 to 154.4, the span of slice 3's
+                                                        CFR pins
+south  ``lb_*``                                   38    the span of the engine's loopback pins,
+                                                        widened by 2 um each way
+south  ``dfe_clk``                                1     x 152.1 to 160.2, the channel east of the
+                                                        engine
+south  ``dfe_rst_n``, ``test_mode``, ``scan_en``, 51    x 164.1 to 242.0, under slice 2
+       ``scan_in[23:0]``, ``scan_out[23:0]``
+south  ``apb_*``                                  83    x 242.0 to 318.0, under slice 3, where
+                                                        the bridge stands
+====== ========================================== ===== ==========================================
+
+Each fronthaul lane runs east on M6 at the height of the slices' fronthaul
+pins. Slice 0's lane leaves the edge at that height, slice 1's in the band
+above it and the lanes of slices 2 and 3 in the bands below, so that the
+lanes to the farther slices need the fewest jogs. ``apb_*`` counts
+``apb_clk`` and ``apb_rst_n`` with the 81 bus pins. The fronthaul and CFR
+lanes cross the slices on M6 and M7, with their repeaters in the channels.
+
+18.5 Clock tree and power
+-------------------------
+
+``dfe_clk`` enters on the south edge in the channel between the engine and
+the top's own logic, beside the engine's clock pin at the east end of its
+south edge. The insertion windows and the skew limit of section 10 hold
+unchanged. The top's tree aims at 252 ps at the partition pins, whose window
+is 225 to 265 ps, and at 570 ps at its own registers. Its root pads are
+``BUFx2_ASAP7_75t_L`` as well. With BUFx4 pads of 24 ps a step, the first
+builds (run r19) put the partition pins at 253 to 263 ps with the base's aim
+of 262 ps and at 229 to 238 ps with an aim of 252 ps, each within 5 ps of an
+edge of the window.
+
+The power grid is that of section 10.1. Each partition carries its rails,
+its M5 straps and its landing grid, and the top carries its mesh on M8 and
+M9, straps of 1.6 um every 5.4 um from an offset of 2.43 um with the two
+rails alternating every 2.7 um, and a via stack on every landing. With the
+partitions' origins on the landing pitch (section 18.2), the M8 rows at
+8.91 um (VDD) and 11.61 um (VSS), then every 5.4 um, meet the landing grid
+of every partition. The bump array is the base's assumption laid over the
+new die, with the bumps of each rail on a 50 um grid and pads of 16 um,
+which gives 24 bumps a rail. The drop limits stay 0.5% inside a partition
+and 1.5% at the top.
+
+18.6 Scan
+---------
+
+The engine's four chains are stitched again by location on the wide layout.
+The top keeps the base's 24 chains. Chains 0 to 19 run through the
+partitions, 4k to 4k+3 through slice k and 16 to 19 through the engine, and
+chains 20 to 23 through the top's own registers, chain 23 on ``apb_clk``.
+The spare flip-flops of both new levels are stitched into the chains as in
+section 16.2.
+
+18.7 Build and verification
+---------------------------
+
+The derivative is built at 850 ps and signed off at 870 ps. The base kept
+37 ps between its build at 893 ps and its sign-off at 930 ps, and revision
+D1's patched top synthesizes with +15.2 ps of slack at 893 ps (run r17), about
+-7.8 ps at 870 ps, so a build at the sign-off period would leave no margin. The engine
+is synthesized again from the frozen RTL and the top from revision D1's
+patched RTL, both at 850 ps, and placement, clock tree and repair of both
+levels work at 850 ps. Both levels are signed off with revision C's mode
+constraints and the port budgets of section 11. The slices are not built
+again.
+
+Each new level gets a spare field on its routed layout by revision D's step
+(section 16.4), over the control registers of its module (section 16.1) at
+the module's pitch, 18 um for the engine and 30 um for the top. The field's
+layout is the level's final layout.
+
+The proofs below cover the new levels.
+
+===================================== ==============================================================
+Target                                Proof
+===================================== ==============================================================
+``equiv-gde_cal_wide``                the engine's routed netlist against the RTL, multipliers
+                                      included, as for revision A's engine (section 13.1)
+``equiv-spares-gde_cal_wide``         the engine's final netlist, with its spare field, against its
+                                      routed netlist
+``equiv-spares-gde_top_compact``      the top's final netlist, with its spare field, against its
+                                      routed netlist
+``signoff-LEVEL``                     the sign-off command's equiv and rtl checks of either level,
+                                      the final netlist against the level's synthesis and RTL
+                                      (revision D1's patched RTL for the top)
+===================================== ==============================================================
+
+``make compact`` builds both levels. Their sign-off configurations are
+``signoff/gde_cal_wide.toml`` and ``signoff/gde_top_compact.toml``, and the
+top's names revision D's slices and revision D1's design file.
