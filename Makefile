@@ -294,16 +294,32 @@ early-$(1): synth-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call early_level,$(level))))
 
-check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
+# DESIGN names the design of flow/designs.toml whose targets and instance
+# map the floorplan, supply, clock, flat timing, lane and drop checks hold:
+# the base design unless given. LAYOUT_DESIGN holds another design's layout
+# to them, which only the bad-input cases do.
+DESIGN        ?= base
+LAYOUT_DESIGN ?=
+DESIGNS_TABLE ?= $(ROOT)/flow/designs.toml
+design_suffix  = $(if $(filter-out base,$(DESIGN)),_$(DESIGN))
 
-define check_level
-.PHONY: check-floorplan-$(1)
-check-floorplan-$(1):
-	$(PYTHON) scripts/check_floorplan.py --level $(1) --stage $(STAGE) --def $(OUT)/$(1)/$(1)_$(STAGE).def \
-	  --config flow/$(1)/config.mk --scan $(OUT)/$(1)/scan_chains_$(STAGE).txt \
-	  $(if $(filter gde_top,$(1)),--lef $(foreach level,$(PARTITIONS),$(OUT)/$(level)/$(level).lef))
-endef
-$(foreach level,$(LEVELS),$(eval $(call check_level,$(level))))
+# $(call table_args,revision): the table's design on the revision's folders,
+# revision A's (the build folder itself) where none is given
+table_args = --table $(DESIGNS_TABLE) --design $(DESIGN) $(if $(LAYOUT_DESIGN),--layout $(LAYOUT_DESIGN)) \
+  --build $(call revision_out,$(1)) --signoff $(call revision_signoff,$(1)) \
+  --parts $(call revision_out,$(call revision_parts,$(1))) \
+  --parts-signoff $(call revision_signoff,$(call revision_parts,$(1)))
+design_table = $(PYTHON) $(ROOT)/scripts/design_table.py $(call table_args,$(1))
+
+# every level that DESIGN builds itself, or one (check-floorplan-LEVEL)
+check-floorplan:
+	levels=$$($(call design_table,) levels) || exit 1; \
+	for level in $$levels; do \
+	  $(PYTHON) scripts/check_floorplan.py $(call table_args,) --level $$level --stage $(STAGE) || exit 1; \
+	done
+
+check-floorplan-%:
+	$(PYTHON) scripts/check_floorplan.py $(call table_args,) --level $* --stage $(STAGE)
 
 # The clock check must refuse the slice's routed tree against a window that
 # it cannot meet.
@@ -313,6 +329,26 @@ check-clock-bad: $(OUT)/gde_slice/gde_slice_final.def
 	  $(PNR_RUN) $(ROOT)/flow/check_clock.tcl > clock_bad.log 2>&1)
 	cat $(OUT)/gde_slice/clock_6_final_trial.txt
 
+# Insertion windows of every level of DESIGN, or of one (check-clock-LEVEL),
+# on its CLOCK_STAGE database, with the windows and the partitions' folders
+# from the table. Each level runs in a folder of its own under CLOCK_DIR,
+# once its layout is seen to fit the table's outline and instance map.
+CLOCK_STAGE ?= 6_final
+CLOCK_DIR   ?= $(OUT)/clock$(design_suffix)
+
+.PHONY: check-clock
+check-clock:
+	levels=$$($(call design_table,) levels) || exit 1; \
+	for level in $$levels; do $(MAKE) --no-print-directory check-clock-$$level || exit 1; done
+
+check-clock-%:
+	@mkdir -p $(CLOCK_DIR)/$*
+	$(call design_table,) verify $* --stage $(CLOCK_STAGE) | tee $(CLOCK_DIR)/$*/map.txt
+	exports=$$($(call design_table,) env $*) || exit 1; eval "$$exports"; \
+	cd $(CLOCK_DIR)/$* && GDE_ROOT=$(ROOT) GDE_OUT=$(OUT) FLOW_HOME=$(FLOW_HOME) GDE_STAGE=$(CLOCK_STAGE) \
+	  $(PNR_RUN) $(ROOT)/flow/check_clock.tcl > clock_$(CLOCK_STAGE).log 2>&1 || { tail -12 clock_$(CLOCK_STAGE).log; exit 1; }; \
+	cat clock_$(CLOCK_STAGE).txt
+
 # The checker must refuse a placement that breaks the targets.
 check-floorplan-bad:
 	! $(PYTHON) scripts/check_floorplan.py --level gde_slice --def tests/cases/gde_slice_bad.def \
@@ -320,6 +356,49 @@ check-floorplan-bad:
 	! $(PYTHON) scripts/check_floorplan.py --level gde_slice --stage final --def tests/cases/gde_slice_bad.def \
 	  --config flow/gde_slice/config.mk --scan tests/cases/gde_slice_bad_chains.txt > $(OUT)/check_floorplan_bad.txt
 	grep "FAULT utilization" $(OUT)/check_floorplan_bad.txt
+
+# The compact derivative's layout held to the base design's table must fail
+# each check on its outline or its partitions' places. BAD_LAYOUT and
+# BAD_HELD swap the two designs. BAD_STAGE picks the layout's DEF and scan
+# chain list for the floorplan check: the compact levels trace their chains
+# after the spare field, the base levels keep them at final.
+BAD_LAYOUT ?= compact
+BAD_HELD   ?= base
+BAD_STAGE  ?= traced
+BAD_DIR    ?= $(OUT)/compact_bad
+bad_args    = --table $(DESIGNS_TABLE) --design $(BAD_HELD) --layout $(BAD_LAYOUT) --build $(OUT)
+bad_get     = $(PYTHON) scripts/design_table.py $(bad_args) get $(1)
+bad_make    = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) DESIGN=$(BAD_HELD) LAYOUT_DESIGN=$(BAD_LAYOUT)
+
+.PHONY: checks-compact-bad check-floorplan-compact-bad bumps-compact-bad clock-compact-bad flat-compact-bad lane-compact-bad
+checks-compact-bad: check-floorplan-compact-bad bumps-compact-bad clock-compact-bad flat-compact-bad lane-compact-bad
+
+check-floorplan-compact-bad:
+	@mkdir -p $(BAD_DIR)
+	top=$$($(call bad_get,top)) || exit 1; \
+	! $(PYTHON) scripts/check_floorplan.py $(bad_args) --level $$top --stage $(BAD_STAGE) > $(BAD_DIR)/floorplan.txt
+	grep "FAULT aspect" $(BAD_DIR)/floorplan.txt
+
+bumps-compact-bad:
+	@mkdir -p $(BAD_DIR)
+	! $(PYTHON) scripts/supply_points.py $(bad_args) --stacks > $(BAD_DIR)/bumps.txt
+	grep "FAULT .* overlaps" $(BAD_DIR)/bumps.txt
+
+clock-compact-bad:
+	rm -rf $(BAD_DIR)/clock
+	top=$$($(call bad_get,top)) && engine=$$($(call bad_get,instance.u_cal.level)) || exit 1; \
+	! $(bad_make) check-clock-$$top CLOCK_DIR=$(BAD_DIR)/clock && grep "FAULT .* overlaps" $(BAD_DIR)/clock/$$top/map.txt && \
+	! $(bad_make) check-clock-$$engine CLOCK_DIR=$(BAD_DIR)/clock && grep "FAULT outline" $(BAD_DIR)/clock/$$engine/map.txt
+
+flat-compact-bad:
+	rm -rf $(BAD_DIR)/flat
+	! $(bad_make) flat-timing FLAT_DIR=$(BAD_DIR)/flat
+	grep "FAULT .* overlaps" $(BAD_DIR)/flat/map.txt
+
+lane-compact-bad:
+	rm -rf $(BAD_DIR)/lane
+	! $(bad_make) fronthaul-lane LANE_DIR=$(BAD_DIR)/lane
+	grep "FAULT .* overlaps" $(BAD_DIR)/lane/map.txt
 
 # Scan shift through every chain of every level, on the netlists of STAGE.
 # The deliberate cut must fail on the chain that holds it and on no other.
@@ -338,22 +417,18 @@ check-scan-bad:
 # the crossings of its M5 supply pins with the top's M8 rows (specification,
 # power section), and the top's from its bump array. The landings follow
 # from the partition's LEF alone, so a partition is judged before the top is
-# routed. The top's final layout must then meet every landing with a stack.
+# routed. The top's final layout must then meet every landing of every
+# partition instance with a stack. The partitions, their views and the top
+# are those of DESIGN's map; the base design's layouts are made here first,
+# another design's by its own targets.
 .PHONY: supply-points landings bumps
 supply-points: landings bumps
 
-landings: $(foreach level,$(PARTITIONS),$(OUT)/$(level)/$(level).lef)
-	for level in $(PARTITIONS); do \
-	  $(PYTHON) scripts/supply_points.py --partition $$level --lef $(OUT)/$$level/$$level.lef \
-	    --out signoff/$${level}_landings.toml || exit 1; \
-	done
+landings: $(if $(filter base,$(DESIGN)),$(foreach level,$(PARTITIONS),$(OUT)/$(level)/$(level).lef))
+	$(PYTHON) scripts/supply_points.py $(call table_args,) --landings
 
-bumps: $(OUT)/gde_top/gde_top_final.def
-	for level in $(PARTITIONS); do \
-	  $(PYTHON) scripts/supply_points.py --partition $$level --lef $(OUT)/$$level/$$level.lef \
-	    --check-def $< || exit 1; \
-	done
-	$(PYTHON) scripts/supply_points.py --def $< --out signoff/gde_top_bumps.toml
+bumps: $(if $(filter base,$(DESIGN)),$(OUT)/gde_top/gde_top_final.def)
+	$(PYTHON) scripts/supply_points.py $(call table_args,) --stacks --bumps
 
 # ============================================================================
 # Whole sign-off
@@ -540,26 +615,25 @@ revision_ready = $(if $(1),$(if $(and $(call revision_named,$(1)),$(call revisio
   echo "revision $(1): eco/eco.mk names no folder or period for it"; exit 1),true)
 
 # Drop maps of each level's whole sign-off run, each rail drawn red at the
-# level's share of the drop (3.5 mV in a partition, 10.5 mV at the top).
-# A later revision's maps are named by it (LEVEL_drop_NET_revc.png).
-DIE_gde_slice       = 69.876 144.72
-DIE_gde_cal         = 78.192 83.70
-DIE_gde_top         = 406.296 160.92
-DROP_MV_gde_slice   = 3.5
-DROP_MV_gde_cal     = 3.5
-DROP_MV_gde_top     = 10.5
-DROP_ZOOM_gde_slice = 3
-DROP_ZOOM_gde_cal   = 3
-DROP_ZOOM_gde_top   = 2
+# level's share of the drop, with the die and the share from DESIGN's table
+# (3.5 mV in a partition, 10.5 mV at the top), into DROP_DIR. A later
+# revision's maps are named by it (LEVEL_drop_NET_revc.png). Revisions are
+# the base design's.
+DROP_DIR ?= doc/layout
 
 # $(call drop_maps,revision), with no revision for revision A
 define drop_maps
 @$(call revision_ready,$(1))
-mkdir -p doc/layout
-$(foreach level,$(call revision_levels,$(1)),$(foreach net,VDD VSS,\
-  $(PYTHON) scripts/drop_map.py --voltage $(call revision_signoff,$(1))/$(level)/ir/$(net).voltage.csv \
-    $(if $(filter VSS,$(net)),--ground) --die $(DIE_$(level)) --full-scale $(DROP_MV_$(level)) \
-    --zoom $(DROP_ZOOM_$(level)) --out doc/layout/$(level)_drop_$(net)$(call revision_suffix,$(1)).png &&)) true
+@$(if $(and $(1),$(filter-out base,$(DESIGN))),echo "revision $(1) is not a revision of $(DESIGN)"; exit 1,true)
+mkdir -p $(DROP_DIR)
+$(call design_table,$(1)) drops $(if $(1),$(call revision_levels,$(1))) | \
+while read level width height scale zoom folder; do \
+  for net in VDD VSS; do \
+    $(PYTHON) scripts/drop_map.py --voltage $$folder/ir/$$net.voltage.csv $$([ $$net = VSS ] && echo --ground) \
+      --die $$width $$height --full-scale $$scale --zoom $$zoom \
+      --out $(DROP_DIR)/$${level}_drop_$${net}$(call revision_suffix,$(1)).png || exit 1; \
+  done; \
+done
 endef
 
 .PHONY: drop-maps $(addprefix drop-maps-,$(CHECK_REVISIONS))
@@ -586,40 +660,50 @@ check-vt-bad:
 # ============================================================================
 
 # The top with every partition's final netlist and sign-off parasitics, each
-# mode and corner in a session of its own. FLAT_STAGE=placed NO_SPEF=1 times
-# the placed netlists with ideal clocks and no wires, which is no sign-off.
+# mode and corner in a session of its own, from the folders of DESIGN's
+# instance map, once the top's layout is seen to fit it. FLAT_STAGE=placed
+# NO_SPEF=1 times the placed netlists with ideal clocks and no wires, which
+# is no sign-off. FLAT_PERIOD replaces the design's second period.
 STA        ?= sta
 FLAT_STAGE ?= final
 NO_SPEF    ?=
-FLAT_DIR    = $(OUT)/flat
+FLAT_DIR    = $(OUT)/flat$(design_suffix)
 FLAT_RUNS   = func_SS func_FF shift_SS shift_FF
-FLAT_PERIOD ?= 893
+FLAT_PERIOD ?=
 FLAT_ROW    = %-6s %-6s %9s %11s %9s %11s %9s %7s %7s %7s %7s  %s\n
 
-.PHONY: flat-timing $(addprefix flat-,$(FLAT_RUNS))
-flat-timing: $(addprefix flat-,$(FLAT_RUNS))
-	cd $(FLAT_DIR) && { \
-	  echo "Flat timing of gde_top from the $(FLAT_STAGE) netlists, $(if $(NO_SPEF),with no SPEF: wires are not annotated and this is no flat sign-off,with the sign-off parasitics)"; \
+# the table's exports for the timer, with FLAT_PERIOD over the design's period
+flat_env = exports=$$($(call design_table,) env) || exit 1; eval "$$exports"; \
+  $(if $(FLAT_PERIOD),GDE_FLAT_PERIOD=$(FLAT_PERIOD);)
+
+.PHONY: flat-timing flat-map $(addprefix flat-,$(FLAT_RUNS))
+flat-timing: flat-map $(addprefix flat-,$(FLAT_RUNS))
+	$(flat_env) cd $(FLAT_DIR) && { \
+	  echo "Flat timing of gde_top$(if $(design_suffix), in the $(DESIGN) design,) from the $(FLAT_STAGE) netlists, $(if $(NO_SPEF),with no SPEF: wires are not annotated and this is no flat sign-off,with the sign-off parasitics)"; \
 	  echo; \
-	  printf "$(FLAT_ROW)" mode corner setup setup_tns hold hold_tns at_$(FLAT_PERIOD) under40 clk_min clk_max annot verdict; \
+	  printf "$(FLAT_ROW)" mode corner setup setup_tns hold hold_tns at_$$GDE_FLAT_PERIOD under40 clk_min clk_max annot verdict; \
 	  for run in $(FLAT_RUNS); do \
 	    cat $$run.txt 2>/dev/null || printf "%-6s %-6s FAIL (no result, see %s.log)\n" $${run%_*} $${run#*_} $$run; \
 	  done; \
 	  echo; \
-	  echo "Slack and insertion in ps. at_$(FLAT_PERIOD) and under40 are the worst setup slack and the endpoints under 40 ps"; \
-	  echo "with dfe_clk at $(FLAT_PERIOD) ps. clk_min and clk_max bound dfe_clk at every register without derates. annot is"; \
+	  echo "Slack and insertion in ps. at_$$GDE_FLAT_PERIOD and under40 are the worst setup slack and the endpoints under 40 ps"; \
+	  echo "with dfe_clk at $$GDE_FLAT_PERIOD ps. clk_min and clk_max bound dfe_clk at every register without derates. annot is"; \
 	  echo "the least share of drivers annotated (%), over the top and each partition copy."; \
 	} > summary.txt
 	cat $(FLAT_DIR)/summary.txt
 	! grep -q FAIL $(FLAT_DIR)/summary.txt
 
+flat-map:
+	@mkdir -p $(FLAT_DIR)
+	$(call design_table,) verify --stage $(FLAT_STAGE) | tee $(FLAT_DIR)/map.txt
+
 # A session that stops still leaves its row, which the summary judges.
 define flat_session
-flat-$(1)_$(2):
+flat-$(1)_$(2): flat-map
 	@mkdir -p $(FLAT_DIR)
 	rm -f $(FLAT_DIR)/$(1)_$(2).txt
-	cd $(FLAT_DIR) && GDE_ROOT=$(ROOT) GDE_OUT=$(OUT) FLOW_HOME=$(FLOW_HOME) GDE_MODE=$(1) GDE_CORNER=$(2) \
-	  GDE_FLAT_STAGE=$(FLAT_STAGE) GDE_FLAT_PERIOD=$(FLAT_PERIOD) GDE_FLAT_SPEF=$(if $(NO_SPEF),none,signoff) \
+	$$(flat_env) cd $(FLAT_DIR) && GDE_ROOT=$(ROOT) GDE_OUT=$(OUT) FLOW_HOME=$(FLOW_HOME) GDE_MODE=$(1) GDE_CORNER=$(2) \
+	  GDE_FLAT_STAGE=$(FLAT_STAGE) GDE_FLAT_SPEF=$(if $(NO_SPEF),none,signoff) \
 	  $(STA) -no_init -threads $(THREADS) -exit $(ROOT)/flow/flat_timing.tcl > $(1)_$(2).log 2>&1 || tail -3 $(1)_$(2).log
 endef
 $(foreach mode,func shift,$(foreach corner,SS FF,$(eval $(call flat_session,$(mode),$(corner)))))
@@ -668,20 +752,27 @@ check-revision-bad:
 	@output=$$($(MAKE) --no-print-directory exception-cover-c ECO_NAME_c=revnone 2>&1); status=$$?; \
 	  echo "$$output"; test $$status -ne 0 && grep -q "revision c: no folder $(OUT)/signoff/revnone" <<< "$$output"
 
-# The fronthaul lane to slice 3, flat: revision A's at 893 and 930 ps, a
-# later revision's at its own period, unless LANE_PERIODS gives others. The
-# flat session can stop in the timer, so a run without its table fails.
+# The fronthaul lane to slice 3, flat, on the folders of DESIGN's instance
+# map once the top's layout is seen to fit it: at the design's periods
+# (revision A's 893 and 930 ps), a later revision's at its own, unless
+# LANE_PERIODS gives others. The flat session can stop in the timer, so a run
+# without its table fails.
 LANE_PERIODS ?=
-lane_dir     = $(OUT)/lane$(call revision_suffix,$(1))
-lane_periods = $(or $(LANE_PERIODS),$(if $(1),$(ECO_PERIOD_$(1)),893 930))
+LANE_DIR     ?= $(OUT)/lane$(design_suffix)
+lane_dir     = $(LANE_DIR)$(call revision_suffix,$(1))
+lane_periods = $(or $(LANE_PERIODS),$(if $(1),$(ECO_PERIOD_$(1))))
 
 # $(call fronthaul_lane,revision), with no revision for revision A
 define fronthaul_lane
 @$(call revision_ready,$(1))
+@$(if $(and $(1),$(filter-out base,$(DESIGN))),echo "revision $(1) is not a revision of $(DESIGN)"; exit 1,true)
 @mkdir -p $(call lane_dir,$(1))
 rm -f $(call lane_dir,$(1))/lane.txt
-cd $(call lane_dir,$(1)) && $(call revision_env,$(1)) GDE_CORNER=SS \
-  GDE_FLAT_STAGE=$(FLAT_STAGE) GDE_LANE_SLICE=u_slice3 GDE_LANE_PERIODS="$(call lane_periods,$(1))" \
+$(call design_table,$(1)) verify --stage $(FLAT_STAGE) | tee $(call lane_dir,$(1))/map.txt
+exports=$$($(call design_table,$(1)) env) || exit 1; eval "$$exports"; \
+cd $(call lane_dir,$(1)) && $(if $(1),$(call revision_env,$(1)),GDE_ROOT=$(ROOT) FLOW_HOME=$(FLOW_HOME) GDE_OUT=$(OUT)) \
+  GDE_CORNER=SS GDE_FLAT_STAGE=$(FLAT_STAGE) GDE_LANE_SLICE=u_slice3 \
+  $(if $(call lane_periods,$(1)),GDE_LANE_PERIODS="$(call lane_periods,$(1))") \
   $(STA) -no_init -threads $(THREADS) -exit $(ROOT)/flow/fronthaul_lane.tcl > lane.log 2>&1 || { tail -3 lane.log; exit 1; }
 cat $(call lane_dir,$(1))/lane.txt
 endef

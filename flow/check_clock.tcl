@@ -10,8 +10,36 @@ set results $::env(GDE_RESULTS)
 set stage   $::env(GDE_STAGE)
 set report  clock_$stage.txt
 
+# A top's partitions by instance: master and build folder. The design's map
+# gives them in GDE_PARTITIONS (instance, module, build and sign-off folder);
+# without it the base design's are read under GDE_OUT.
+set partitions [dict create]
+if {$level eq "gde_top"} {
+  if {[info exists ::env(GDE_PARTITIONS)]} {
+    foreach {instance master folder signoff} $::env(GDE_PARTITIONS) {
+      dict set partitions $instance [list $master $folder]
+    }
+  } else {
+    foreach {instance master} {u_slice0 gde_slice u_slice1 gde_slice u_slice2 gde_slice u_slice3 gde_slice u_cal gde_cal} {
+      dict set partitions $instance [list $master $::env(GDE_OUT)/$master]
+    }
+  }
+}
+
 read_db $results/$stage.odb
-read_corner_libraries SS $level
+
+# The partitions' views come from the map's folders, not those that
+# read_corner_libraries takes for a top.
+read_corner_libraries SS [expr {$level eq "gde_top" ? "partitions" : $level}]
+set views {}
+dict for {instance partition} $partitions {
+  lassign $partition master folder
+  set view $folder/${master}_slow.lib
+  if {$view ni $views} {
+    lappend views $view
+    read_liberty $view
+  }
+}
 source_wire_rc $level
 
 set ::clock_tree_built 1
@@ -47,12 +75,19 @@ if {$routed} {
 # Windows
 # ============================================================================
 
-# group {low high} in ps, from the top pin or the partition pin at SS
+# group {low high} in ps, from the top pin or the partition pin at SS. The
+# design's table gives them in GDE_CLOCK_WINDOWS and GDE_CLOCK_SKEW.
 set windows [dict create sinks {270 330}]
 if {$level eq "gde_top"} {
   set windows [dict create partitions {225 265} registers {495 595} flat {495 595}]
 }
 set skew_limit 100
+if {[info exists ::env(GDE_CLOCK_WINDOWS)]} {
+  set windows [dict create {*}$::env(GDE_CLOCK_WINDOWS)]
+}
+if {[info exists ::env(GDE_CLOCK_SKEW)]} {
+  set skew_limit $::env(GDE_CLOCK_SKEW)
+}
 
 # A window given in the environment replaces the level's own, to show that
 # the check can fail. Its report then leaves the real one alone.
@@ -70,8 +105,7 @@ if {[info exists ::env(GDE_CLOCK_WINDOW)]} {
 # Register clock pins take in the SRAM clock pins, whose Liberty marks them
 # as clocked. At the top a partition's dfe_clk pin is a sink of its own.
 proc partition_pin {pin} {
-  set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
-  expr {[$master isBlock] && [string match gde_* [$master getName]]}
+  dict exists $::partitions [get_full_name [$pin instance]]
 }
 
 set arrivals [dict create]
@@ -97,9 +131,10 @@ if {$level eq "gde_top"} {
 # ============================================================================
 
 # Each partition pin adds the spread of the partition's own routed tree, as
-# its check recorded it.
-proc partition_tree {master} {
-  set file $::env(GDE_OUT)/$master/clock_6_final.txt
+# its check recorded it in its build folder.
+proc partition_tree {instance} {
+  lassign [dict get $::partitions $instance] master folder
+  set file $folder/clock_6_final.txt
   if {![file exists $file]} {
     error "no clock check of $master at $file"
   }
@@ -118,8 +153,7 @@ if {$level eq "gde_top"} {
   }
   foreach entry [dict get $arrivals partitions] {
     lassign $entry name early late
-    set master [[[sta::sta_to_db_inst [[get_pins $name] instance]] getMaster] getName]
-    lassign [partition_tree $master] low high
+    lassign [partition_tree [get_full_name [[get_pins $name] instance]]] low high
     dict lappend arrivals flat [list "$name (inside)" \
       [expr {$early + $low}] [expr {$late + $high}]]
   }

@@ -35,14 +35,46 @@ file delete $run.txt
 # Inputs
 # ============================================================================
 
-set copies [dict create u_slice0 gde_slice u_slice1 gde_slice u_slice2 gde_slice u_slice3 gde_slice u_cal gde_cal]
-set levels {gde_slice gde_cal gde_top}
+# Each partition copy's module, and each module's build and sign-off
+# folders, from the design's map (GDE_PARTITIONS: instance, module, build and
+# sign-off folder; GDE_TOP_*). Without it the base design is read under
+# GDE_OUT. The partitions' netlists are read before the top's.
+set copies  [dict create]
+set folders [dict create]
+if {[info exists ::env(GDE_PARTITIONS)]} {
+  foreach {copy module build signoff} $::env(GDE_PARTITIONS) {
+    if {[dict exists $folders $module] && [dict get $folders $module] ne [list $build $signoff]} {
+      give_up "$module has two folders in the map"
+    }
+    dict set copies $copy $module
+    dict set folders $module [list $build $signoff]
+  }
+  set top $::env(GDE_TOP_MODULE)
+  dict set folders $top [list $::env(GDE_TOP_BUILD) $::env(GDE_TOP_SIGNOFF)]
+} else {
+  foreach {copy module} {u_slice0 gde_slice u_slice1 gde_slice u_slice2 gde_slice u_slice3 gde_slice u_cal gde_cal} {
+    dict set copies $copy $module
+    dict set folders $module [list $out/$module $out/signoff/$module]
+  }
+  set top gde_top
+  dict set folders $top [list $out/gde_top $out/signoff/gde_top]
+}
+
+proc netlist {module} {
+  global folders stage
+  return [lindex [dict get $folders $module] 0]/${module}_$stage.v
+}
+
+proc parasitics {module} {
+  global folders corner
+  return [lindex [dict get $folders $module] 1]/parasitics/$corner.spef
+}
 
 set inputs {}
-foreach level $levels {
-  lappend inputs $out/$level/${level}_$stage.v
+foreach module [dict keys $folders] {
+  lappend inputs [netlist $module]
   if {$spef} {
-    lappend inputs $out/signoff/$level/parasitics/$corner.spef
+    lappend inputs [parasitics $module]
   }
 }
 set missing {}
@@ -87,10 +119,10 @@ foreach macro {fakeram7_256x32 fakeregfile_128x64 fakeram_32x46} {
 # Netlists
 # ============================================================================
 
-foreach level $levels {
-  attempt read_verilog $out/$level/${level}_$stage.v
+foreach module [dict keys $folders] {
+  attempt read_verilog [netlist $module]
 }
-attempt link_design gde_top
+attempt link_design $top
 
 # Taps, fillers and decaps have no timing view. Any other cell without one
 # would silently become a black box.
@@ -146,9 +178,9 @@ if {$spef} {
 
   # The top goes first. Read after the partitions, its nets into them are
   # counted as only partly annotated.
-  attempt read_spef $out/signoff/gde_top/parasitics/$corner.spef
-  dict for {copy level} $copies {
-    attempt read_spef -path $copy $out/signoff/$level/parasitics/$corner.spef
+  attempt read_spef [parasitics $top]
+  dict for {copy module} $copies {
+    attempt read_spef -path $copy [parasitics $module]
   }
 
   # A driver only partly annotated counts as not annotated.

@@ -30,15 +30,31 @@ if {[info exists ::env(GDE_PARTITION_SIGNOFF)]} {
   set partition_signoff $::env(GDE_PARTITION_SIGNOFF)
 }
 
-set copies [dict create u_slice0 gde_slice u_slice1 gde_slice u_slice2 gde_slice u_slice3 gde_slice u_cal gde_cal]
-set levels {gde_slice gde_cal gde_top}
+# The design's map, where given, names each partition copy's module and
+# folders and the top's (GDE_PARTITIONS: instance, module, build and sign-off
+# folder; GDE_TOP_*). The partitions' netlists are read before the top's.
+set copies   [dict create]
 set netlists [dict create]
 set spefs    [dict create]
-foreach level $levels {
-  set top [expr {$level eq "gde_top"}]
-  dict set netlists $level [expr {$top ? $out : $partition_out}]/$level/${level}_$stage.v
-  dict set spefs $level [expr {$top ? $signoff : $partition_signoff}]/$level/parasitics/$corner.spef
+if {[info exists ::env(GDE_PARTITIONS)]} {
+  foreach {copy module build signoff_folder} $::env(GDE_PARTITIONS) {
+    dict set copies $copy $module
+    dict set netlists $module $build/${module}_$stage.v
+    dict set spefs $module $signoff_folder/parasitics/$corner.spef
+  }
+  set top $::env(GDE_TOP_MODULE)
+  dict set netlists $top $::env(GDE_TOP_BUILD)/${top}_$stage.v
+  dict set spefs $top $::env(GDE_TOP_SIGNOFF)/parasitics/$corner.spef
+} else {
+  set copies [dict create u_slice0 gde_slice u_slice1 gde_slice u_slice2 gde_slice u_slice3 gde_slice u_cal gde_cal]
+  set top gde_top
+  foreach level {gde_slice gde_cal gde_top} {
+    set own [expr {$level eq "gde_top"}]
+    dict set netlists $level [expr {$own ? $out : $partition_out}]/$level/${level}_$stage.v
+    dict set spefs $level [expr {$own ? $signoff : $partition_signoff}]/$level/parasitics/$corner.spef
+  }
 }
+set levels [dict keys $netlists]
 
 foreach level $levels {
   foreach file [list [dict get $netlists $level] [dict get $spefs $level]] {
@@ -82,7 +98,7 @@ foreach macro {fakeram7_256x32 fakeregfile_128x64 fakeram_32x46} {
 foreach level $levels {
   read_verilog [dict get $netlists $level]
 }
-link_design gde_top
+link_design $top
 
 # The timing graph is built before the parasitics are read, as in
 # flat_timing.tcl.
@@ -90,7 +106,7 @@ with_output_to_variable before {
   report_parasitic_annotation
 }
 
-read_spef [dict get $spefs gde_top]
+read_spef [dict get $spefs $top]
 dict for {copy level} $copies {
   read_spef -path $copy [dict get $spefs $level]
 }

@@ -154,10 +154,10 @@ def utilization(design, sizes, level):
     settings = floorplan.read_config(config)
     findings = floorplan.Findings()
     printed = io.StringIO()
-    with contextlib.redirect_stdout(printed):
-        floorplan.check_utilization(design, sizes, settings, False, findings)
-    value = float(re.search(r"utilization ([\d.]+)%", printed.getvalue()).group(1))
     target = settings.get("GDE_UTILIZATION")
+    with contextlib.redirect_stdout(printed):
+        floorplan.check_utilization(design, sizes, target, False, findings)
+    value = float(re.search(r"utilization ([\d.]+)%", printed.getvalue()).group(1))
     bar = float(target) + floorplan.UTILIZATION_SLACK if target else None
     return value, bar, findings.faults
 

@@ -8,11 +8,15 @@ top's M8 mesh of the same net, in the partition's own coordinates, from the
 partition's LEF and the landing grid of the specification. With --check-def
 every landing must have a via stack in the top's final layout, on every
 instance. For the top they are points on the M9 straps under each bump pad of
-the bump array."""
+the bump array. With --design the partitions, their views and the top's
+layout come from the design's map in flow/designs.toml."""
 
 import argparse
+import os
 import re
 import sys
+
+import design_table
 
 NETS = ("VDD", "VSS")
 
@@ -126,13 +130,16 @@ def grid_landings(pins, size):
     return points
 
 
-def check_stacks(points, components, vias, master):
-    """Every landing has a via stack in the top on every instance of the master."""
+def check_stacks(points, components, vias, master, instances=None):
+    """Every landing has a via stack in the top on every instance of the
+    master, or on the instances named."""
     faults = 0
-    instances = [(name, x, y, orient) for name, (kind, x, y, orient) in sorted(components.items()) if kind == master]
-    if not instances:
-        sys.exit(f"supply_points: no instance of {master} in the top")
-    for name, x, y, orient in instances:
+    if instances is None:
+        instances = sorted(name for name, (kind, *_) in components.items() if kind == master)
+        if not instances:
+            sys.exit(f"supply_points: no instance of {master} in the top")
+    for name in instances:
+        kind, x, y, orient = components[name]
         if orient != "N":
             sys.exit(f"supply_points: {name} is placed {orient}, only N is read")
         for net in NETS:
@@ -142,7 +149,13 @@ def check_stacks(points, components, vias, master):
                     faults += 1
                     if faults <= 10:
                         print(f"fault: {name} {net} landing ({px}, {py}) has no via stack in the top")
-    return faults, [name for name, *_ in instances]
+    return faults, list(instances)
+
+
+def report_stacks(partition, points, faults, instances):
+    count = sum(len(points[net]) for net in NETS)
+    print(f"{partition}: {count - faults // len(instances) if faults else count} of {count} landings "
+          f"met by via stacks on {', '.join(instances)}, {faults} faults")
 
 
 def bumps(die, straps):
@@ -195,25 +208,93 @@ def write(path, layer, points, title, origin):
             out.write("]\n")
 
 
+def design_stacks(table):
+    """Landings of every partition instance of the design against the via
+    stacks of its top's final layout, after the layout's partition places
+    against the map. Returns the top's DEF and the number of faults."""
+    faults, notes = table.verify()
+    for note in notes:
+        print(note)
+    for fault in faults:
+        print(f"FAULT {fault}")
+    top = table.layout_level(table.top)
+    top_def = table.file(top, "def", "final")
+    if not os.path.isfile(top_def):
+        return top_def, len(faults) + 1
+    _, components, vias, _ = read_def(top_def)
+    count = len(faults)
+    by_level = {}
+    for instance, _, level in table.partitions():
+        by_level.setdefault(level["name"], (level, []))[1].append(instance)
+    for name, (level, instances) in by_level.items():
+        lef = table.file(level, "lef")
+        placed = [instance for instance in instances if instance in components]
+        if not os.path.isfile(lef) or not placed:
+            print(f"{name}: no landings checked ({'no view ' + lef if placed else 'no instance in the top'})")
+            count += 1
+            continue
+        points = grid_landings(read_pins(lef, level["module"]), read_size(lef, level["module"]))
+        level_faults, placed = check_stacks(points, components, vias, level["module"], placed)
+        report_stacks(name, points, level_faults, placed)
+        count += level_faults
+    return top_def, count
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    design_table.add_arguments(parser)
     parser.add_argument("--def", dest="def_file", help="the top's final DEF, for the bumps")
     parser.add_argument("--partition", help="partition master, for its landings")
     parser.add_argument("--lef", help="the partition's LEF, for its pins and size")
     parser.add_argument("--check-def", help="the top's final DEF, whose via stacks must meet the landings")
     parser.add_argument("--out", help="configuration to write")
+    parser.add_argument("--landings", action="store_true",
+                        help="write the landings of each partition level that the design builds")
+    parser.add_argument("--stacks", action="store_true",
+                        help="check every partition instance's landings in the design's top")
+    parser.add_argument("--bumps", action="store_true", help="write the design's bump array, after --stacks")
     args = parser.parse_args()
 
-    if args.partition:
+    if args.landings or args.stacks or args.bumps:
+        try:
+            table = design_table.from_arguments(args)
+            if args.landings:
+                for name in table.levels:
+                    level = table.level(name)
+                    if level["top"]:
+                        continue
+                    lef = table.file(level, "lef")
+                    if not os.path.isfile(lef):
+                        sys.exit(f"supply_points: no view {lef}")
+                    points = grid_landings(read_pins(lef, level["module"]), read_size(lef, level["module"]))
+                    write(level["landings"], "M5", points, "landings of the top's supply stacks",
+                          f"the M5 supply pins of {lef.split('/')[-1]} and the landing rows every "
+                          f"{LANDING_PITCH:g} um (VDD at {LANDING_ROW['VDD']:g}, VSS at {LANDING_ROW['VSS']:g} um)")
+                    for net in NETS:
+                        print(f"{name} {net}: {len(points[net])} points")
+            if not (args.stacks or args.bumps):
+                return 0
+            top_def, faults = design_stacks(table)
+            if faults:
+                print(f"supply_points {table.name}: {faults} faults")
+                return 1
+            if not args.bumps:
+                return 0
+            out = args.out or os.path.join(design_table.ROOT, table.get("bumps"))
+        except design_table.TableError as error:
+            sys.exit(f"supply_points: {error}")
+        die, components, vias, straps = read_def(top_def)
+        points = bumps(die, straps)
+        write(out, "M9", points, "bump array of the top's supply",
+              f"the M9 straps under a {BUMP_PITCH:g} um bump grid with {BUMP_PAD:g} um pads")
+    elif args.partition:
         if not args.lef:
             sys.exit("supply_points: --lef is needed with --partition")
         points = grid_landings(read_pins(args.lef, args.partition), read_size(args.lef, args.partition))
         if args.check_def:
             _, components, vias, _ = read_def(args.check_def)
             faults, instances = check_stacks(points, components, vias, args.partition)
-            count = sum(len(points[net]) for net in NETS)
-            print(f"{args.partition}: {count - faults // len(instances) if faults else count} of {count} landings "
-                  f"met by via stacks on {', '.join(instances)}, {faults} faults")
+            report_stacks(args.partition, points, faults, instances)
             return 1 if faults else 0
         if not args.out:
             sys.exit("supply_points: --out is needed")
