@@ -438,7 +438,9 @@ bumps: $(if $(filter base,$(DESIGN)),$(OUT)/gde_top/gde_top_final.def)
 # command on each with its figures recorded, revision B's ECO rounds at 893 ps
 # and revision C's at 870 ps, revision D's spare field on C and revision D1's
 # metal change on D's top, with their proofs and sign-off runs, then the
-# project's own checks on the final layouts of all five. Steps that do not
+# project's own checks on the final layouts of all five. The compact
+# derivative (flow/compact.mk) is built and signed off beside them once
+# revision D's slices and D1's sources stand. Steps that do not
 # read each other's results run side by side, at most five at a time. A top's
 # run starts only when its revision's partition runs have ended, since its
 # levels, power and drop checks read their reports. A failing step does not
@@ -475,10 +477,15 @@ signoff:
 	step revd1-sources; step synth-revd1; step eco-d-gde_top; step eco-d1-gde_top; \
 	step signoff-d-gde_top & step equiv-d-gde_top & step signoff-d1-gde_top & \
 	{ step flat-b; step flat-c; step check-vt-b; step check-vt-c; step check-vt-d; } & \
-	{ step spare-field; step gds-xor; step check-scan-d; step check-scan-d1; step check-floorplan-d; step check-floorplan-d1; } & wait; \
+	{ step spare-field; step gds-xor; step check-scan-d; step check-scan-d1; step check-floorplan-d; step check-floorplan-d1; } & \
+	{ step compact; step supply-points-compact; step signoff-gde_cal_wide; step equiv-gde_cal_wide; step equiv-spares-gde_cal_wide; } & wait; \
 	step flat-d & step flat-d1 & \
 	{ step exception-cover-c; step exception-cover-d; step exception-cover-d1; } & \
-	{ step fronthaul-lane-c; step fronthaul-lane-d; step fronthaul-lane-d1; } & wait; \
+	{ step fronthaul-lane-c; step fronthaul-lane-d; step fronthaul-lane-d1; } & \
+	{ step signoff-gde_top_compact; step flat-compact; step fronthaul-lane-compact; step exception-cover-compact; \
+	  step checks-compact-bad; } & \
+	{ step equiv-spares-gde_top_compact; step check-vt-compact; step check-scan-compact; step spare-field-compact; \
+	  step check-floorplan-compact; step check-clock-compact; } & wait; \
 	if [ -s $(OUT)/signoff_failed.txt ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(OUT)/signoff_failed.txt)"; exit 1; fi
 
 $(addprefix signoff-,$(LEVELS)): signoff-%:
@@ -595,7 +602,7 @@ revision_sdc     = constraints$(if $(1),/$(or $(ECO_SDC_$(1)),$(ECO_NAME_$(1))))
 revision_suffix  = $(if $(1),_$(ECO_NAME_$(1)))
 revision_levels  = $(or $(CHECK_LEVELS_$(1)),$(LEVELS))
 revision_parts   = $(or $(CHECK_PARTS_$(1)),$(1))
-revision_label   = $(or $(subst d,D,$(subst c,C,$(subst b,B,$(1)))),A)
+revision_label   = $(or $(REVISION_LABEL_$(1)),$(subst d,D,$(subst c,C,$(subst b,B,$(1)))),A)
 
 # The timer scripts' inputs
 revision_env = GDE_ROOT=$(ROOT) FLOW_HOME=$(FLOW_HOME) GDE_REVISION=$(call revision_label,$(1)) \

@@ -297,8 +297,9 @@ check-vt-compact: $(COMPACT)/gde_top_final.def
 	$(PYTHON) scripts/check_vt.py --bar 28 $(foreach module,gde_slice gde_cal gde_top,$(module)=$(COMPACT_PARTS)/$(module)/$(module)_final.v)
 
 # Scan shift through every chain of the derivative, on the chains traced from
-# each level's final database; the slice's are revision D's.
-check-scan-compact: $(COMPACT)/gde_top_final.def scan-chains-d | $(COMPACT_LINKS)
+# each level's final database. The slice's are revision D's, traced by make
+# scan-chains-d, which make signoff runs before.
+check-scan-compact: $(COMPACT)/gde_top_final.def | $(COMPACT_LINKS)
 	THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/check_scan.py --build $(COMPACT_PARTS) --stage traced $(LEVELS)
 
 # The spare field of both new levels against section 16's bars
@@ -306,3 +307,57 @@ spare-field-compact: $(COMPACT)/gde_top_final.def | $(COMPACT_LINKS)
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON) $(ROOT)/scripts/spare_field.py \
 	  $(COMPACT_PARTS)/gde_cal/gde_cal_final.def $(COMPACT_PARTS)/gde_top/gde_top_final.def \
 	  > $(COMPACT_PARTS)/spare_field.txt; status=$$?; cat $(COMPACT_PARTS)/spare_field.txt; exit $$status
+
+# ============================================================================
+# Pictures
+# ============================================================================
+
+# the compact top placed and final, and the wide engine final, for the
+# documents; make pictures makes them too
+.PHONY: pictures-compact
+pictures: pictures-compact
+pictures-compact:
+	for input in $(COMPACT)/gde_top_placed.png $(COMPACT)/gde_top_final.png $(WIDE)/gde_cal_final.png; do \
+	  test -f $$input || { echo "pictures: no $$input"; exit 1; }; \
+	done
+	mkdir -p doc/layout
+	convert $(COMPACT)/gde_top_placed.png -resize 700x -strip -colors 64 doc/layout/gde_top_compact_placed.png
+	convert $(COMPACT)/gde_top_final.png -resize 700x -strip -colors 64 doc/layout/gde_top_compact_final.png
+	convert $(WIDE)/gde_cal_final.png -resize 700x -strip -colors 64 doc/layout/gde_cal_wide_final.png
+
+# The checks that hold a floorplan, on the derivative's own entry of
+# flow/designs.toml
+.PHONY: check-floorplan-compact check-clock-compact flat-compact fronthaul-lane-compact drop-maps-compact
+.PHONY: supply-points-compact exception-cover-compact
+check-floorplan-compact:
+	$(MAKE) --no-print-directory check-floorplan DESIGN=compact STAGE=traced
+
+check-clock-compact:
+	$(MAKE) --no-print-directory check-clock DESIGN=compact
+
+flat-compact:
+	$(MAKE) --no-print-directory flat-timing DESIGN=compact
+
+fronthaul-lane-compact:
+	$(MAKE) --no-print-directory fronthaul-lane DESIGN=compact
+
+drop-maps-compact:
+	$(MAKE) --no-print-directory drop-maps DESIGN=compact
+
+# The engine's landings from its LEF, then the compact top's stacks on every
+# landing of every partition and its bump array
+supply-points-compact: $(COMPACT)/gde_top_final.def
+	$(MAKE) --no-print-directory landings bumps DESIGN=compact
+
+# Every exception by endpoint, on the engine and the top; the slices' are
+# revision D's (make exception-cover-d). The derivative's folders stand in
+# for a revision's.
+ECO_DIR_compact        = $(COMPACT_PARTS)
+ECO_NAME_compact       = compact
+ECO_SDC_compact        = revc
+ECO_PERIOD_compact     = $(COMPACT_SIGNOFF_PS)
+CHECK_LEVELS_compact   = gde_cal gde_top
+REVISION_LABEL_compact = compact
+
+exception-cover-compact: | $(COMPACT_LINKS)
+	$(call exception_cover,compact)
