@@ -371,7 +371,9 @@ bad_get     = $(PYTHON) scripts/design_table.py $(bad_args) get $(1)
 bad_make    = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) DESIGN=$(BAD_HELD) LAYOUT_DESIGN=$(BAD_LAYOUT)
 
 .PHONY: checks-compact-bad check-floorplan-compact-bad bumps-compact-bad clock-compact-bad flat-compact-bad lane-compact-bad
-checks-compact-bad: check-floorplan-compact-bad bumps-compact-bad clock-compact-bad flat-compact-bad lane-compact-bad
+.PHONY: drops-compact-bad
+checks-compact-bad: check-floorplan-compact-bad bumps-compact-bad clock-compact-bad flat-compact-bad lane-compact-bad \
+  drops-compact-bad
 
 check-floorplan-compact-bad:
 	@mkdir -p $(BAD_DIR)
@@ -394,6 +396,12 @@ flat-compact-bad:
 	rm -rf $(BAD_DIR)/flat
 	! $(bad_make) flat-timing FLAT_DIR=$(BAD_DIR)/flat
 	grep "FAULT .* overlaps" $(BAD_DIR)/flat/map.txt
+
+drops-compact-bad:
+	rm -rf $(BAD_DIR)/drop
+	! $(bad_make) drop-maps DROP_DIR=$(BAD_DIR)/drop > $(BAD_DIR)/drop.txt 2>&1
+	grep "FAULT outline" $(BAD_DIR)/drop.txt
+	test ! -e $(BAD_DIR)/drop/gde_cal_drop_VDD.png
 
 lane-compact-bad:
 	rm -rf $(BAD_DIR)/lane
@@ -623,7 +631,8 @@ revision_ready = $(if $(1),$(if $(and $(call revision_named,$(1)),$(call revisio
 
 # Drop maps of each level's whole sign-off run, each rail drawn red at the
 # level's share of the drop, with the die and the share from DESIGN's table
-# (3.5 mV in a partition, 10.5 mV at the top), into DROP_DIR. A later
+# (3.5 mV in a partition, 10.5 mV at the top), into DROP_DIR, once each
+# level's final layout is seen to have the table's outline. A later
 # revision's maps are named by it (LEVEL_drop_NET_revc.png). Revisions are
 # the base design's.
 DROP_DIR ?= doc/layout
@@ -633,6 +642,9 @@ define drop_maps
 @$(call revision_ready,$(1))
 @$(if $(and $(1),$(filter-out base,$(DESIGN))),echo "revision $(1) is not a revision of $(DESIGN)"; exit 1,true)
 mkdir -p $(DROP_DIR)
+for level in $(if $(1),$(call revision_levels,$(1)),$$($(call design_table,) levels)); do \
+  $(call design_table,$(1)) verify $$level --stage final || exit 1; \
+done
 $(call design_table,$(1)) drops $(if $(1),$(call revision_levels,$(1))) | \
 while read level width height scale zoom folder; do \
   for net in VDD VSS; do \
