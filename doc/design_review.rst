@@ -11,7 +11,8 @@ gives its failing case, its severity, the fix now in the specification and the
 test or run that covers it. Findings S8 and S9 come from the layout and
 sign-off runs of this revision. Findings R17 to R20 come from a review of the
 plan's revisions D and D1 (spare cells and the first metal-only change),
-before any work on them. Section 3 lists the status of each cover.
+before any work on them, and findings R21 to R24 from a review of the plan's
+compact derivative. Section 3 lists the status of each cover.
 
 2 Findings
 ==========
@@ -109,6 +110,21 @@ R20   The nearest leaf or chain can be of the    moderate  nearest ungated leaf 
       behind the store's per-antenna gates, and            (16.2)
       the bridge's apb_clk registers stand
       beside the register file
+R21   The base's layout scripts cannot build     serious   own floorplan, pin and grid scripts for       the compact top through global placement
+      the compact arrangement: the top's row               ``gde_cal_wide`` and ``gde_top_compact``,     with the placement check clean, and the
+      of five columns puts slice 2 at                      finding partitions, macros and pins by        release run's record check on revisions A
+      x = 316.2 um in a 320 um die, the                    query; no macro against the engine's east     to D1
+      engine's pins face north, and the top's              edge; the base's scripts unchanged (18)
+      grid names its masters
+R22   The project's checks hold the derivative   serious   each check that holds a floorplan reads the   the floorplan check and flat timing on the
+      to the base floorplan (aspect 2.2 to                 design's targets and its map from instance    derivative, each seen to fail on the
+      2.8, five columns, engine pins north)                to level and folder from a table              derivative's layout held to the base's
+      and time ``u_cal`` on the base engine                (``flow/designs.toml``)                       table
+R23   The derivative would be built with no      moderate  both levels synthesized, placed, clocked and  the worst slack at 870 ps after global route
+      margin over its sign-off period                      repaired at 850 ps, signed off at 870 ps      and in each new level's whole sign-off run
+                                                           (18.7)
+R24   A 46 um strip puts the slices 0.1 um off   moderate  engine 144.018 x 45.9 um, slices at 62.1 um   the bump and landing check on the compact
+      the 5.4 um landing pitch                             (18.1)                                        top, a stack on every landing
 ===== ========================================== ========= ============================================= ==============================================
 
 3 Status of the covers
@@ -159,6 +175,19 @@ R19   passed in run r17: the sign-off command's equiv and rtl checks prove
 R20   passed in runs r16 and r17: the top's 22 spare flip-flops on ungated
       leaves of their groups' clocks (14 ``dfe_clk``, 8 ``apb_clk``) and in
       chains of the same clock; scan shift and D1's proofs pass
+R21   passed in part in run r19: the compact top went through global
+      placement with the placement check clean, and both new levels through
+      routing and sign-off by their own scripts; the record check of revisions
+      A to D1 on the new flow waits for the next release run
+R22   passed in run r19: the floorplan check, the clock windows, flat timing
+      and the fronthaul lane run on the derivative's own table entry, and each
+      of them, with the landing check, fails on the derivative's layout held
+      to the base's table (``make checks-compact-bad``)
+R23   passed in run r19: at 870 ps after global route the engine has
+      +22.2 ps and the top +15.5 ps (layout tool's estimate), and their whole
+      runs +37.2 ps and +37.1 ps
+R24   passed in run r19: 456 of 456 landings of the engine and 780 of 780 of
+      the slices meet a via stack in the compact top
 S1    passed, bench run ``calibration``
 S2    passed, bench run ``calibration``
 S3    passed, bench run ``commits``

@@ -69,6 +69,23 @@ gde_cal-revd,setup_slack_ns,0.021163
 gde_cal-revd,synth_cells,15357
 gde_cal-revd,timed_endpoints,14314
 gde_cal-revd,wire_length_um,87275.1
+gde_cal_wide,bench_fd_latency_cycles,8
+gde_cal_wide,bench_samples_per_cycle,1
+gde_cal_wide,bench_td_latency_cycles,14
+gde_cal_wide,bench_window_from_ns,23737.3
+gde_cal_wide,bench_window_to_ns,24666.4
+gde_cal_wide,cell_area_um2,2918.06
+gde_cal_wide,core_area_um2,6204.87
+gde_cal_wide,die_area_um2,6610.43
+gde_cal_wide,excepted_endpoints,0
+gde_cal_wide,exceptions,3
+gde_cal_wide,hold_slack_ns,0.009534
+gde_cal_wide,period_ns,0.87
+gde_cal_wide,power_mw,13.2133
+gde_cal_wide,setup_slack_ns,0.037236
+gde_cal_wide,synth_cells,15452
+gde_cal_wide,timed_endpoints,14326
+gde_cal_wide,wire_length_um,97321.9
 gde_slice,bench_fd_latency_cycles,8
 gde_slice,bench_samples_per_cycle,1
 gde_slice,bench_td_latency_cycles,14
@@ -231,3 +248,21 @@ gde_top-revd1,setup_slack_ns,0.020473
 gde_top-revd1,synth_cells,7328
 gde_top-revd1,timed_endpoints,16711
 gde_top-revd1,wire_length_um,191872
+gde_top_compact,bench_fd_latency_cycles,8
+gde_top_compact,bench_samples_per_cycle,1
+gde_top_compact,bench_td_latency_cycles,14
+gde_top_compact,bench_window_from_ns,23737.3
+gde_top_compact,bench_window_to_ns,24666.4
+gde_top_compact,cell_area_um2,2648.95
+gde_top_compact,core_area_um2,67624.5
+gde_top_compact,die_area_um2,68775.3
+gde_top_compact,excepted_endpoints,8512
+gde_top_compact,exceptions,9
+gde_top_compact,hold_slack_ns,0.009069
+gde_top_compact,max_delays_ns,10.87
+gde_top_compact,period_ns,0.87
+gde_top_compact,power_mw,122.891
+gde_top_compact,setup_slack_ns,0.037119
+gde_top_compact,synth_cells,7283
+gde_top_compact,timed_endpoints,16696
+gde_top_compact,wire_length_um,159144
