@@ -361,3 +361,19 @@ REVISION_LABEL_compact = compact
 
 exception-cover-compact: | $(COMPACT_LINKS)
 	$(call exception_cover,compact)
+
+# ============================================================================
+# Comparison with revision D1
+# ============================================================================
+
+# Worst setup slack at 870 ps of the broadcast into each slice, the engine's
+# estimates into the store, the fronthaul lane to slice 3 and the CFR lane
+# from slice 0, flat, in the derivative and in revision D1
+COMPARE_GROUPS = $(foreach index,0 1 2 3,{broadcast_slice$(index) {u_broadcast.* u_coef_store.*} {u_slice$(index)/*}}) \
+  {estimates_store {u_cal/*} {u_coef_store.*}} {cfr_lane_slice0 {u_slice0/*} {cfr_*}}
+
+.PHONY: compare-compact
+compare-compact:
+	GDE_LANE_GROUPS='$(COMPARE_GROUPS)' $(MAKE) --no-print-directory fronthaul-lane DESIGN=compact LANE_DIR=$(OUT)/compare/lane
+	GDE_LANE_GROUPS='$(COMPARE_GROUPS)' $(MAKE) --no-print-directory fronthaul-lane-d1 LANE_DIR=$(OUT)/compare/lane
+	for folder in lane_compact lane_revd1; do echo "$$folder"; cat $(OUT)/compare/$$folder/lane.txt $(OUT)/compare/$$folder/groups.txt; done

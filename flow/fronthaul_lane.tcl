@@ -188,7 +188,10 @@ foreach period $periods {
   # therefore picked out of every endpoint's worst path. The timer frees the
   # paths of one query at the next, so each is read at once.
   set ends {}
+  set every {}
   foreach path [find_timing_paths -path_delay max -group_path_count 10000000 -endpoint_path_count 1 -slack_max 400] {
+    lappend every [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]]]
     if {[dict exists $starts [get_full_name [get_property $path startpoint]]]} {
       lappend ends [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
         [get_full_name [get_property $path endpoint]] {*}[split_path $path $slice]]
@@ -206,6 +209,46 @@ foreach period $periods {
   }
   set required [expr {$setup + $arrival}]
   lappend rows [list $period $setup $hold $top $crossing $inside $arrival $required $under [llength $ends] $start $end]
+  dict set worst_paths $period $every
+}
+
+# ============================================================================
+# Path groups
+# ============================================================================
+
+# Worst setup slack of further groups, named with start and end patterns in
+# GDE_LANE_GROUPS, among the endpoints' worst paths at each period: the
+# derivative's record compares them with revision D1's.
+if {[info exists ::env(GDE_LANE_GROUPS)]} {
+  set stream [open groups.txt w]
+  puts $stream [format "%-7s %-24s %8s %6s  %s" period group setup ends "worst path"]
+  foreach period $periods {
+    foreach group $::env(GDE_LANE_GROUPS) {
+      lassign $group name from to
+      set found {}
+      foreach row [dict get $worst_paths $period] {
+        lassign $row slack start end
+        set start_in 0
+        set end_in 0
+        foreach pattern $from {
+          set start_in [expr {$start_in || [string match $pattern $start]}]
+        }
+        foreach pattern $to {
+          set end_in [expr {$end_in || [string match $pattern $end]}]
+        }
+        if {$start_in && $end_in} {
+          lappend found $row
+        }
+      }
+      if {![llength $found]} {
+        puts $stream [format "%-7s %-24s %8s %6d  none" $period $name - 0]
+        continue
+      }
+      lassign [lindex [lsort -real -index 0 $found] 0] slack start end
+      puts $stream [format "%-7s %-24s %8.1f %6d  %s -> %s" $period $name $slack [llength $found] $start $end]
+    }
+  }
+  close $stream
 }
 
 # ============================================================================
