@@ -449,5 +449,32 @@ Target                      Does
 7 Compact derivative
 ====================
 
-A compact derivative is built in a 320.004 x 214.92 um outline from revision
-D1's function, and its record follows.
+The compact derivative is revision D1's function, registers and ``ID`` at
+870 ps in a top outline of 320.004 x 214.92 um (1.49 to 1) for a second
+chip that places the equalizer beside its iFFT (specification, section 18).
+Its four slices are revision D's hardened blocks, unchanged, in a row along
+the north edge. The engine is laid out again in a 144.018 x 45.9 um outline
+(``gde_cal_wide``) in a strip under slices 0 and 1, and the top's own logic
+stands in the strip under slices 2 and 3 (``gde_top_compact``). Both levels
+are synthesized, placed, clocked and repaired at 850 ps, each gets a spare
+field by revision D's step, and both are signed off at 870 ps (run r19,
+``runs/r19_compact.rst``).
+
+The table gives the derivative's sign-off figures against revision D1's.
+
+============================ ===================== =====================
+Figure                       Revision D1           Compact
+============================ ===================== =====================
+setup at SS, engine / top    +21.2 / +20.5 ps      +37.2 / +37.1 ps
+hold at FF, engine / top     +11.5 / +12.2 ps      +9.5 / +9.1 ps
+flat setup, flat hold        +12.4 / +11.6 ps      +12.4 / +10.5 ps
+static drop, engine / top    0.39 / 1.24%          0.38 / 1.32%
+spare share, engine / top    1.11 / 1.19%          1.42 / 0.81%
+die area                     65,381 um2            68,775 um2
+============================ ===================== =====================
+
+The broadcast into every slice, the engine's estimates into the store and
+both lanes gain 32 to 224 ps of slack in the compact arrangement (run r19,
+section 5). The derivative's checks read its own entry of
+``flow/designs.toml``, and each check that holds a floorplan fails on its
+layout held to the base's entry (review R22).

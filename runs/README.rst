@@ -13,55 +13,57 @@ From r04 on, slacks are read on the extracted final databases with
 propagated clocks, hold is at FF and DRC is the detailed router's count.
 Area is the placed standard-cell area without macros.
 
-===== ======= ========= ================ ======== ======== ======== ======== ======== ======== ========= ==========
-Run   Commit  Level     Stage reached    WNS 930  TNS 930  WNS 893  WNS 870  Hold     Overflow DRC       Area (um2)
-===== ======= ========= ================ ======== ======== ======== ======== ======== ======== ========= ==========
-r01   n/a     all       synthesis        n/a      n/a      n/a      n/a      not run  not run  not run   n/a
-r02-1 n/a     gde_slice placement        n/r      n/r      +7.0     n/a      not run  not run  not run   n/r
-r02-1 n/a     gde_cal   global placement n/r      n/r      n/r      n/a      not run  not run  not run   n/r
-r02-2 n/a     gde_slice placement        n/r      n/r      +8.8     n/a      not run  not run  not run   n/r
-r02-2 n/a     gde_cal   placement        n/r      n/r      +18.9    n/a      not run  not run  not run   n/r
-r02-3 n/a     gde_top   placement        -575.6   n/r      n/r      n/a      not run  not run  not run   n/r
-r02-4 n/a     all       invalid          n/a      n/a      n/a      n/a      not run  not run  not run   n/a
-r02-5 n/a     gde_top   placement        +2.1     n/r      -16.4    n/a      not run  not run  not run   n/r
-r02-6 n/a     gde_top   placement        +61.1    0        +42.6    n/a      not run  not run  not run   n/r
-r03   3046ee2 gde_slice placement        +52.0    0        +15.0    n/a      not run  not run  not run   4,019.1
-r03   3046ee2 gde_cal   placement        +81.0    0        +44.0    n/a      not run  not run  not run   2,577.2
-r03   3046ee2 gde_top   placement        +68.1    0        +49.6    n/a      not run  not run  not run   2,139.3
-r04   n/a     gde_top   final            +35.7    0        +16.6    n/a      +12.2    0        0         2,618.3
-r04   a8ebdb5 gde_slice final            +14.4    0        +1.3     n/a      +8.9     0        0         4,442.4
-r04   a8ebdb5 gde_cal   final            +62.9    0        +25.9    n/a      +11.9    0        0         2,910.3
-r04   a8ebdb5 gde_top   final            -41.7    -41.7    -60.3    n/a      +9.8     0        0         2,591.2
-r06   123fc1d gde_slice final            +10.3    0        +4.0     n/a      +12.3    0        0         4,435.0
-r06   123fc1d gde_cal   final            +66.7    0        +29.7    n/a      +11.2    0        0         2,876.5
-r06   41d48d4 gde_top   final            +41.9    0        +23.4    n/a      +13.8    1        0         2,642.7
-r07   f649985 gde_slice final            +16.1    0        +9.8     n/a      +12.4    4        0         4,430.7
-r07   496555e gde_cal   final            +63.1    0        +26.1    n/a      +12.5    3        0         2,905.6
-r07-1 633fb19 gde_top   final            +55.8    0        +18.8    n/a      +11.6    0        0         2,652.4
-r07   496555e gde_top   final            +50.7    0        +13.7    n/a      +12.0    4        0         2,712.6
-r08   496555e gde_slice ECO round 1      n/a      n/a      +12.8    n/a      +12.4    n/a      0         4,430.7
-r08   496555e gde_cal   ECO round 1      n/a      n/a      +37.5    n/a      +12.5    n/a      0         2,905.8
-r08   496555e gde_top   ECO round 1      n/a      n/a      +30.9    n/a      +12.0    n/a      n/r       n/r
-r09   d0bcd1f gde_slice final            +16.1    0        +9.8     n/a      +12.4    4        0         4,430.7
-r09   d0bcd1f gde_cal   final            +63.1    0        +26.1    n/a      +12.5    3        0         2,905.6
-r09   d0bcd1f gde_top   final            +50.7    0        +13.7    n/a      +12.0    4        0         2,712.6
-r09   db39133 gde_slice ECO round 1      n/a      n/a      +12.8    n/a      +12.4    n/a      0         4,430.7
-r09   db39133 gde_cal   ECO round 1      n/a      n/a      +37.5    n/a      +12.5    n/a      0         2,905.8
-r09   db39133 gde_top   ECO round 1      n/a      n/a      +30.9    n/a      +12.0    n/a      0         2,713.2
-r10   65900d1 all       release run      as r09   as r09   as r09   n/a      as r09   as r09   0         as r09
-r11   80a32e3 gde_slice correlation      n/a      n/a      n/a      -4.8     n/a      n/a      n/a       n/a
-r11   80a32e3 gde_top   correlation      n/a      n/a      n/a      +18.7    n/a      n/a      n/a       n/a
-r12   80a32e3 gde_slice ECO round 1      n/a      n/a      n/a      +9.9     +11.6    n/a      0         4,432.7
-r12   80a32e3 gde_cal   ECO round 1      n/a      n/a      n/a      +20.5    +11.7    n/a      0         2,905.8
-r12   80a32e3 gde_top   ECO round 1      n/a      n/a      n/a      +20.2    +13.0    n/a      0         2,713.2
-r13   08ec62e all       release run      as r09   as r09   as r09   as r12   as r09   as r09   0         as r09
-r15   cafbdc9 all       release run      as r09   as r09   as r09   as r12   as r09   as r09   0         as r09
-r16   fbef413 gde_slice spare field      n/a      n/a      n/a      +9.1     +11.6    n/a      0         4,467.4
-r16   fbef413 gde_cal   spare field      n/a      n/a      n/a      +20.5    +11.1    n/a      0         2,931.3
-r16   fbef413 gde_top   spare field      n/a      n/a      n/a      +20.0    +12.2    n/a      0         2,738.7
-r17   fbef413 gde_top   metal change     n/a      n/a      n/a      +20.0    +12.2    n/a      0         2,738.7
-r18   e3ee6cd all       release run      as r09   as r09   as r09   as r12   as r09   as r09   0         as r09
-===== ======= ========= ================ ======== ======== ======== ======== ======== ======== ========= ==========
+===== ======= =============== ================ ======== ======== ======== ======== ======== ======== ========= ==========
+Run   Commit  Level           Stage reached    WNS 930  TNS 930  WNS 893  WNS 870  Hold     Overflow DRC       Area (um2)
+===== ======= =============== ================ ======== ======== ======== ======== ======== ======== ========= ==========
+r01   n/a     all             synthesis        n/a      n/a      n/a      n/a      not run  not run  not run   n/a
+r02-1 n/a     gde_slice       placement        n/r      n/r      +7.0     n/a      not run  not run  not run   n/r
+r02-1 n/a     gde_cal         global placement n/r      n/r      n/r      n/a      not run  not run  not run   n/r
+r02-2 n/a     gde_slice       placement        n/r      n/r      +8.8     n/a      not run  not run  not run   n/r
+r02-2 n/a     gde_cal         placement        n/r      n/r      +18.9    n/a      not run  not run  not run   n/r
+r02-3 n/a     gde_top         placement        -575.6   n/r      n/r      n/a      not run  not run  not run   n/r
+r02-4 n/a     all             invalid          n/a      n/a      n/a      n/a      not run  not run  not run   n/a
+r02-5 n/a     gde_top         placement        +2.1     n/r      -16.4    n/a      not run  not run  not run   n/r
+r02-6 n/a     gde_top         placement        +61.1    0        +42.6    n/a      not run  not run  not run   n/r
+r03   3046ee2 gde_slice       placement        +52.0    0        +15.0    n/a      not run  not run  not run   4,019.1
+r03   3046ee2 gde_cal         placement        +81.0    0        +44.0    n/a      not run  not run  not run   2,577.2
+r03   3046ee2 gde_top         placement        +68.1    0        +49.6    n/a      not run  not run  not run   2,139.3
+r04   n/a     gde_top         final            +35.7    0        +16.6    n/a      +12.2    0        0         2,618.3
+r04   a8ebdb5 gde_slice       final            +14.4    0        +1.3     n/a      +8.9     0        0         4,442.4
+r04   a8ebdb5 gde_cal         final            +62.9    0        +25.9    n/a      +11.9    0        0         2,910.3
+r04   a8ebdb5 gde_top         final            -41.7    -41.7    -60.3    n/a      +9.8     0        0         2,591.2
+r06   123fc1d gde_slice       final            +10.3    0        +4.0     n/a      +12.3    0        0         4,435.0
+r06   123fc1d gde_cal         final            +66.7    0        +29.7    n/a      +11.2    0        0         2,876.5
+r06   41d48d4 gde_top         final            +41.9    0        +23.4    n/a      +13.8    1        0         2,642.7
+r07   f649985 gde_slice       final            +16.1    0        +9.8     n/a      +12.4    4        0         4,430.7
+r07   496555e gde_cal         final            +63.1    0        +26.1    n/a      +12.5    3        0         2,905.6
+r07-1 633fb19 gde_top         final            +55.8    0        +18.8    n/a      +11.6    0        0         2,652.4
+r07   496555e gde_top         final            +50.7    0        +13.7    n/a      +12.0    4        0         2,712.6
+r08   496555e gde_slice       ECO round 1      n/a      n/a      +12.8    n/a      +12.4    n/a      0         4,430.7
+r08   496555e gde_cal         ECO round 1      n/a      n/a      +37.5    n/a      +12.5    n/a      0         2,905.8
+r08   496555e gde_top         ECO round 1      n/a      n/a      +30.9    n/a      +12.0    n/a      n/r       n/r
+r09   d0bcd1f gde_slice       final            +16.1    0        +9.8     n/a      +12.4    4        0         4,430.7
+r09   d0bcd1f gde_cal         final            +63.1    0        +26.1    n/a      +12.5    3        0         2,905.6
+r09   d0bcd1f gde_top         final            +50.7    0        +13.7    n/a      +12.0    4        0         2,712.6
+r09   db39133 gde_slice       ECO round 1      n/a      n/a      +12.8    n/a      +12.4    n/a      0         4,430.7
+r09   db39133 gde_cal         ECO round 1      n/a      n/a      +37.5    n/a      +12.5    n/a      0         2,905.8
+r09   db39133 gde_top         ECO round 1      n/a      n/a      +30.9    n/a      +12.0    n/a      0         2,713.2
+r10   65900d1 all             release run      as r09   as r09   as r09   n/a      as r09   as r09   0         as r09
+r11   80a32e3 gde_slice       correlation      n/a      n/a      n/a      -4.8     n/a      n/a      n/a       n/a
+r11   80a32e3 gde_top         correlation      n/a      n/a      n/a      +18.7    n/a      n/a      n/a       n/a
+r12   80a32e3 gde_slice       ECO round 1      n/a      n/a      n/a      +9.9     +11.6    n/a      0         4,432.7
+r12   80a32e3 gde_cal         ECO round 1      n/a      n/a      n/a      +20.5    +11.7    n/a      0         2,905.8
+r12   80a32e3 gde_top         ECO round 1      n/a      n/a      n/a      +20.2    +13.0    n/a      0         2,713.2
+r13   08ec62e all             release run      as r09   as r09   as r09   as r12   as r09   as r09   0         as r09
+r15   cafbdc9 all             release run      as r09   as r09   as r09   as r12   as r09   as r09   0         as r09
+r16   fbef413 gde_slice       spare field      n/a      n/a      n/a      +9.1     +11.6    n/a      0         4,467.4
+r16   fbef413 gde_cal         spare field      n/a      n/a      n/a      +20.5    +11.1    n/a      0         2,931.3
+r16   fbef413 gde_top         spare field      n/a      n/a      n/a      +20.0    +12.2    n/a      0         2,738.7
+r17   fbef413 gde_top         metal change     n/a      n/a      n/a      +20.0    +12.2    n/a      0         2,738.7
+r18   e3ee6cd all             release run      as r09   as r09   as r09   as r12   as r09   as r09   0         as r09
+r19   8bb17f4 gde_cal_wide    final            n/a      n/a      n/a      +34.9    +9.6     0        0         2,885.6
+r19   8bb17f4 gde_top_compact final            n/a      n/a      n/a      +35.1    +9.4     0        0         2,632.7
+===== ======= =============== ================ ======== ======== ======== ======== ======== ======== ========= ==========
 
 Slacks are in ps. From r06 on, overflow is the total of the global
 router's final congestion report, which the detailed router then clears.
@@ -86,6 +88,9 @@ decided nothing, so it has no row.
 Rows of r16 and r17 are the step's own report at 870 ps on OpenRCX
 parasitics, after the step, with DRC and area from the sign-off runs of
 revisions D and D1; the whole runs' slacks are in their records.
+Rows of r19 are the layout tool's report of the routed layout before the
+spare field, at 870 ps, of a level built at 850 ps, with the standard-cell
+area of that layout; the whole runs' slacks are in the record.
 Row r07-1 is the first top of run r07, routed again after the engine's grid
 was mended (``r07_power_grid.rst``). "n/r" marks a figure that the run did
 not record. Run
@@ -137,3 +142,6 @@ so they name no commit. Their records give the settings that differed.
 - ``r18_release.rst``: the release run of release 1.2, ``make signoff``
   with the release bars on a clean clone, all five revisions signed off
   with every figure against the record, exit status 0.
+- ``r19_compact.rst``: the compact derivative, its wide engine and compact
+  top built at 850 ps with their spare fields, signed off at 870 ps, its
+  checks on its own table entry, and its paths against revision D1.

@@ -141,6 +141,6 @@ three levels from this build.
 ==================
 
 The fronthaul port paths of the slice are timed in the step's own report
-against another reference register than sign-off's (README, section 1.3);
-the step repairs nothing, so its figures decide nothing, and the item stays
+against another reference register than sign-off's (Leafbird-GDE
+revisions, section 3.4); the step repairs nothing, so its figures decide nothing, and the item stays
 open. The step was run only at ``THREADS=4``.
