@@ -117,7 +117,8 @@ Address     Register               Type  Reset        Fields
 =========== ====================== ===== ============ ==========================================
 
 Two registers differ by revision, as the table below gives. Every other
-register is the same in all revisions.
+register is the same in all revisions. The compact derivative has revision
+D1's registers.
 
 =========================== ================== ====================================
 Register                    Revisions A to D   Revision D1
