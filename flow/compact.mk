@@ -377,3 +377,21 @@ compare-compact:
 	GDE_LANE_GROUPS='$(COMPARE_GROUPS)' $(MAKE) --no-print-directory fronthaul-lane DESIGN=compact LANE_DIR=$(OUT)/compare/lane
 	GDE_LANE_GROUPS='$(COMPARE_GROUPS)' $(MAKE) --no-print-directory fronthaul-lane-d1 LANE_DIR=$(OUT)/compare/lane
 	for folder in lane_compact lane_revd1; do echo "$$folder"; cat $(OUT)/compare/$$folder/lane.txt $(OUT)/compare/$$folder/groups.txt; done
+
+# The same paths at the top, judged at global placement and global route, in
+# the compact top and in the base's top (revision A's layout, which revisions
+# B to D1 keep), at 870 ps
+GROUP_STAGES = 3_3_place_gp 5_1_grt
+
+.PHONY: groups-compact
+groups-compact: $(COMPACT)/grt.done $(OUT)/gde_top/grt.done
+	for stage in $(GROUP_STAGES); do \
+	  ($(call in_compact,gde_top_compact) GDE_STAGE=$$stage GDE_GROUPS_PERIOD=$(COMPACT_SIGNOFF_PS) \
+	    $(PNR_RUN) $(ROOT)/flow/report_groups.tcl > groups_$$stage.log 2>&1) || { tail -5 $(COMPACT)/groups_$$stage.log; exit 1; }; \
+	  ($(call in_level,gde_top) GDE_STAGE=$$stage GDE_GROUPS_PERIOD=$(COMPACT_SIGNOFF_PS) \
+	    $(PNR_RUN) $(ROOT)/flow/report_groups.tcl > groups_$$stage.log 2>&1) || { tail -5 $(OUT)/gde_top/groups_$$stage.log; exit 1; }; \
+	done
+	for stage in $(GROUP_STAGES); do \
+	  echo "compact top, $$stage"; cat $(COMPACT)/groups_$${stage}_$(COMPACT_SIGNOFF_PS).txt; \
+	  echo "base top, $$stage"; cat $(OUT)/gde_top/groups_$${stage}_$(COMPACT_SIGNOFF_PS).txt; \
+	done

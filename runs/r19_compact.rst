@@ -67,6 +67,33 @@ top, GRT         +15.5           +5.5            +14.7     n/a
 top, routed      +35.1           +17.7           +9.4      n/a
 ================ =============== =============== ========= ============
 
+The floorplan was judged at global placement and global route on the
+top's long paths, which the table gives at 870 ps (``make groups-compact``,
+``flow/report_groups.tcl``): placement with ideal clocks and estimated
+wires, global route with the tree and the router's estimate, at the top on
+the partitions' views. The base's top is revision A's layout, which
+revisions B to D1 keep; it was built at 893 ps and is timed here at
+870 ps, so it starts 23 ps behind.
+
+======================== ============ ============ ============ ============
+Path group               Compact, GP  Base, GP     Compact, GRT Base, GRT
+======================== ============ ============ ============ ============
+broadcast into slice 0   +445.5       +326.1       +261.5       +21.3
+broadcast into slice 1   +464.0       +382.4       +346.7       +151.1
+broadcast into slice 2   +517.7       +411.5       +463.6       +216.6
+broadcast into slice 3   +499.8       +375.1       +377.8       +142.6
+estimates into the store +223.1       +179.8       +71.3        +13.5
+fronthaul lane, slice 3  +91.7        +56.2        +71.2        +27.4
+CFR lane, slice 0        +127.9       +72.7        +86.8        +14.4
+======================== ============ ============ ============ ============
+
+Every group stood ahead of the base's at both stages, so the arrangement
+went on to routing unchanged. For that table the base's partitions and top
+were built again by this commit's flow through global route, and their
+final layouts, views and the top's global route came out byte-identical to
+release run r18's build, so the flow's shared scripts left the base as it
+was.
+
 Synthesis at 850 ps gave the engine 15,454 cells (the base's 15,359 at
 893 ps) and the D1-patched top 7,288 cells with +22.8 ps by ideal clocks.
 Global routing left no overflow at either level, and detailed routing no
