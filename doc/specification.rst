@@ -1575,8 +1575,8 @@ south edge face the strip. The strip holds the engine under slices 0 and 1
 and the top's own logic (APB bridge, register file, sequencer, coefficient
 store and broadcast) under slices 2 and 3. The broadcast reaches slices 2 and
 3 by a short hop north, and slices 0 and 1 along the channel above the
-engine, about 150 um, where the base's longest route crossed about 250 um
-of the die (section 11). At least half of the top's own cell area must lie
+engine, about 150 um, where the base's ran from the centre column to both
+ends of a 406 um row. At least half of the top's own cell area must lie
 under slices 2 and 3.
 
 Every channel, at the die's edges and between partitions, is 8.1 um wide,
@@ -1653,8 +1653,9 @@ whose first segment starts east of the core's west edge is extended back to
 that edge where no macro or halo stands (``flow/gde_cal_wide/rows.tcl``).
 
 As in every partition, the engine's tree is padded at its root toward the
-centre of the window of section 10. The pads are ``BUFx2_ASAP7_75t_L``, half
-the step of the base's ``BUFx4_ASAP7_75t_L`` (24 ps), because with BUFx4 pads
+centre of the window of section 10. The pads are ``BUFx2_ASAP7_75t_L``, a
+step of about 18 ps against the 24 ps of the base's ``BUFx4_ASAP7_75t_L``,
+because with BUFx4 pads
 the routed sinks of the wide tree came out at 268 to 302 ps in the first
 build (run r19), under the window's floor of 270 ps.
 

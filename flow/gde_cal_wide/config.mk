@@ -51,7 +51,7 @@ export GDE_SCAN_CHAINS = 0:dfe_clk 1:dfe_clk 2:dfe_clk 3:dfe_clk
 
 # The wide tree comes out 12 ps faster routed than estimated, as the base's,
 # and its root pads of BUFx4 (24 ps a step) left the routed sinks at 268 to
-# 302 ps. Pads of half the step land the mean nearer the window's centre.
+# 302 ps. BUFx2 pads, about 18 ps a step, land the mean nearer the centre.
 export GDE_CLOCK_PAD_CELL = BUFx2_ASAP7_75t_L
 
 # ============================================================================
