@@ -175,10 +175,10 @@ R19   passed in run r17: the sign-off command's equiv and rtl checks prove
 R20   passed in runs r16 and r17: the top's 22 spare flip-flops on ungated
       leaves of their groups' clocks (14 ``dfe_clk``, 8 ``apb_clk``) and in
       chains of the same clock; scan shift and D1's proofs pass
-R21   passed in part in run r19: the compact top went through global
-      placement with the placement check clean, and both new levels through
-      routing and sign-off by their own scripts; the record check of revisions
-      A to D1 on the new flow waits for the next release run
+R21   passed in runs r19 and r20: the compact top went through global
+      placement with the placement check clean, both new levels through
+      routing and sign-off by their own scripts, and release run r20 on the
+      new flow found every recorded figure of revisions A to D1 agreeing
 R22   passed in run r19: the floorplan check, the clock windows, flat timing
       and the fronthaul lane run on the derivative's own table entry, and each
       of them, with the landing check, fails on the derivative's layout held

@@ -346,11 +346,14 @@ Release Commit  Revisions Release run Whole runs Time
 1.0     65900d1 A, B      r10         6          97 min
 1.1     cafbdc9 A to C    r15         9          112 min
 1.2     e3ee6cd A to D1   r18         13         171 min
+1.3     8895fb0 A to D1,  r20         15         203 min
+                compact
 ======= ======= ========= =========== ========== =======
 
 Release 1.0 is run r10 (``runs/r10_release.rst``), release 1.1 run r15
-(``runs/r15_release.rst``) and release 1.2 run r18
-(``runs/r18_release.rst``). Run r18 ended with exit status 0. Run r15 was
+(``runs/r15_release.rst``), release 1.2 run r18
+(``runs/r18_release.rst``) and release 1.3 run r20
+(``runs/r20_release.rst``). Runs r18 and r20 ended with exit status 0. Run r15 was
 started in the background, so its exit status was not captured, but it wrote
 no failure. Each clone had no changed file afterwards.
 
@@ -379,9 +382,10 @@ run, which compares the figures with the record.
 The layout steps and ECO rounds repeat exactly at a fixed ``THREADS``, and
 the records were made with ``make signoff THREADS=4``. ``SIGNOFF_THREADS``
 sets the cores of each sign-off run, whose figures do not depend on them.
-With all five revisions and ``SIGNOFF_THREADS=5`` the target took 171
-minutes from an empty build folder on 15 cores (run r18), and 112 minutes
-for three revisions (run r15).
+With all five revisions, the derivative and ``SIGNOFF_THREADS=5`` the
+target took 203 minutes from an empty build folder on 15 cores (run r20),
+171 minutes for five revisions (run r18) and 112 minutes for three (run
+r15).
 
 6.3 Targets
 -----------

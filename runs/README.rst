@@ -63,6 +63,7 @@ r17   fbef413 gde_top         metal change     n/a      n/a      n/a      +20.0 
 r18   e3ee6cd all             release run      as r09   as r09   as r09   as r12   as r09   as r09   0         as r09
 r19   8bb17f4 gde_cal_wide    final            n/a      n/a      n/a      +34.9    +9.6     0        0         2,885.6
 r19   8bb17f4 gde_top_compact final            n/a      n/a      n/a      +35.1    +9.4     0        0         2,632.7
+r20   8895fb0 all             release run      as r09   as r09   as r09   as r12   as r09   as r09   0         as r09
 ===== ======= =============== ================ ======== ======== ======== ======== ======== ======== ========= ==========
 
 Slacks are in ps. From r06 on, overflow is the total of the global
@@ -88,6 +89,7 @@ decided nothing, so it has no row.
 Rows of r16 and r17 are the step's own report at 870 ps on OpenRCX
 parasitics, after the step, with DRC and area from the sign-off runs of
 revisions D and D1; the whole runs' slacks are in their records.
+Row r20 covers the derivative as r19 does.
 Rows of r19 are the layout tool's report of the routed layout before the
 spare field, at 870 ps, of a level built at 850 ps, with the standard-cell
 area of that layout; the whole runs' slacks are in the record.
@@ -145,3 +147,7 @@ so they name no commit. Their records give the settings that differed.
 - ``r19_compact.rst``: the compact derivative, its wide engine and compact
   top built at 850 ps with their spare fields, signed off at 870 ps, its
   checks on its own table entry, and its paths against revision D1.
+- ``r20_release.rst``: the release run of release 1.3, ``make signoff``
+  with the release bars on a clean clone, revisions A to D1 and the compact
+  derivative signed off with every figure against the record, exit status
+  0.

@@ -245,4 +245,5 @@ wide engine, and ``make drop-maps-compact`` their drop maps.
   than the sign-off command (the open item of revisions 3.4). No stage of
   the derivative repairs the slices' fronthaul port paths, since the slices
   are revision D's hardened blocks.
-- A release run with the derivative is not part of this run.
+- A release run with the derivative is not part of this run; release run
+  r20 signed it off again with every recorded figure agreeing.
