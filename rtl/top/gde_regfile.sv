@@ -23,6 +23,7 @@ module gde_regfile (
 
   // sequencer
   output logic        arm_set,
+  output logic        arm_clear,
   input  logic        arm,
   input  logic        pending,
   output logic [23:0] seq_offset,
@@ -106,7 +107,7 @@ module gde_regfile (
   localparam logic [9:0] ADDR_TONE_ADDR      = 10'h082;
   localparam logic [9:0] ADDR_TONE_DATA      = 10'h083;
 
-  localparam logic [31:0] ID_VALUE = 32'h4744_0001;
+  localparam logic [31:0] ID_VALUE = 32'h4744_0003;
 
   logic [4:0]  status;
   logic [3:0]  void_reasons;
@@ -270,6 +271,7 @@ module gde_regfile (
   // ==========================================================================
 
   assign arm_set = write_ok & (reg_addr == ADDR_COMMIT) & reg_wdata[0];
+  assign arm_clear = write_ok & (reg_addr == ADDR_COMMIT) & ~reg_wdata[0];
 
   // The antenna of a measurement is kept while a window is open, because the
   // engine ignores a start then and cfg_seed_* must stay on its antenna.

@@ -14,6 +14,7 @@ module gde_sequencer (
 
   // commit arm
   input  logic        arm_set,
+  input  logic        arm_clear,
   output logic        arm,
   output logic        pending,
 
@@ -106,12 +107,12 @@ module gde_sequencer (
   assign fd_issue = arm & ~td_wait & ~commit_busy & ~in_occasion & beat_idle & ~any_dirty;
   assign td_issue = (fd_issue & (td_delay == 16'd0)) | (td_wait & (td_count == 16'd0));
 
-  // a new arm in the cycle of the fd commit starts the next pair
+  // a new arm in the cycle of the fd commit starts the next pair, a withdrawal there is too late
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       arm <= 1'b0;
     end else begin
-      arm <= (arm & ~fd_issue) | arm_set;
+      arm <= (arm & ~fd_issue & ~arm_clear) | arm_set;
     end
   end
 

@@ -84,6 +84,7 @@ module gde_top (
   logic [7:0]  seq_period;
   logic [15:0] td_delay;
   logic        arm_set;
+  logic        arm_clear;
   logic        arm;
   logic        pending;
 
@@ -214,6 +215,7 @@ module gde_top (
     .track_enable  (track_enable),
     .frac_time     (frac_time),
     .arm_set       (arm_set),
+    .arm_clear     (arm_clear),
     .arm           (arm),
     .pending       (pending),
     .seq_offset    (seq_offset),
@@ -324,6 +326,7 @@ module gde_top (
     .seq_period  (seq_period),
     .td_delay    (td_delay),
     .arm_set     (arm_set),
+    .arm_clear   (arm_clear),
     .arm         (arm),
     .pending     (pending),
     .beat_idle   (beat_idle),
