@@ -442,20 +442,21 @@ bumps: $(if $(filter base,$(DESIGN)),$(OUT)/gde_top/gde_top_final.def)
 # Whole sign-off
 # ============================================================================
 
-# Five revisions from the RTL: every level of revision A to GDS, the sign-off
-# command on each with its figures recorded, revision B's ECO rounds at 893 ps
-# and revision C's at 870 ps, revision D's spare field on C and revision D1's
-# metal change on D's top, with their proofs and sign-off runs, then the
-# project's own checks on the final layouts of all five. The compact
-# derivative (flow/compact.mk) is built and signed off beside them once
-# revision D's slices and D1's sources stand. Steps that do not
-# read each other's results run side by side, at most five at a time. A top's
-# run starts only when its revision's partition runs have ended, since its
-# levels, power and drop checks read their reports. A failing step does not
-# stop the others, and the target fails at the end if any step failed. Every
-# layout step is made before the runs and proofs that read it start, so that
-# no two make calls build one file. SIGNOFF_ARGS goes to every sign-off run:
-# by default --record, which writes its figures to runs/signoff.csv, and for a
+# Revision D2 from the RTL: revision D's slice by its path from revision A
+# (the base layout, B's and C's ECO rounds and D's spare field, with the
+# sign-off runs of A and B whose parasitics the next round starts from), D2's
+# engine and top laid out from the RTL with their spare fields, the sign-off
+# command on the slice of A, B and D and on D2's two levels, the proofs, and
+# the project's checks on D2. Revisions A to D1 and the compact derivative
+# were built from the RTL before D2's mends and are rebuilt by make signoff
+# at release 1.3 (commit 8895fb0); their scripts stay in eco/ and flow/.
+# Steps that do not read each other's results run side by side. A top's run
+# starts only when its partition runs have ended, since its levels, power
+# and drop checks read their reports. A failing step does not stop the
+# others, and the target fails at the end if any step failed. Every layout
+# step is made before the runs and proofs that read it start, so that no two
+# make calls build one file. SIGNOFF_ARGS goes to every sign-off run: by
+# default --record, which writes its figures to runs/signoff.csv, and for a
 # release --release, which applies the release bars and compares the figures
 # with that record.
 SIGNOFF_ARGS ?= --record
@@ -466,34 +467,20 @@ SIGNOFF_THREADS ?= $(THREADS)
 
 .PHONY: signoff $(addprefix signoff-,$(LEVELS))
 signoff:
-	$(MAKE) -j3 final
-	$(MAKE) supply-points
+	$(MAKE) final-gde_slice
 	rm -f $(OUT)/signoff_failed.txt; \
 	step() { $(MAKE) --no-print-directory $$1 STAGE=final SIGNOFF_ARGS='$(SIGNOFF_ARGS)' \
 	  > $(OUT)/step_$$1.log 2>&1 || echo $$1 >> $(OUT)/signoff_failed.txt; echo "signoff: $$1 ended"; }; \
-	step signoff-gde_slice & step signoff-gde_cal & { step check-floorplan; step check-vt; step check-scan; step equiv-final; } & wait; \
-	step signoff-gde_top & \
-	{ step eco-gde_slice; step signoff-b-gde_slice; step equiv-b-gde_slice; \
-	  step eco-c-gde_slice; step signoff-c-gde_slice; step equiv-c-gde_slice; \
-	  step eco-d-gde_slice; step signoff-d-gde_slice; step equiv-d-gde_slice; } & \
-	{ step eco-gde_cal; step signoff-b-gde_cal; step equiv-b-gde_cal; \
-	  step eco-c-gde_cal; step signoff-c-gde_cal; step equiv-c-gde_cal; \
-	  step eco-d-gde_cal; step signoff-d-gde_cal; step equiv-d-gde_cal; } & wait; \
-	step flat-timing & \
-	{ step eco-gde_top; step eco-c-gde_top; \
-	  step signoff-b-gde_top & step equiv-b-gde_top & step signoff-c-gde_top & step equiv-c-gde_top & wait; } & wait; \
-	step revd1-sources; step synth-revd1; step eco-d-gde_top; step eco-d1-gde_top; \
-	step signoff-d-gde_top & step equiv-d-gde_top & step signoff-d1-gde_top & \
-	{ step flat-b; step flat-c; step check-vt-b; step check-vt-c; step check-vt-d; } & \
-	{ step spare-field; step gds-xor; step check-scan-d; step check-scan-d1; step check-floorplan-d; step check-floorplan-d1; } & \
-	{ step compact; step supply-points-compact; step signoff-gde_cal_wide; step equiv-gde_cal_wide; step equiv-spares-gde_cal_wide; } & wait; \
-	step flat-d & step flat-d1 & \
-	{ step exception-cover-c; step exception-cover-d; step exception-cover-d1; } & \
-	{ step fronthaul-lane-c; step fronthaul-lane-d; step fronthaul-lane-d1; } & \
-	{ step signoff-gde_top_compact; step flat-compact; step fronthaul-lane-compact; step exception-cover-compact; \
-	  step checks-compact-bad; } & \
-	{ step equiv-spares-gde_top_compact; step check-vt-compact; step check-scan-compact; step spare-field-compact; \
-	  step check-floorplan-compact; step check-clock-compact; } & wait; \
+	{ step signoff-gde_slice; step eco-gde_slice; step signoff-b-gde_slice; step eco-c-gde_slice; \
+	  step eco-d-gde_slice; step views-d-gde_slice; step scan-chains-d; } & \
+	{ step check-floorplan-gde_slice; step equiv-final-gde_slice; step views-revd2-gde_cal; } & wait; \
+	step signoff-d-gde_slice & step signoff-d2-gde_cal & \
+	{ step equiv-b-gde_slice; step equiv-c-gde_slice; step equiv-d-gde_slice; step equiv-revd2-gde_cal; } & \
+	{ step revd2; step equiv-spares-revd2-gde_cal; step equiv-spares-revd2-gde_top; } & wait; \
+	step signoff-d2-gde_top & \
+	{ step check-vt-d2; step check-scan-d2; step check-floorplan-d2; step spare-field-d2; } & \
+	{ step check-clock-d2; step supply-points-d2; } & wait; \
+	step flat-d2 & step exception-cover-d2 & step fronthaul-lane-d2 & wait; \
 	if [ -s $(OUT)/signoff_failed.txt ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(OUT)/signoff_failed.txt)"; exit 1; fi
 
 $(addprefix signoff-,$(LEVELS)): signoff-%:
@@ -515,7 +502,7 @@ ci: model-check xprop
 	$(MAKE) equiv-bad
 	$(MAKE) check-floorplan-gde_slice STAGE=gp
 	$(MAKE) check-floorplan-bad
-	$(MAKE) spare-field-bad gds-xor-bad revd1-sources-bad
+	$(MAKE) spare-field-bad
 	$(MAKE) early STAGE=gp
 
 # ============================================================================
@@ -598,7 +585,7 @@ pictures-bad:
 # and revision D1, a new top alone, takes its partitions from revision D.
 # Each has the targets drop-maps-REV, exception-cover-REV and
 # fronthaul-lane-REV (drop-maps-c for revision C).
-CHECK_REVISIONS = b c d d1
+CHECK_REVISIONS = b c d d1 d2
 CHECK_LEVELS_d1 = gde_top
 CHECK_PARTS_d1  = d
 
@@ -811,3 +798,6 @@ include eco/revd1/revd1.mk
 
 # The compact derivative (flow/compact.mk)
 include flow/compact.mk
+
+# Revision D2 (flow/revd2.mk)
+include flow/revd2.mk

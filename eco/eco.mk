@@ -361,7 +361,7 @@ scan-chains-$(1): $(foreach level,$(REV_LEVELS_$(1)),$(ECO_DIR_$(1))/$(level)/$(
 	    { tail -20 $(ECO_DIR_$(1))/$$$$level/export_traced.log; exit 1; }; \
 	done
 
-check-scan-$(1): scan-chains-$(1) $(if $(filter d1,$(1)),scan-chains-d)
+check-scan-$(1): scan-chains-$(1) $(if $(filter d1 d2,$(1)),scan-chains-d)
 	THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/check_scan.py --build $(ECO_DIR_$(1)) --stage traced $(LEVELS)
 
 check-floorplan-$(1): scan-chains-$(1)
