@@ -770,13 +770,14 @@ can copy it.
 7.4 Occasion sequencer
 ----------------------
 
-A frame counter counts ``fh_frame_strobe`` pulses. Frame f holds an occasion
-when f modulo the programmed period is 0. The occasion opens the programmed
-offset of cycles after the strobe and lasts the programmed length of cycles.
-The first strobe after reset starts frame 0, and no occasion is open before
-it. Each strobe restarts the count of cycles, so an occasion ends at the next
-strobe at the latest, and with an offset of 0 it runs on if that frame holds
-one too.
+The first strobe after reset starts frame 0, which holds an occasion, and no
+occasion is open before it. A later frame holds an occasion when at least the
+programmed period of frames, read in the cycle of its strobe, has passed since
+the last frame that held one, so a new period counts from the last occasion.
+The occasion opens the programmed offset of cycles after the strobe and lasts
+the programmed length of cycles. Each strobe restarts the count of cycles, so
+an occasion ends at the next strobe at the latest, and with an offset of 0 it
+runs on if that frame holds one too.
 
 When software has armed the commit, no occasion is open, no set is dirty,
 no beat is in flight and no commit is pending, the sequencer issues the

@@ -60,7 +60,7 @@ class Case:
         self.armed = None
         self.td_pending = None
         self.last_td = None
-        self.frame_number = None
+        self.since_occasion = None
         self.occasion = None
         self.last_frame = None
         self.last_lb = None
@@ -197,8 +197,8 @@ class Case:
         assert self.top.regs[regs.SEQ_OFFSET] == 0
         period = self.top.regs[regs.SEQ_PERIOD] or 1
         length = self.top.regs[regs.SEQ_LENGTH]
-        self.frame_number = 0 if self.frame_number is None else (self.frame_number + 1) % 256
-        holds = length > 0 and self.frame_number % period == 0
+        self.since_occasion = regs.frames_since_occasion(self.since_occasion, period)
+        holds = length > 0 and self.since_occasion == 0
         end = self.occasion_end()
         still_open = end is not None and not end.before(now, guard=0)
         if holds:
@@ -297,7 +297,7 @@ class Case:
         self.accesses += 1
         self.top.reset()
         self.last_td = None
-        self.frame_number = None
+        self.since_occasion = None
         self.occasion = None
         self.window = None
         self.result = None

@@ -596,7 +596,7 @@ def commits():
         second = (first + 8 + 3 * (step % 3)) % 32
         fresh = random_set(case.rng, 2, 29)
         case.stage(fresh)
-        if case.frame_number is not None and case.frame_number % 2 == 0:
+        if case.since_occasion == 0:
             case.frame()
             case.tick(4)
         case.frame()

@@ -379,6 +379,21 @@ def test_sequencer_strobe_of_an_empty_frame_ends_the_occasion():
     assert unit.step(strobe=True) == (True, True)
 
 
+def test_sequencer_new_period_counts_from_the_last_occasion():
+    unit = Sequencer()
+    unit.length = 10
+    occasions = []
+    for frame in range(20):
+        if frame == 8:
+            unit.period = 5
+        unit.step(strobe=True)
+        if unit.occasion_open():
+            occasions.append(frame)
+        for _ in range(20):
+            unit.step()
+    assert occasions == list(range(8)) + [12, 17]
+
+
 def test_sequencer_keeps_an_arm_written_during_a_pair():
     unit = Sequencer()
     unit.td_delay = 10

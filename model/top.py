@@ -89,6 +89,15 @@ PULSE = {CAL_START, STAGE_WRITE, SINE_DATA, TONE_DATA}
 # Occasion sequencer, cycle by cycle
 # ============================================================================
 
+def frames_since_occasion(previous, period):
+    """Count of the frame that a strobe starts, 0 when it holds an occasion.
+    previous is the count of the frame before, None before the first strobe,
+    and period is SEQ_PERIOD in the cycle of the strobe."""
+    if previous is None or previous + 1 >= max(period, 1):
+        return 0
+    return previous + 1
+
+
 class Sequencer:
     """Commit rule of the sequencer, one call of step() a dfe_clk cycle.
 
@@ -104,15 +113,13 @@ class Sequencer:
         self.length = 0
         self.period = 1
         self.td_delay = 0
-        self.frame = None
+        self.since_occasion = None
         self.count = 0
         self.arm = False
         self.td_wait = None
 
     def occasion_open(self):
-        if self.frame is None:
-            return False
-        if self.frame % max(self.period, 1) != 0:
+        if self.since_occasion != 0:
             return False
         return self.offset <= self.count < self.offset + self.length
 
@@ -125,7 +132,7 @@ class Sequencer:
         0 to COMMIT.arm, which comes too late in the cycle of the fd commit.
         Returns (fd, td)."""
         if strobe:
-            self.frame = 0 if self.frame is None else (self.frame + 1) % 256
+            self.since_occasion = frames_since_occasion(self.since_occasion, self.period)
             self.count = 0
         else:
             self.count += 1
