@@ -19,6 +19,9 @@ Path                         Latency    Notes
                                         the antenna
 ============================ ========== ======================================
 
+A latency of L cycles takes a sample that the rising edge t takes at the input
+to the output that the neighbour samples on edge t + L.
+
 A transfer is accepted from the fifth rising edge of ``dfe_clk`` after
 ``dfe_rst_n`` rises (the sixth in silicon, section 3.3 of the specification).
 Before that, input transfers are dropped and every ``*_valid`` output is low.

@@ -133,9 +133,10 @@ a trace. In silicon the synchronizer can add one edge, so a source must wait
 until E6. The same count holds on every lane and both paths.
 
 Let F1 be the first rising edge of ``dfe_clk`` after ``dfe_rst_n`` falls at
-the top's pin. The reset acts on F2. Transfers in flight may still leave on
-F1, in order and with their data, and from F2 every ``*_valid`` output is low
-and the data outputs read 0. A transfer presented on F1 or later is dropped.
+the top's pin. The reset acts on F2. The output registers loaded on F1 may
+still carry transfers in flight, in order and with their data. From F2 they
+hold every ``*_valid`` low and the data at 0, so no transfer is sampled at the
+outputs after F2. A transfer presented on F1 or later is dropped.
 With ``test_mode`` at 1 the reset acts on F1.
 
 On the APB side the first access whose setup phase starts two ``apb_clk``
