@@ -137,7 +137,8 @@ the top's pin. The reset acts on F2. The output registers loaded on F1 may
 still carry transfers in flight, in order and with their data. From F2 they
 hold every ``*_valid`` low and the data at 0, so no transfer is sampled at the
 outputs after F2. A transfer presented on F1 or later is dropped.
-With ``test_mode`` at 1 the reset acts on F1.
+With ``test_mode`` at 1 the reset acts on F1 and a transfer is first accepted
+on E2.
 
 On the APB side the first access whose setup phase starts two ``apb_clk``
 edges after ``apb_rst_n`` rises is served. An access that starts while the
@@ -207,7 +208,7 @@ Port                 Dir   Edge   Description
 ``test_mode``        in    south  reset bypass and scan mode
 ``scan_en``          in    south  scan shift enable, clock-gate test enable
 ``scan_in[23:0]``    in    south  scan chain inputs
-``scan_out[23:0]``   out   south  scan chain outputs
+``scan_out[23:0]``   out   south  scan chain outputs, 0 in the RTL
 ==================== ===== ====== ================================================
 
 Chains 0 to 15 run through the slices (chains 4k to 4k+3 through slice k),
@@ -555,7 +556,8 @@ accumulators of a tone are 45 bits.
 
 After the last sample, a CORDIC in vectoring mode takes each tone in turn.
 Its inputs are X = C_k.re and Y = C_k.im, each shifted right arithmetically by
-21 to 24 bits. If X is negative, the vector is negated and the angle starts at
+21 bits to 24 bits (bits [44:21]). If X is negative, the vector is negated
+and the angle starts at
 half a turn, else at 0. Then for i = 0 to 15: if Y >= 0, X += Y >>> i,
 Y -= X >>> i (both from the old values) and the angle adds A_i, else X -= Y >>> i,
 Y += X >>> i and the angle subtracts A_i. A_i = round(atan(2^-i)/(2 pi) 2^24).
