@@ -30,11 +30,12 @@ pause, a source sends 33 zero samples of each antenna (31 + ``FARROW_TAPS``/2),
 or the last samples wait in the delay line until the stream resumes.
 
 ``fh_frame_strobe`` is a one-cycle pulse on ``dfe_clk``. It starts the
-sequencer's frame and clears the engine's tone-index counter.
+sequencer's frame and clears the engine's tone-index counter, so the loopback
+sample taken one edge after the strobe carries index 0.
 
 The loopback stream ``lb_`` carries one sample of one antenna per transfer, at
-most one transfer in eight cycles on average, with bursts of up to eight
-transfers absorbed by the engine's FIFO.
+most 8 + n/8 transfers in any n consecutive cycles, which the engine's FIFO
+takes without loss.
 
 2 APB
 =====
@@ -69,6 +70,9 @@ effect on any register:
 - the ``dfe_clk`` domain is in reset, or left it less than four ``apb_clk``
   edges before, or was reset while the access waited.
 
+A ``SINE_DATA`` or ``TONE_DATA`` write refused because the ``dfe_clk`` domain
+was reset while it waited may still have written its table word.
+
 3 Registers
 ===========
 
@@ -95,12 +99,14 @@ Address     Register               Type  Reset        Fields
 0x024       ``CAL_THRESHOLD``      RW    0            [23:0] least tone magnitude
 0x028       ``CAL_TARGET``         RW    0            [23:0] target arrival, Q8.16 samples
 0x02C       ``CAL_GAIN``           RW    0            [3:0] loop gain shift g
-0x030       ``CAL_FFT``            RW    12           [3:0] log2 of the iFFT size, 8 to 13
+0x030       ``CAL_FFT``            RW    12           [3:0] log2 of the iFFT size, 8 to 13 in use,
+                                                      read back as written
 0x034       ``CAL_FIRST_BIN``      RW    0            [15:0] signed index of the first subcarrier
 0x038       ``CAL_LOOP_DELAY``     RW    0            [15:0] cycles from a commit to a usable window
 0x03C       ``CAL_START``          W1P   0            [4:0] antenna, [8] start
-0x040       ``CAL_STATUS``         RO    0            [0] busy, [4:1] void reasons, [5] clamp,
-                                                      [10:6] antenna of the last measurement
+0x040       ``CAL_STATUS``         RO    0            [0] busy, [4:1] void reasons and [5] clamp
+                                                      of the last finished measurement, [10:6]
+                                                      antenna of the last accepted CAL_START
 0x044       ``CAL_DELAY``          RO    0            [23:0] last measured delay, Q8.16
 0x048       ``CAL_PHASE``          RO    0            [23:0] last measured phase, turns
 0x100       ``STAGE_DELAY``        RW    0            [21:17] d_int, [16:0] mu
@@ -156,8 +162,8 @@ Requests                                      Outcome
 the same antenna                               software set is written last and stays
 Engine estimate while tracking is off         the store is not written; CAL_STATUS and
                                                CAL_DELAY still show the measurement
-Sine table write while fd_enable is 1         dropped, STATUS.tbl_drop set, and SINE_ADDR
-                                               still advances
+Sine table write while fd_enable is 1         dropped, STATUS.tbl_drop set unless the slice
+                                               mask is empty, and SINE_ADDR still advances
 Tone table write during a measurement          written; the measurement may be wrong, so
                                                software writes the table before starting
 Commit arm while commits are pending          the arm is kept and starts the next pair
