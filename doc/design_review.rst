@@ -11,8 +11,9 @@ gives its failing case, its severity, the fix now in the specification and the
 test or run that covers it. Findings S8 and S9 come from the layout and
 sign-off runs of this revision. Findings R17 to R20 come from a review of the
 plan's revisions D and D1 (spare cells and the first metal-only change),
-before any work on them, and findings R21 to R24 from a review of the plan's
-compact derivative. Section 3 lists the status of each cover.
+before any work on them, findings R21 to R24 from a review of the plan's
+compact derivative, and findings R25 to R29 from a review of the plan's
+revision E (833 ps). Section 3 lists the status of each cover.
 
 2 Findings
 ==========
@@ -125,6 +126,21 @@ R23   The derivative would be built with no      moderate  both levels synthesiz
                                                            (18.7)
 R24   A 46 um strip puts the slices 0.1 um off   moderate  engine 144.018 x 45.9 um, slices at 62.1 um   the bump and landing check on the compact
       the 5.4 um landing pitch                             (18.1)                                        top, a stack on every landing
+R25   An RTL change of latency cannot pass the   serious   revision E changes the RTL only by retiming   the bench on E's RTL and netlists, and the
+      bench, which fixes the latencies at 8 and            inside the existing stages, with every cycle  record check of the bench's latency figures
+      14 cycles and the commit timing                      count kept
+R26   No area is left in the frozen outline for  serious   an area budget for each of E's partitions,    the floorplan check's utilization on E's
+      a faster synthesis: 2 points over 53%                spares included, read at placement after      levels and the run record's utilization at
+      and 54% after revision D's spares                    every change; SLVT before upsizing            placement for each attempt
+R27   E's changes would move revisions A to D1   serious   E's own flow folders, settings, macro script  the base rebuilt after E's work
+      through the shared macro script, build               and design table entry with 833 ps flat and   byte-identical to the release run's build
+      period and design table                              lane periods
+R28   The engine and the top also miss 833 ps,   moderate  the top's own levers (repeaters and SLVT on   the top's path groups at global route and
+      on the broadcast into slice 0, the                   the broadcast and lanes, store and broadcast  in flat timing at 833 ps, against D1
+      estimates into the store and the CFR                 within the centre column), judged at global
+      lane from slice 0                                    route
+R29   An open level of E would fail every        moderate  E joins the release run only once every       the release run's exit status and time in
+      release run                                          level passes; its own target until then       its record
 ===== ========================================== ========= ============================================= ==============================================
 
 3 Status of the covers
@@ -188,6 +204,11 @@ R23   passed in run r19: at 870 ps after global route the engine has
       runs +37.2 ps and +37.1 ps
 R24   passed in run r19: 456 of 456 landings of the engine and 780 of 780 of
       the slices meet a via stack in the compact top
+R25   open: revision E has not been begun
+R26   open: revision E has not been begun
+R27   open: revision E has not been begun
+R28   open: revision E has not been begun
+R29   open: revision E has not been begun
 S1    passed, bench run ``calibration``
 S2    passed, bench run ``calibration``
 S3    passed, bench run ``commits``
