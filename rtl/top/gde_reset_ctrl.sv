@@ -14,6 +14,9 @@ module gde_reset_ctrl (
 
   logic dfe_sync_n;
   logic dfe_reset_q;
+  logic apb_sync_n;
+  logic apb_reset_stage1;
+  logic apb_reset_stage2;
   logic apb_view_n;
   logic apb_view_stage1;
   logic apb_view_stage2;
@@ -48,7 +51,7 @@ module gde_reset_ctrl (
     .clk      (apb_clk),
     .rst_n_in (apb_rst_n),
     .test_mode(test_mode),
-    .rst_n_out(apb_reset_n)
+    .rst_n_out(apb_sync_n)
   );
 
   // dfe reset as seen on apb_clk
@@ -59,14 +62,20 @@ module gde_reset_ctrl (
     .rst_n_out(apb_view_n)
   );
 
-  // The synchronizer output falls asynchronously. Two more stages give the
-  // bridge a clean level on both edges and hold the release back to the
-  // fourth apb_clk edge, well after the dfe_clk side has left reset.
+  // Both synchronizer outputs fall asynchronously, so each passes two plain
+  // stages before the bridge. No bridge flip-flop then samples an assertion
+  // edge, and a first stage that goes metastable on it has a whole cycle to
+  // resolve. The bridge sees apb_rst_n on the third edge after it falls and
+  // is released on the fifth after it rises. The view of dfe_rst_n releases
+  // on the fourth edge, well after the dfe_clk side has left reset.
   always_ff @(posedge apb_clk) begin
-    apb_view_stage1 <= apb_view_n;
-    apb_view_stage2 <= apb_view_stage1;
+    apb_reset_stage1 <= apb_sync_n;
+    apb_reset_stage2 <= apb_reset_stage1;
+    apb_view_stage1  <= apb_view_n;
+    apb_view_stage2  <= apb_view_stage1;
   end
 
+  assign apb_reset_n   = apb_reset_stage2;
   assign apb_dfe_ready = apb_view_stage2;
 
 endmodule

@@ -16,6 +16,7 @@ module gde_xprop_tb #(
   localparam real APB_PHASE_NS   = 2.001;
   localparam real RESET_MIN_NS   = 40.0;
   localparam int  PARTITION_HOLD = 8;
+  localparam int  APB_ACTS       = 3;
   localparam int  PRINT_LIMIT    = 20;
 
   localparam bit  IS_TOP = (LEVEL == "gde_top");
@@ -29,6 +30,7 @@ module gde_xprop_tb #(
   logic dfe_rst_n;
   logic apb_rst_n;
   bit   apb_acted;
+  int   apb_edges_low;
 
   initial begin
     dfe_clk = 1'b0;
@@ -391,11 +393,17 @@ module gde_xprop_tb #(
     $finish;
   end
 
-  // APB outputs wait for the first apb_clk edge after the fall.
+  // APB outputs wait for the third apb_clk edge after the fall, since two
+  // register stages follow the APB reset synchronizer.
   always @(posedge apb_clk) begin
-    if (!apb_acted && !apb_rst_n) begin
-      #0.1;
-      apb_acted = 1'b1;
+    if (apb_rst_n) begin
+      apb_edges_low = 0;
+    end else if (!apb_acted) begin
+      apb_edges_low++;
+      if (apb_edges_low == APB_ACTS) begin
+        #0.1;
+        apb_acted = 1'b1;
+      end
     end
   end
 
