@@ -493,7 +493,7 @@ $(addprefix signoff-,$(LEVELS)): signoff-%:
 
 # The slice is the main partition: CI takes it through global placement, and
 # the other levels through synthesis.
-ci: model-check xprop
+ci: model-check xprop check-resets check-resets-bad
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -D build=$(OUT) --only lock,design,bench,mutants,coverage || exit 1; \
 	done
@@ -521,6 +521,32 @@ model-check:
 xprop:
 	BUILD=$(OUT) scripts/check_xprop.sh
 	BUILD=$(OUT) scripts/check_xprop.sh --bad
+
+# ============================================================================
+# Reset stages
+# ============================================================================
+
+# The top's RTL in func mode, partitions and macros as black boxes. The
+# bridge needs two stages after an apb_clk synchronizer, so that a first
+# stage that goes metastable on the assertion resolves before it is read.
+RESET_CHECK = $(PYTHON) scripts/check_resets.py --design designs/gde_top.json --resets $(gde_top_RESETS) \
+  --partitions $(gde_top_BOXES) --tie test_mode=0 --stages apb_clk=2
+
+.PHONY: check-resets check-resets-bad
+check-resets:
+	$(RESET_CHECK) --out $(OUT)/resets
+
+# The check must fail on the reset control without the APB reset stages and
+# on one with a single stage.
+check-resets-bad:
+	@output=$$($(RESET_CHECK) --out $(OUT)/resets_bad \
+	  --replace rtl/top/gde_reset_ctrl.sv=tests/resets/gde_reset_ctrl_unmended.sv 2>&1); \
+	  status=$$?; echo "$$output" | grep request; echo "$$output" | tail -1; test $$status -ne 0 && \
+	  grep -q "^FAULT u_apb_bridge.request (apb_clk) takes u_reset_ctrl.u_apb_sync.stage\[1\], which clears asynchronously" <<< "$$output"
+	@output=$$($(RESET_CHECK) --out $(OUT)/resets_bad \
+	  --replace rtl/top/gde_reset_ctrl.sv=tests/resets/gde_reset_ctrl_one_stage.sv 2>&1); \
+	  status=$$?; echo "$$output" | grep request; echo "$$output" | tail -1; test $$status -ne 0 && \
+	  grep -q "^FAULT u_apb_bridge.request (apb_clk) takes u_reset_ctrl.apb_reset_stage1, only 1 register stage" <<< "$$output"
 
 clean:
 	rm -rf $(OUT)/*
