@@ -89,11 +89,13 @@ S8    The fronthaul lane of slice 3 crosses the  serious   the slice's fronthaul
       slice keeps 75% of the period and its                the top, so the slice needs no hold buffers
       fronthaul pins sit in the south half of              on these inputs (11)
       its west edge
-S9    The reset synchronizer's output reaches    moderate  three synchronizer stages and a plain         bench run ``resets``: transfers in flight
-      the synchronous reset logic of every                 register that drives every partition's reset  leave on F1 and none on F2, an access after
-      partition as it asserts, asynchronously,             pin, so the reset acts on F2 after the fall   a ``test_mode`` pulse is served; the top's
-      so a flip-flop can go metastable on the              and still releases for E5 (3.2, 3.3)          sign-off crossings check
-      assertion edge
+S9    A reset synchronizer's output reaches the  moderate  three synchronizer stages and a plain         bench run ``resets``: transfers in flight
+      synchronous reset logic of every                     register that drives every partition's reset  leave on F1 and none on F2, an access after a
+      partition, and of the APB bridge, as it              pin, so the reset acts on F2 after the fall   ``test_mode`` pulse is served, accesses on A1
+      asserts, asynchronously, so a flip-flop              and still releases for E5 (3.2, 3.3); two     to A4 after ``apb_rst_n``; the top's sign-off
+      can go metastable on the assertion edge,             plain registers after each ``apb_clk``        crossings check; ``make check-resets``: the
+      and the bridge can raise a request while             synchronizer drive the bridge, whose reset    top's logic takes every reset through plain
+      its held words keep the previous access              acts on the third edge (3.2, 7.1)             registers on its own clock, two on ``apb_clk``
 R17   Tied spare flip-flops are unclocked        serious   every spare flip-flop clocked from the        D's whole sign-off runs (constrained and
       registers, and their data pins                       nearest ungated leaf of its own clock and     frozen checks), the insertion-delay and scan
       unconstrained endpoints, which the                   stitched into the nearest chain of that       shift checks on D
@@ -219,5 +221,7 @@ S6    passed in run r04, each level inside its part of the window
 S7    passed, bench run ``calibration``; the same run fails without ``cfg_fd_commit``
 S8    passed in run r06: the top's sign-off setup +41.1 ps, flat +23.1 ps
 S9    passed: bench runs ``resets`` pass and fail with the reset acting on F1,
-      and the top's sign-off crossings check passes in run r06
+      and the top's sign-off crossings check passes in run r06; on revision
+      D2's RTL ``make check-resets`` passes, and it fails on the reset control
+      of revisions A to D1 (``make check-resets-bad``)
 ===== ===========================================================================

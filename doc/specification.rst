@@ -77,10 +77,15 @@ the ``dfe_rst_n`` pin of every partition and the top's own ``dfe_clk`` logic,
 so that every lane leaves reset on the same edge and no partition pin or
 clock-gate enable sees the stages' asynchronous clear. The reset therefore
 acts on the second rising edge of ``dfe_clk`` after ``dfe_rst_n`` falls
-(section 3.3). The ``apb_clk`` synchronizer has two stages. ``test_mode``
-bypasses both synchronizers. On the ``dfe_clk`` side the pin then asserts
-the reset at once through a gate after the register, and the release follows
-the register one edge after the pin rises. ``test_mode`` may change only
+(section 3.3). The ``apb_clk`` synchronizer has two stages and is followed
+by two registers without reset, which drive the reset of the APB side of the
+bridge (section 7.1). That reset therefore acts on the third rising edge of
+``apb_clk`` after ``apb_rst_n`` falls, and the APB side leaves it on the
+fifth after ``apb_rst_n`` rises. ``test_mode`` bypasses both synchronizers.
+On the ``dfe_clk`` side the pin then asserts the reset at once through a
+gate after the register, and the release follows the register one edge after
+the pin rises. On the ``apb_clk`` side the pin passes the two registers, so
+the edge counts stay as without the bypass. ``test_mode`` may change only
 while ``dfe_rst_n`` is low or four or more ``dfe_clk`` edges after it rose,
 so that the register holds the synchronizer's value when the bypass ends. A
 partition's ``dfe_rst_n`` is synchronous, and every flip-flop except those of the reset synchronizers has
@@ -100,8 +105,9 @@ Reset         Minimum low time              Effect
                                             register file and every ``dfe_clk`` function keep
                                             running. An access that was in flight is lost,
                                             though a write may already have taken effect.
-                                            ``apb_pready`` is low from the first ``apb_clk``
-                                            edge after it falls until it rises.
+                                            ``apb_pready`` is low from the third ``apb_clk``
+                                            edge after it falls through the fourth edge after
+                                            it rises.
 ============= ============================= ===================================================
 
 The ``dfe_rst_n`` length covers the APB side's reset synchronizer, which must
@@ -119,7 +125,8 @@ From any start state, every control output of a level is 0 or 1 from the
 first rising edge of its clock after the level's resets have fallen, and
 stays so after their release. At the top the ``dfe_clk`` outputs follow the
 register after the synchronizer, so there the rule holds from the second
-rising edge of ``dfe_clk``. Control outputs are all outputs except the
+rising edge of ``dfe_clk``, and for ``apb_pready`` and ``apb_pslverr`` from
+the third rising edge of ``apb_clk``. Control outputs are all outputs except the
 stream data (``*_i``, ``*_q``), ``est_d_int``, ``est_mu``, ``est_ramp``,
 ``est_start``, ``sts_delay``, ``sts_phase`` and ``apb_prdata``.
 
@@ -140,14 +147,15 @@ outputs after F2. A transfer presented on F1 or later is dropped.
 With ``test_mode`` at 1 the reset acts on F1 and a transfer is first accepted
 on E2.
 
-On the APB side the first access whose setup phase starts two ``apb_clk``
+On the APB side the first access whose setup phase starts four ``apb_clk``
 edges after ``apb_rst_n`` rises is served. An access that starts while the
 ``dfe_clk`` side is in reset, or less than four ``apb_clk`` edges after
 ``dfe_rst_n`` rises, completes at once with ``apb_pslverr``.
 Edges are counted from the first rising edge of ``apb_clk`` after the reset
 rises, and an access starts on the edge after which ``apb_psel`` is first
-high. An access that starts on the first edge after ``apb_rst_n`` rises
-completes, and is either served or refused with ``apb_pslverr``.
+high. An access that starts on the first, second or third edge after
+``apb_rst_n`` rises completes, and is either served or refused with
+``apb_pslverr``.
 
 3.4 Modes
 ---------
@@ -719,12 +727,31 @@ for an acknowledge is completed the same way. After either reset each side
 ignores the other until it has seen it idle. An access to an address that is
 not in the map completes with ``apb_pslverr`` and no effect.
 
-The APB side learns of a ``dfe_clk`` reset through a reset synchronizer of its
-own on ``apb_clk``, fed by ``dfe_rst_n`` and followed by two register stages,
-so that no flip-flop of the bridge samples the synchronizer's asynchronous
-assertion. It sees a reset within three ``apb_clk`` edges and the release on
-the fourth edge after it. The ``dfe_clk`` side has left reset about four
-``dfe_clk`` cycles after the release, well before a new request can reach it.
+Both reset pins reach the APB side through reset synchronizers of their own
+on ``apb_clk``, each followed by two register stages without reset. No
+flip-flop of the bridge therefore samples a synchronizer's asynchronous
+assertion, and a first stage that goes metastable on it has a whole cycle to
+resolve before the bridge reads it. Without the stages, a fall of
+``apb_rst_n`` close to the edge that raises a request could reach the
+request's reset after that edge and the held words' load enable before it,
+and the ``dfe_clk`` side would then perform the previous access again. The
+table gives the structure.
+
+============= =================== ====================== ==========================================
+Pin           Synchronizer        Register stages        Drives
+============= =================== ====================== ==========================================
+``apb_rst_n`` ``u_apb_sync``,     ``apb_reset_stage1``,  ``apb_reset_n``: the synchronous reset of
+              two stages          ``apb_reset_stage2``   ``request``, ``ready``, ``error`` and
+                                                         ``read_data``, and the load enable of
+                                                         ``hold_*``
+``dfe_rst_n`` ``u_apb_dfe_sync``, ``apb_view_stage1``,   ``apb_dfe_ready``: the APB side's view of
+              two stages          ``apb_view_stage2``    the ``dfe_clk`` domain
+============= =================== ====================== ==========================================
+
+The APB side sees a ``dfe_clk`` reset within three ``apb_clk`` edges and the
+release on the fourth edge after it. The ``dfe_clk`` side has left reset
+about four ``dfe_clk`` cycles after the release, well before a new request
+can reach it.
 
 7.2 Registers
 -------------
