@@ -84,8 +84,9 @@ bridge (section 7.1). That reset therefore acts on the third rising edge of
 fifth after ``apb_rst_n`` rises. ``test_mode`` bypasses both synchronizers.
 On the ``dfe_clk`` side the pin then asserts the reset at once through a
 gate after the register, and the release follows the register one edge after
-the pin rises. On the ``apb_clk`` side the pin passes the two registers, so
-the edge counts stay as without the bypass. ``test_mode`` may change only
+the pin rises. The ``apb_clk`` side has the same gate after its two
+registers, so there the pin asserts the reset at once and the release
+follows two edges after the pin rises. ``test_mode`` may change only
 while ``dfe_rst_n`` is low or four or more ``dfe_clk`` edges after it rose,
 so that the register holds the synchronizer's value when the bypass ends. A
 partition's ``dfe_rst_n`` is synchronous, and every flip-flop except those of the reset synchronizers has

@@ -75,7 +75,10 @@ module gde_reset_ctrl (
     apb_view_stage2  <= apb_view_stage1;
   end
 
-  assign apb_reset_n   = apb_reset_stage2;
+  // As on the dfe_clk side, a gate lets the pin assert the bridge's reset at
+  // once in test mode, so that a power-up in test mode does not leave the
+  // bridge's reset unknown until the stages have been clocked twice.
+  assign apb_reset_n   = apb_reset_stage2 & (apb_rst_n | ~test_mode);
   assign apb_dfe_ready = apb_view_stage2;
 
 endmodule

@@ -73,7 +73,7 @@ module gde_reset_ctrl (
     apb_view_stage2  <= apb_view_stage1;
   end
 
-  assign apb_reset_n   = apb_reset_stage1;
+  assign apb_reset_n   = apb_reset_stage1 & (apb_rst_n | ~test_mode);
   assign apb_dfe_ready = apb_view_stage2;
 
 endmodule
