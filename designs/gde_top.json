@@ -73,6 +73,7 @@
       "+test=workload",
       "+test=impulse",
       "+test=calibration",
+      "+test=tracking",
       "+test=commits",
       "+test=registers",
       "+test=resets",

@@ -177,13 +177,15 @@ class Engine:
 
     # measurement
     def measure(self, ant, samples, settings, seed, late_commit=False,
-                overrun=False, arrivals=None):
+                overrun=False, arrivals=None, seed_own=True):
         """Closes one window.
 
         samples are (tone index, I, Q) of the window and arrivals their
         cycles on lb_, when the FIFO is to decide which are kept. late_commit
         is set when a commit fell inside the window or less than the loop
         delay before it opened, which the caller works out from its timeline.
+        seed_own is cfg_seed_own: the store's set is the antenna's last
+        estimate.
         """
         if arrivals is not None:
             kept = fifo_kept(arrivals)
@@ -212,23 +214,27 @@ class Engine:
                         magnitudes=magnitudes, angles=angles)
         if void:
             return result
-        result.clamp, result.estimate = self.update(ant, delay, phase, settings, seed)
+        result.clamp, result.estimate = self.update(ant, delay, phase, settings, seed,
+                                                    seed_own)
         self.pending[ant] = True
         self.taken[ant] = False
         return result
 
-    def update(self, ant, delay, phase, settings, seed):
+    def update(self, ant, delay, phase, settings, seed, seed_own=True):
         residual = wrap(settings.target - delay, 24)
         phase_residual = wrap(-phase, 24)
         log2 = fft_size_log2(settings.fft_log2)
-        was_set = self.flag[ant]
 
-        if not was_set:
+        # The state is carried only while the store holds the estimate made
+        # from it. Otherwise the paths applied another set and the state is
+        # seeded from that set again.
+        carried = self.flag[ant] and seed_own
+
+        if not carried:
             total = ((seed.d_int << 16) + 2 * wrap(seed.mu, 17)
                      + ramp_delay(seed.ramp, log2) + residual)
             state_phase = unsigned(seed_phase(seed, settings.first_bin)
                                    + phase_residual, 24)
-            self.flag[ant] = True
         else:
             total = self.delay_state[ant] + round_shift(residual, settings.gain)
             state_phase = unsigned(self.phase_state[ant]
@@ -240,10 +246,11 @@ class Engine:
         total = max(low, min(high, total))
         self.delay_state[ant] = total
         self.phase_state[ant] = state_phase
+        self.flag[ant] = True
 
         rounded = round_shift(total, 1)
         kept = self.last_d_int[ant] << 15
-        if was_set and -8192 <= rounded - kept <= 40960:
+        if carried and -8192 <= rounded - kept <= 40960:
             d_int = self.last_d_int[ant]
         else:
             d_int = min(rounded >> 15, 31)

@@ -539,6 +539,75 @@ def calibration():
 
 
 # ============================================================================
+# Tracking against the store
+# ============================================================================
+
+# An estimate that the store does not take, or a set that software writes
+# over an estimate, must make the next measurement seed the state from the
+# store again, so that each residual is added once to the set that the paths
+# applied while it was measured.
+def tracking():
+    case = Case("tracking", seed=317, taps=TAPS)
+    case.comment("tracking against the set that the paths apply")
+    case.apbr(regs.ID)
+    sequencer(case)
+    case.load_tone()
+    case.apbw(regs.CAL_WINDOW, 256)
+    case.apbw(regs.CAL_THRESHOLD, 2000)
+    case.apbw(regs.CAL_TARGET, round(9.5 * 65536))
+    case.apbw(regs.CAL_GAIN, 0)
+    case.apbw(regs.CAL_LOOP_DELAY, 32)
+    case.apbw(regs.CTRL, 0)
+    case.frame()
+    case.tick(FRAME_GAP + 4)
+
+    channel = Channel(case)
+    precision = 0.01
+
+    # A set below the Farrow centre applies the centre, while the seed takes
+    # its d_int as it stands, so antenna 2 ends short by that difference.
+    case.comment("estimates with tracking off, then one with tracking on")
+    case.write_set(6, CoefSet(3, 0x1000, 0, 0))
+    case.commit()
+    for ant in (2, 6):
+        case.apbw(regs.CTRL, 0)
+        channel.delay[ant], channel.phase[ant] = 4.738, 0.1
+        seed = case.top.store[ant]
+        for _ in range(2):
+            assert measure(case, channel, ant).void == 0
+            case.commit()
+        case.apbw(regs.CTRL, 0x4)
+        assert measure(case, channel, ant).void == 0
+        case.read_store(ant)
+        case.commit()
+        short = max(case.top.slices[0].centre - seed.d_int, 0)
+        assert abs(arrival_error(case, channel, ant) + short) < precision
+        assert measure(case, channel, ant).void == 0
+        case.commit()
+
+    case.comment("software set over a tracked antenna")
+    case.write_set(14, CoefSet(4, 0x2000, 0, 0))
+    case.commit()
+    channel.delay[14], channel.phase[14] = 2.6, 0.05
+    for _ in range(2):
+        assert measure(case, channel, 14).void == 0
+        case.commit()
+    assert abs(arrival_error(case, channel, 14)) < precision
+    tracked = case.top.store[14]
+    case.write_set(14, CoefSet(tracked.d_int + 2, tracked.mu, tracked.ramp, tracked.start))
+    case.commit()
+    assert measure(case, channel, 14).void == 0
+    case.read_store(14)
+    case.commit()
+    assert abs(arrival_error(case, channel, 14)) < precision
+    assert measure(case, channel, 14).void == 0
+    case.commit()
+
+    case.drain(16)
+    return case
+
+
+# ============================================================================
 # Commits
 # ============================================================================
 
@@ -678,7 +747,7 @@ def commits():
 # Output
 # ============================================================================
 
-BUILDERS = [workload, impulse, calibration, commits]
+BUILDERS = [workload, impulse, calibration, tracking, commits]
 
 
 def main():

@@ -117,8 +117,9 @@ class Player:
     # Store, broadcast and commits
     # ========================================================================
 
-    def store_write(self, ant, coef):
+    def store_write(self, ant, coef, own=False):
         self.top.store[ant] = coef
+        self.top.own[ant] = own
         self.dirty[ant] = True
 
     def broadcast(self):
@@ -230,12 +231,16 @@ class Player:
         top = self.top
         result = top.engine.measure(window["ant"], window["samples"], top.settings(),
                                     top.store[window["ant"]], late_commit=window["late"],
-                                    overrun=window["overrun"])
+                                    overrun=window["overrun"],
+                                    seed_own=top.own[window["ant"]])
         top.cal_status = result.status()
         top.cal_delay = result.delay
         top.cal_phase = result.phase
-        if result.estimate is not None and top.track_enable:
-            self.store_write(window["ant"], result.estimate)
+        if result.estimate is not None:
+            if top.track_enable:
+                self.store_write(window["ant"], result.estimate, own=True)
+            else:
+                top.own[window["ant"]] = False
         self.busy = False
 
     # ========================================================================

@@ -302,6 +302,31 @@ def test_hysteresis_keeps_d_int():
     assert est.d_int == 5
 
 
+def test_state_carries_on_only_from_the_store_own_estimate():
+    settings = Settings(target=8 << 16, gain=3, frac_time=True)
+    seed = CoefSet(5, 0x1000, 0, 0)
+    unit = Engine()
+    unit.flag[0] = True
+    unit.last_d_int[0] = 6
+    unit.delay_state[0] = 6 << 16
+    clamp, est = unit.update(0, 7 << 16, 0, settings, seed, seed_own=False)
+    assert unit.delay_state[0] == (5 << 16) + 0x2000 + (1 << 16)
+    assert (est.d_int, est.mu) == (6, 0x1000)
+    clamp, est = unit.update(0, 7 << 16, 0, settings, seed, seed_own=True)
+    assert unit.delay_state[0] == (6 << 16) + 0x2000 + (1 << 13)
+
+
+def test_store_own_flag_follows_its_writes():
+    unit = Top()
+    unit.store_write(4, CoefSet(4, 0, 0, 0), own=True)
+    assert unit.own[4]
+    unit.regs[regs.STAGE_DELAY] = 5 << 17
+    unit.write(regs.STAGE_WRITE, 0x104)
+    assert not unit.own[4] and unit.store[4].d_int == 5
+    unit.reset()
+    assert not any(unit.own)
+
+
 def test_phase_residual_is_taken_modulo_a_turn():
     settings = Settings(target=8 << 16, gain=1, frac_time=True)
     unit = Engine()

@@ -177,6 +177,7 @@ class Top:
     def reset_registers(self):
         self.regs = {address: RESET_VALUE.get(address, 0) for address in WRITE_MASK}
         self.store = [CoefSet() for _ in range(32)]
+        self.own = [False] * 32
         self.dirty = [False] * 32
         self.hold = False
         self.arm = False
@@ -265,8 +266,10 @@ class Top:
         return bool(self.regs[CTRL] & 4)
 
     # store and broadcast
-    def store_write(self, ant, coef):
+    # own: the set is the engine's estimate, which cfg_seed_own shows
+    def store_write(self, ant, coef, own=False):
         self.store[ant] = coef
+        self.own[ant] = own
         self.dirty[ant] = True
         self.broadcast()
 
@@ -299,12 +302,15 @@ class Top:
                            arrivals=None):
         result = self.engine.measure(ant, samples, self.settings(), self.store[ant],
                                      late_commit=late_commit, overrun=overrun,
-                                     arrivals=arrivals)
+                                     arrivals=arrivals, seed_own=self.own[ant])
         self.cal_status = result.status()
         self.cal_delay = result.delay
         self.cal_phase = result.phase
-        if result.estimate is not None and self.track_enable:
-            self.store_write(ant, result.estimate)
+        if result.estimate is not None:
+            if self.track_enable:
+                self.store_write(ant, result.estimate, own=True)
+            else:
+                self.own[ant] = False
         return result
 
     def active(self, ant):
