@@ -36,6 +36,7 @@ module gde_cal (
   input  logic [16:0] cfg_seed_mu,
   input  logic [31:0] cfg_seed_ramp,
   input  logic [31:0] cfg_seed_start,
+  input  logic        cfg_seed_own,
   // tone table
   input  logic        tbl_we,
   input  logic [7:0]  tbl_addr,
@@ -113,6 +114,7 @@ module gde_cal (
   logic [16:0]        seed_mu;
   logic [31:0]        seed_ramp;
   logic [31:0]        seed_start;
+  logic               seed_own;
 
   // fit, loop and split
   logic               fit_busy;
@@ -321,6 +323,7 @@ module gde_cal (
     seed_mu    <= cfg_seed_mu;
     seed_ramp  <= cfg_seed_ramp;
     seed_start <= cfg_seed_start;
+    seed_own   <= cfg_seed_own;
     if (cfg_fft_log2 < 4'd8) begin
       fft_log2 <= 4'd8;
     end else if (cfg_fft_log2 > 4'd13) begin
@@ -369,6 +372,7 @@ module gde_cal (
     .seed_mu    (seed_mu),
     .seed_ramp  (seed_ramp),
     .seed_start (seed_start),
+    .seed_own   (seed_own),
     .mul_a      (loop_mul_a),
     .mul_b      (loop_mul_b),
     .mul_product(mul_product[31:0]),

@@ -18,6 +18,7 @@ module gde_cal_loop (
   input  logic [16:0]        seed_mu,
   input  logic [31:0]        seed_ramp,
   input  logic [31:0]        seed_start,
+  input  logic               seed_own,
   // shared multiplier
   output logic signed [31:0] mul_a,
   output logic signed [16:0] mul_b,
@@ -132,7 +133,9 @@ module gde_cal_loop (
       seed_base      <= (32'(seed_d_int) <<< 16) + (32'($signed(seed_mu)) <<< 1);
       mul_a          <= seed_ramp;
       mul_b          <= 17'($signed(first_bin));
-      was_set        <= valid_flag[ant];
+      // The state carries on only while the store holds the estimate made
+      // from it, else the paths applied another set and the seed is redone.
+      was_set        <= valid_flag[ant] & seed_own;
       last_d_int     <= issued[ant];
     end
 

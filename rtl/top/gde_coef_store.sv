@@ -35,13 +35,15 @@ module gde_coef_store (
   input  logic [4:0]  readback_ant,
   input  logic [4:0]  seed_ant,
   output logic [85:0] read_set,
-  output logic [85:0] seed_set
+  output logic [85:0] seed_set,
+  output logic        seed_own
 );
 
   logic [85:0] sets [32];
   logic [31:0] set_clk;
   logic [31:0] set_enable;
   logic [31:0] written;
+  logic [31:0] own;
 
   logic        est_write;
   logic        sw_request;
@@ -134,6 +136,28 @@ module gde_coef_store (
   end
 
   // ==========================================================================
+  // Engine's own sets
+  // ==========================================================================
+
+  // A set is the engine's while it is the antenna's last estimate. An
+  // estimate that the store does not take ends that, since the engine's
+  // state has moved on from the set the paths apply, and so does a software
+  // write, which also wins an estimate of the same cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      own <= '0;
+    end else begin
+      for (int a = 0; a < 32; a++) begin
+        if (written[a]) begin
+          own[a] <= ~sw_go;
+        end else if (est_valid && est_ant == 5'(a)) begin
+          own[a] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
   // Read port
   // ==========================================================================
 
@@ -163,6 +187,7 @@ module gde_coef_store (
 
   always_ff @(posedge seed_clk) begin
     seed_set <= read_set;
+    seed_own <= own[read_ant];
   end
 
 endmodule

@@ -129,6 +129,7 @@ module gde_top (
   logic        store_readback;
   logic [85:0] read_set;
   logic [85:0] seed_set;
+  logic        seed_own;
   logic [31:0] dirty;
   logic        take;
   logic [4:0]  take_ant;
@@ -290,7 +291,8 @@ module gde_top (
     .readback_ant (store_sel),
     .seed_ant     (cal_ant),
     .read_set     (read_set),
-    .seed_set     (seed_set)
+    .seed_set     (seed_set),
+    .seed_own     (seed_own)
   );
 
   gde_broadcast u_broadcast (
@@ -536,6 +538,7 @@ module gde_top (
     .cfg_seed_mu    (seed_set[80:64]),
     .cfg_seed_ramp  (seed_set[63:32]),
     .cfg_seed_start (seed_set[31:0]),
+    .cfg_seed_own   (seed_own),
     .tbl_we         (tone_we),
     .tbl_addr       (tone_addr),
     .tbl_data       (table_data),

@@ -156,6 +156,7 @@ module gde_xprop_tb #(
       .cfg_seed_mu   (17'd0),
       .cfg_seed_ramp (32'd0),
       .cfg_seed_start(32'd0),
+      .cfg_seed_own  (1'b0),
       .tbl_we        (1'b0),
       .tbl_addr      (8'd0),
       .tbl_data      (32'd0),
