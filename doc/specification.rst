@@ -502,6 +502,7 @@ Port                     Dir   Edge   Description
 ``cfg_seed_mu[16:0]``    in    north
 ``cfg_seed_ramp[31:0]``  in    north
 ``cfg_seed_start[31:0]`` in    north
+``cfg_seed_own``         in    north  the set is the engine's last estimate
 ``tbl_we``               in    north  tone table write
 ``tbl_addr[7:0]``        in    north
 ``tbl_data[31:0]``       in    north  {cosine, sine}
@@ -587,20 +588,20 @@ Bit   Reason
 ===== ===================================================================
 
 The rule of bit 3 keeps the loop from counting one residual twice. An
-antenna's set is pending from the cycle its estimate leaves on ``est_`` until
-the ``cfg_commit`` of the first commit pair that copies it to the paths. A
-window that opens while the antenna is pending, or less than
+antenna is pending from the cycle its estimate leaves on ``est_`` until the
+``cfg_commit`` of the first commit pair whose ``cfg_fd_commit`` comes three or
+more cycles after that estimate, whether or not the store took the estimate.
+While tracking is enabled, this is the pair that copies the estimate to the
+paths. A window that opens while the antenna is pending, or less than
 ``cfg_loop_delay`` cycles after the last commit, is void.
 
-A ``cfg_fd_commit`` takes every pending antenna whose estimate left three or
-more cycles before it, and the next ``cfg_commit`` ends the pending state of
-those antennas only. The top decides the frequency-domain commit two cycles
-before the engine sees it and writes an estimate into the store in the cycle
-it leaves on ``est_``, so an estimate that leaves in the cycle of the
-``cfg_fd_commit`` or in the two cycles before it is not in the committed set.
-Such an estimate, like any later one, stays dirty in the store until the
-following pair, and its antenna stays pending until then. A ``cfg_fd_commit``
-and a ``cfg_commit`` in the same cycle act in that order.
+The top decides the frequency-domain commit two cycles before the engine sees
+it and writes an estimate into the store in the cycle it leaves on ``est_``, so
+an estimate that leaves in the cycle of the ``cfg_fd_commit`` or in the two
+cycles before it is not in the committed set. Its antenna stays pending until
+the following pair, and if the store took it, it stays dirty there until then,
+like any later estimate. A ``cfg_fd_commit`` and a ``cfg_commit`` in the same
+cycle act in that order.
 
 The window spans the cycles from ``cfg_start`` to the arrival of its last
 sample, both included, or the ``cfg_start`` cycle alone when ``cfg_window`` is
@@ -651,16 +652,26 @@ Each antenna has a state of 46 bits in the ``fakeram_32x46`` macro
 antenna also has a valid flag and its last issued ``d_int``, in registers, all
 cleared by reset.
 
+The state is carried when the antenna's flag is set and ``cfg_seed_own`` is 1.
+The top sets ``cfg_seed_own`` while the store's set of the antenna is the last
+estimate that the engine issued for it (section 7.3), so the paths applied the
+set made from the state. After an estimate that the store did not take, or
+after a software write of the set, the paths applied another set, and the
+state is seeded again from that set. ``cfg_seed_own`` is sampled with the seed
+set.
+
 For a measurement that is not void, with residual e = ``cfg_target`` - delay
 (24 bits signed) and phase residual f = 0 - phase (24 bits, taken modulo a
 turn):
 
-- if the flag is clear, the state is seeded from the set that is active in the
+- if the state is not carried, it is seeded from the set that is active in the
   store: D = ``cfg_seed_d_int`` + ``cfg_seed_mu`` + F(``cfg_seed_ramp``) + e and
   P = ``cfg_seed_start`` - ``cfg_seed_ramp`` ``cfg_first_bin`` (upper 24 bits)
-  + f, and the flag is set;
-- otherwise D = D + round(e, g fraction bits dropped) and P = P + round(f, g
-  fraction bits dropped) modulo a turn.
+  + f;
+- if it is carried, D = D + round(e, g fraction bits dropped) and P = P +
+  round(f, g fraction bits dropped) modulo a turn.
+
+In both cases the flag is set.
 
 F(r) is the delay that a ramp r gives, -r 2^L / 2^32 samples with L =
 ``cfg_fft_log2``, in Q.16. D is then saturated to the delay range, c to 32
@@ -682,10 +693,12 @@ and the flag are written only for a measurement that is not void.
 6.6 Split
 ---------
 
-D is rounded to 15 fraction bits, giving R. If the antenna's flag was already
-set and R lies within -0.25 and +1.25 samples of the last issued ``d_int``,
+D is rounded to 15 fraction bits, giving R. If the state was carried (section
+6.5) and R lies within -0.25 and +1.25 samples of the last issued ``d_int``,
 both limits included, that ``d_int`` is kept. Otherwise ``d_int`` = floor(R),
 at most 31. The fraction m = R - ``d_int`` (Q2.15) then lies in -0.25 to 1.25.
+The last issued ``d_int`` of a carried state is the one that the paths apply,
+and a state that is seeded again keeps no ``d_int``, as after reset.
 
 With ``cfg_frac_time`` set, ``mu`` = m, ``ramp`` = 0 and ``start`` = P 2^8.
 Otherwise ``mu`` = 0, ``ramp`` = -m 2^(17-L) and ``start`` = P 2^8 +
@@ -797,6 +810,13 @@ the store holds back the next set and waits for the beats of the set being
 sent. The beats read the store while they are sent, so a set that is written
 during its beats is dirty again and is sent whole once more before a commit
 can copy it.
+
+Each antenna also has a bit that shows that its set is the engine's last
+estimate for it. The bit is set when the store takes an estimate, and it is
+cleared when an estimate arrives while tracking is disabled, when software
+writes the set (also in the cycle of an estimate of the same antenna) and by
+reset. The seed register holds the bit of ``cfg_ant`` with the set and drives
+it on ``cfg_seed_own``.
 
 7.4 Occasion sequencer
 ----------------------
