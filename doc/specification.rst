@@ -665,9 +665,11 @@ For a measurement that is not void, with residual e = ``cfg_target`` - delay
 turn):
 
 - if the state is not carried, it is seeded from the set that is active in the
-  store: D = ``cfg_seed_d_int`` + ``cfg_seed_mu`` + F(``cfg_seed_ramp``) + e and
-  P = ``cfg_seed_start`` - ``cfg_seed_ramp`` ``cfg_first_bin`` (upper 24 bits)
-  + f;
+  store: D = d + ``cfg_seed_mu`` + F(``cfg_seed_ramp``) + e and P =
+  ``cfg_seed_start`` - ``cfg_seed_ramp`` ``cfg_first_bin`` (upper 24 bits) +
+  f, where d is ``cfg_seed_d_int``, or c when ``cfg_seed_d_int`` is less than
+  c, because the time-domain path applies such a set at its centre tap
+  (section 5.4);
 - if it is carried, D = D + round(e, g fraction bits dropped) and P = P +
   round(f, g fraction bits dropped) modulo a turn.
 
@@ -678,7 +680,7 @@ F(r) is the delay that a ramp r gives, -r 2^L / 2^32 samples with L =
 samples, and ``sts_clamp`` is set if it was.
 
 The exact forms are these. ``cfg_target`` is signed, and e wraps to 24 bits.
-The seed sum ``cfg_seed_d_int`` 2^16 + 2 ``cfg_seed_mu`` + F + e is exact,
+The seed sum d 2^16 + 2 ``cfg_seed_mu`` + F + e is exact,
 with ``cfg_seed_mu`` signed. F takes r as signed and rounds half up, F = (2^15
 - r 2^L) >>> 16. The product ``cfg_seed_ramp`` ``cfg_first_bin`` is signed,
 and P takes bits [31:8] of ``cfg_seed_start`` minus that product modulo 2^32,

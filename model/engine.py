@@ -230,8 +230,9 @@ class Engine:
         # seeded from that set again.
         carried = self.flag[ant] and seed_own
 
+        # A set below the Farrow centre is applied at the centre.
         if not carried:
-            total = ((seed.d_int << 16) + 2 * wrap(seed.mu, 17)
+            total = ((max(seed.d_int, self.centre) << 16) + 2 * wrap(seed.mu, 17)
                      + ramp_delay(seed.ramp, log2) + residual)
             state_phase = unsigned(seed_phase(seed, settings.first_bin)
                                    + phase_residual, 24)

@@ -564,15 +564,14 @@ def tracking():
     channel = Channel(case)
     precision = 0.01
 
-    # A set below the Farrow centre applies the centre, while the seed takes
-    # its d_int as it stands, so antenna 2 ends short by that difference.
+    # Antenna 2 holds the reset set, below the Farrow centre, and antenna 6 a
+    # set above it.
     case.comment("estimates with tracking off, then one with tracking on")
     case.write_set(6, CoefSet(3, 0x1000, 0, 0))
     case.commit()
     for ant in (2, 6):
         case.apbw(regs.CTRL, 0)
         channel.delay[ant], channel.phase[ant] = 4.738, 0.1
-        seed = case.top.store[ant]
         for _ in range(2):
             assert measure(case, channel, ant).void == 0
             case.commit()
@@ -580,8 +579,7 @@ def tracking():
         assert measure(case, channel, ant).void == 0
         case.read_store(ant)
         case.commit()
-        short = max(case.top.slices[0].centre - seed.d_int, 0)
-        assert abs(arrival_error(case, channel, ant) + short) < precision
+        assert abs(arrival_error(case, channel, ant)) < precision
         assert measure(case, channel, ant).void == 0
         case.commit()
 

@@ -54,6 +54,7 @@ module gde_cal_loop (
   logic signed [45:0] ramp_shifted;
   logic signed [29:0] ramp_delay;
   logic signed [31:0] seed_base;
+  logic [4:0]         seed_applied;
   logic signed [31:0] seed_partial;
   logic signed [24:0] residual_biased;
   logic signed [24:0] phase_biased;
@@ -74,6 +75,10 @@ module gde_cal_loop (
   // ==========================================================================
   // Sequence
   // ==========================================================================
+
+  // a set below the Farrow centre is applied at the centre
+  assign seed_applied = (seed_d_int < 5'(gde_farrow_pkg::FARROW_CENTRE)) ? 5'(gde_farrow_pkg::FARROW_CENTRE)
+                                                                         : seed_d_int;
 
   // One bit a step. The state is read with start and arrives in step 0, the
   // product arrives in step 3, and the new state is written in step 5.
@@ -130,7 +135,7 @@ module gde_cal_loop (
       residual       <= target - delay;
       residual_phase <= 24'd0 - phase;
       ramp_shifted   <= 46'($signed(seed_ramp)) <<< fft_log2;
-      seed_base      <= (32'(seed_d_int) <<< 16) + (32'($signed(seed_mu)) <<< 1);
+      seed_base      <= (32'(seed_applied) <<< 16) + (32'($signed(seed_mu)) <<< 1);
       mul_a          <= seed_ramp;
       mul_b          <= 17'($signed(first_bin));
       // The state carries on only while the store holds the estimate made
