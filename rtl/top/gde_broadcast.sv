@@ -13,6 +13,7 @@ module gde_broadcast (
   output logic [4:0]  set_ant,
   input  logic [85:0] set_value,
   input  logic        readback_wait,
+  input  logic        seed_wait,
   output logic        port_free,
 
   // sequencer
@@ -64,10 +65,11 @@ module gde_broadcast (
   // ==========================================================================
 
   // A new set is taken in the cycle its predecessor sends beat 2, so sets
-  // follow one another with no gap.
-  assign start     = any_dirty & ~hold & ~readback_wait & (~busy | (beat == 2'd2));
+  // follow one another with no gap. A stale seed register takes the port
+  // for one cycle first.
+  assign start     = any_dirty & ~hold & ~readback_wait & ~seed_wait & (~busy | (beat == 2'd2));
   assign take      = start;
-  assign port_free = ~busy | (beat == 2'd2);
+  assign port_free = (~busy | (beat == 2'd2)) & ~seed_wait;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

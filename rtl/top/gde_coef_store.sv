@@ -34,6 +34,7 @@ module gde_coef_store (
   input  logic        readback,
   input  logic [4:0]  readback_ant,
   input  logic [4:0]  seed_ant,
+  output logic        seed_wait,
   output logic [85:0] read_set,
   output logic [85:0] seed_set,
   output logic        seed_own
@@ -56,6 +57,9 @@ module gde_coef_store (
   logic [4:0]  read_ant;
   logic        seed_load;
   logic        seed_clk;
+  logic [4:0]  seed_held;
+  logic        seed_written;
+  logic        seed_stale;
 
   // ==========================================================================
   // Write bus
@@ -163,6 +167,7 @@ module gde_coef_store (
 
   // One port serves the broadcast while it sends, then a read-back access,
   // and in every other cycle the seed of the antenna under measurement.
+  // The broadcast and the read-back make way for a stale seed.
   always_comb begin
     if (send_busy) begin
       read_ant = send_ant;
@@ -189,5 +194,37 @@ module gde_coef_store (
     seed_set <= read_set;
     seed_own <= own[read_ant];
   end
+
+  // ==========================================================================
+  // Seed freshness
+  // ==========================================================================
+
+  // The register is stale from a change of cfg_ant, or a write to the set it
+  // holds, until it loads again. A set loaded in the cycle of its own write
+  // is stale at once. Reset leaves it stale, so the cleared sets are loaded.
+  always_ff @(posedge seed_clk) begin
+    seed_held <= seed_ant;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seed_written <= 1'b1;
+    end else if (seed_load) begin
+      seed_written <= written[seed_ant];
+    end else begin
+      seed_written <= seed_written | written[seed_held];
+    end
+  end
+
+  // A stale register takes the port ahead of the next set and of a
+  // read-back, so it waits at most for the beats of the set being sent.
+  assign seed_stale = seed_written | (seed_held != seed_ant);
+  assign seed_wait  = seed_stale & ~seed_load;
+
+  seed_matches_store : assert property (@(posedge clk) disable iff (!rst_n)
+    !seed_stale |-> (seed_set == sets[seed_ant]));
+
+  seed_waits_one_set : assert property (@(posedge clk) disable iff (!rst_n)
+    !(seed_wait && $past(seed_wait) && $past(seed_wait, 2) && $past(seed_wait, 3)));
 
 endmodule

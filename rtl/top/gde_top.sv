@@ -130,6 +130,7 @@ module gde_top (
   logic [85:0] read_set;
   logic [85:0] seed_set;
   logic        seed_own;
+  logic        seed_wait;
   logic [31:0] dirty;
   logic        take;
   logic [4:0]  take_ant;
@@ -290,6 +291,7 @@ module gde_top (
     .readback     (store_readback),
     .readback_ant (store_sel),
     .seed_ant     (cal_ant),
+    .seed_wait    (seed_wait),
     .read_set     (read_set),
     .seed_set     (seed_set),
     .seed_own     (seed_own)
@@ -305,6 +307,7 @@ module gde_top (
     .set_ant      (send_ant),
     .set_value    (read_set),
     .readback_wait(store_wait),
+    .seed_wait    (seed_wait),
     .port_free    (store_free),
     .hold         (hold),
     .fd_issue     (fd_issue),
