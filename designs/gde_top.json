@@ -79,6 +79,7 @@
       "+test=resets",
       "+test=traffic",
       "+test=partitions",
+      "+test=seed",
       "+test=random +seed=2",
       "+test=resets +seed=2",
       "+test=random +seed=3 +verilator+rand+reset+2"
