@@ -60,8 +60,8 @@ while the ``dfe_clk`` domain is in reset       2
 ============================================== ======
 
 A read of ``STORE_DELAY``, ``STORE_RAMP`` or ``STORE_START`` shares the
-store's read port with the broadcast and waits for the set being sent, so it
-can take one cycle more.
+store's read port with the broadcast and the engine's seed register, and waits
+for the set being sent, so it can take one cycle more.
 
 ``apb_pslverr`` is set on a completing access in these cases, which have no
 effect on any register:
@@ -188,6 +188,13 @@ Beat of a set and a commit in one cycle       cannot meet at the slice: commits 
 Back-to-back APB accesses                     served in order, each after the previous one
                                                has completed its handshake
 ``CAL_START`` while a window is open          ignored, and CAL_STATUS keeps the antenna
+``CAL_START``, or ``STAGE_WRITE`` of its      the seed register takes the read port before
+antenna, while sets are being sent            the next set, which follows one cycle later,
+                                              and the measurement is seeded from the
+                                              antenna's current set
+``STAGE_WRITE`` of the antenna under          written at once; the measurement may be
+measurement while CAL_STATUS.busy is 1        seeded from either set, so software writes
+                                              the set first
 ``CAL_`` setting or CTRL.frac_time written    written at once; the open measurement may use
 while a window is open                        either value, so software writes them first
 Software write and engine estimate for        both are written whole, the software set one

@@ -549,8 +549,12 @@ A ``cfg_start`` is taken in a cycle in which ``sts_busy`` is low, and
 ``sts_done``, so a new ``cfg_start`` may come with ``sts_done``. The window
 takes samples from the cycle after ``cfg_start``. A sample lost to an overrun
 still counts toward ``cfg_window``. The other settings and the seed set are
-sampled once the window has closed. Every ``cfg_`` setting must be held from
-``cfg_start`` to ``sts_done``.
+sampled once the window has closed and the correlator has taken the last
+sample, 16 cycles after ``cfg_start`` at the earliest (one sample presented in
+the next cycle). With ``cfg_window`` of 0 they are sampled 2 cycles after
+``cfg_start``, but the measurement is void and uses no seed. The seed set must
+be held from the fourth cycle after ``cfg_start`` to ``sts_done``, and every
+other ``cfg_`` setting from ``cfg_start``.
 
 The FIFO is timed as follows. Let a_j be the cycle in which sample j of the
 window is presented on ``lb_``. The correlator takes a kept sample out of the
@@ -664,12 +668,12 @@ For a measurement that is not void, with residual e = ``cfg_target`` - delay
 (24 bits signed) and phase residual f = 0 - phase (24 bits, taken modulo a
 turn):
 
-- if the state is not carried, it is seeded from the set that is active in the
-  store: D = d + ``cfg_seed_mu`` + F(``cfg_seed_ramp``) + e and P =
-  ``cfg_seed_start`` - ``cfg_seed_ramp`` ``cfg_first_bin`` (upper 24 bits) +
-  f, where d is ``cfg_seed_d_int``, or c when ``cfg_seed_d_int`` is less than
-  c, because the time-domain path applies such a set at its centre tap
-  (section 5.4);
+- if the state is not carried, it is seeded from the antenna's own set in the
+  store, which ``cfg_seed_*`` carries (section 7.3): D = d + ``cfg_seed_mu`` +
+  F(``cfg_seed_ramp``) + e and P = ``cfg_seed_start`` - ``cfg_seed_ramp``
+  ``cfg_first_bin`` (upper 24 bits) + f, where d is ``cfg_seed_d_int``, or c
+  when ``cfg_seed_d_int`` is less than c, because the time-domain path applies
+  such a set at its centre tap (section 5.4);
 - if it is carried, D = D + round(e, g fraction bits dropped) and P = P +
   round(f, g fraction bits dropped) modulo a turn.
 
@@ -804,12 +808,24 @@ since the staging set holds still, and gives way there to a new estimate of
 its own antenna. Reset clears every set and flag, as it clears the slices'
 sets, so the store and the slices agree after reset.
 
-The store has one read port. It serves the broadcast while a set is being
-sent, else a read of ``STORE_DELAY``, ``STORE_RAMP`` or ``STORE_START``, and in
-every other cycle the seed register. That register drives ``cfg_seed_*`` with
-the set of ``cfg_ant`` and holds while the port serves the others. A read of
-the store holds back the next set and waits for the beats of the set being
-sent. The beats read the store while they are sent, so a set that is written
+The store has one read port, shared by the broadcast, a read of
+``STORE_DELAY``, ``STORE_RAMP`` or ``STORE_START``, and the seed register,
+which drives ``cfg_seed_*`` with the set of ``cfg_ant``. The register loads in
+every cycle in which the others leave the port free. It is stale from a change
+of ``cfg_ant``, or a write to the set of the antenna that it holds, until it
+loads again. While it is stale the broadcast takes no new set and a read is
+not served, so the register waits at most for the remaining beats of the set
+being sent and holds the current set of ``cfg_ant`` from the fourth cycle after
+it became stale. The engine samples it no earlier than 16 cycles after
+``cfg_start`` (section 6.3), so a measurement is seeded from its own antenna's
+set also when the window closes during a burst of sets. A set of ``cfg_ant``
+written while the engine is busy reaches the register in the same way, and the
+measurement may be seeded from either set.
+
+A read of the store holds back the next set and waits for the beats of the
+set being sent. Sets otherwise follow one another without a gap, and each
+load of a stale seed register delays the next set or the read by one cycle.
+The beats read the store while they are sent, so a set that is written
 during its beats is dirty again and is sent whole once more before a commit
 can copy it.
 
