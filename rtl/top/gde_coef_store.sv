@@ -44,6 +44,7 @@ module gde_coef_store (
   logic [31:0] set_clk;
   logic [31:0] set_enable;
   logic [31:0] written;
+  logic [31:0] changed;
   logic [31:0] own;
 
   logic        est_write;
@@ -102,6 +103,7 @@ module gde_coef_store (
 
   for (genvar a = 0; a < 32; a++) begin : g_set
     assign written[a]    = any_write & (write_ant == 5'(a));
+    assign changed[a]    = written[a] | (est_valid & (est_ant == 5'(a)));
     assign set_enable[a] = written[a] | ~rst_n;
 
     gde_clock_gate u_gate (
@@ -199,9 +201,10 @@ module gde_coef_store (
   // Seed freshness
   // ==========================================================================
 
-  // The register is stale from a change of cfg_ant, or a write to the set it
-  // holds, until it loads again. A set loaded in the cycle of its own write
-  // is stale at once. Reset leaves it stale, so the cleared sets are loaded.
+  // The register is stale from a change of cfg_ant, or a change of the set
+  // it holds or of that set's own bit, until it loads again. A set loaded in
+  // the cycle of its own change is stale at once. Reset leaves it stale, so
+  // the cleared sets are loaded.
   always_ff @(posedge seed_clk) begin
     seed_held <= seed_ant;
   end
@@ -210,9 +213,9 @@ module gde_coef_store (
     if (!rst_n) begin
       seed_written <= 1'b1;
     end else if (seed_load) begin
-      seed_written <= written[seed_ant];
+      seed_written <= changed[seed_ant];
     end else begin
-      seed_written <= seed_written | written[seed_held];
+      seed_written <= seed_written | changed[seed_held];
     end
   end
 
@@ -222,7 +225,7 @@ module gde_coef_store (
   assign seed_wait  = seed_stale & ~seed_load;
 
   seed_matches_store : assert property (@(posedge clk) disable iff (!rst_n)
-    !seed_stale |-> (seed_set == sets[seed_ant]));
+    !seed_stale |-> (seed_set == sets[seed_ant] && seed_own == own[seed_ant]));
 
   seed_waits_one_set : assert property (@(posedge clk) disable iff (!rst_n)
     !(seed_wait && $past(seed_wait) && $past(seed_wait, 2) && $past(seed_wait, 3)));
