@@ -61,13 +61,11 @@
       "+test=workload",
       "+test=impulse",
       "+test=calibration",
-      "+test=tracking",
       "+test=commits",
       "+test=registers",
       "+test=resets",
       "+test=traffic",
       "+test=partitions",
-      "+test=seed",
       "+test=random +seed=2",
       "+test=resets +seed=2",
       "+test=random +seed=3 +verilator+rand+reset+2"
