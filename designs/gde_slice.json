@@ -66,6 +66,7 @@
       "+test=resets",
       "+test=traffic",
       "+test=partitions",
+      "+test=polling",
       "+test=random +seed=2",
       "+test=resets +seed=2",
       "+test=random +seed=3 +verilator+rand+reset+2"

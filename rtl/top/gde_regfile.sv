@@ -110,7 +110,6 @@ module gde_regfile (
   localparam logic [31:0] ID_VALUE = 32'h4744_0003;
 
   logic [4:0]  status;
-  logic [3:0]  void_reasons;
   logic [3:0]  sine_mask;
   logic        sine_step;
   logic        tone_step;
@@ -152,7 +151,7 @@ module gde_regfile (
       ADDR_CAL_LOOP_DELAY: read_value = {16'd0, cal_loop_delay};
       ADDR_CAL_START:      read_value = '0;
       ADDR_CAL_STATUS: begin
-        read_value = {21'd0, cal_ant, cal_clamp, void_reasons, cal_busy};
+        read_value = {21'd0, cal_ant, cal_clamp, cal_void, cal_busy};
         read_only  = 1'b1;
       end
       ADDR_CAL_DELAY: begin
@@ -359,13 +358,9 @@ module gde_regfile (
   // an event in the cycle of its clear keeps the bit set
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      status       <= '0;
-      void_reasons <= '0;
+      status <= '0;
     end else begin
       status <= (status & ~status_clear) | status_set;
-      if (cal_done) begin
-        void_reasons <= cal_void;
-      end
     end
   end
 
