@@ -78,6 +78,7 @@
       "+test=resets",
       "+test=traffic",
       "+test=partitions",
+      "+test=abort",
       "+test=polling",
       "+test=random +seed=2",
       "+test=resets +seed=2",

@@ -103,7 +103,7 @@ Address     Register               Type  Reset        Fields
                                                       read back as written
 0x034       ``CAL_FIRST_BIN``      RW    0            [15:0] signed index of the first subcarrier
 0x038       ``CAL_LOOP_DELAY``     RW    0            [15:0] cycles from a commit to a usable window
-0x03C       ``CAL_START``          W1P   0            [4:0] antenna, [8] start
+0x03C       ``CAL_START``          W1P   0            [4:0] antenna, [8] start, [9] abort
 0x040       ``CAL_STATUS``         RO    0            [0] busy, [4:1] void reasons and [5] clamp
                                                       of the last finished measurement, [10:6]
                                                       antenna of the last accepted CAL_START
@@ -146,6 +146,13 @@ Register                    Revisions A to D   Revision D1
 - cal_clamp, when ``sts_clamp`` is set with ``sts_done`` or ``est_valid``;
 - est_taken, when the store takes an estimate, that is, on ``est_valid``
   while track_enable is 1.
+
+A write to ``CAL_START`` with [9] set is an abort, and bit 8 of the same
+write is ignored. An abort ends a window that is still open, for example one
+whose antenna never comes on the loopback. The measurement then ends as a
+void one with reason bit 1 and produces no set, and the engine takes the
+next start once ``CAL_STATUS`` shows busy low. The stream paths, the store
+and the other registers are not touched.
 
 4 Ordering rules
 ================
@@ -195,6 +202,10 @@ antenna, while sets are being sent            the next set, which follows one cy
 ``STAGE_WRITE`` of the antenna under          written at once; the measurement may be
 measurement while CAL_STATUS.busy is 1        seeded from either set, so software writes
                                               the set first
+Abort while a window is open                  the window closes, and the measurement ends
+                                              void with reason bit 1
+Abort with no window open                     ignored, also while a measurement runs on after
+                                              its window
 ``CAL_`` setting or CTRL.frac_time written    written at once; the open measurement may use
 while a window is open                        either value, so software writes them first
 Software write and engine estimate for        both are written whole, the software set one

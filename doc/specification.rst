@@ -487,6 +487,7 @@ Port                     Dir   Edge   Description
 ``scan_out[3:0]``        out   south  0 in the RTL
 ``cfg_frame``            in    north  one-cycle pulse, frame start
 ``cfg_start``            in    north  one-cycle pulse, measure ``cfg_ant``
+``cfg_abort``            in    north  one-cycle pulse, close the open window
 ``cfg_ant[4:0]``         in    north  antenna to measure
 ``cfg_window[11:0]``     in    north  samples in a window
 ``cfg_threshold[23:0]``  in    north  least CORDIC magnitude a tone
@@ -556,6 +557,13 @@ the next cycle). With ``cfg_window`` of 0 they are sampled 2 cycles after
 be held from the fourth cycle after ``cfg_start`` to ``sts_done``, and every
 other ``cfg_`` setting from ``cfg_start``.
 
+A ``cfg_abort`` closes the open window at once, as its last sample would, and
+the measurement runs on to ``sts_done`` and is void. It acts from the cycle
+after ``cfg_start`` until the window's last sample arrives, and a sample that
+arrives with it is still taken. An abort that comes with the last sample, or
+in any other cycle, is ignored. It ends a window whose antenna never comes on
+the loopback, which would otherwise stay open until reset.
+
 The FIFO is timed as follows. Let a_j be the cycle in which sample j of the
 window is presented on ``lb_``. The correlator takes a kept sample out of the
 FIFO in cycle s_j = max(a_j + 2, s + 8), where s is the cycle in which it took
@@ -585,7 +593,8 @@ The measurement is void, and no set is produced, when any of these holds:
 Bit   Reason
 ===== ===================================================================
 0     a tone's magnitude is less than ``cfg_threshold``
-1     ``cfg_window`` is 0 (the window closes at once)
+1     the window closed before it took ``cfg_window`` samples, because
+      ``cfg_window`` is 0 or a ``cfg_abort`` ended it
 2     the FIFO overran during the window
 3     a commit came inside the window, or the antenna's last set had not
       been committed ``cfg_loop_delay`` cycles before the window opened
@@ -608,13 +617,13 @@ like any later estimate. A ``cfg_fd_commit`` and a ``cfg_commit`` in the same
 cycle act in that order.
 
 The window spans the cycles from ``cfg_start`` to the arrival of its last
-sample, both included, or the ``cfg_start`` cycle alone when ``cfg_window`` is
-0. An estimate and a ``cfg_commit`` in the same cycle leave the antenna
-pending. Bit 3 is set when the antenna is pending in the ``cfg_start`` cycle,
-when a ``cfg_commit`` comes in the window, or when the last ``cfg_commit``
-came fewer than ``cfg_loop_delay`` cycles before the ``cfg_start`` cycle.
-Reset clears every pending flag, takes no antenna and counts as a commit
-long past.
+sample or to the ``cfg_abort`` that ends it, both included, or the
+``cfg_start`` cycle alone when ``cfg_window`` is 0. An estimate and a
+``cfg_commit`` in the same cycle leave the antenna pending. Bit 3 is set when
+the antenna is pending in the ``cfg_start`` cycle, when a ``cfg_commit`` comes
+in the window, or when the last ``cfg_commit`` came fewer than
+``cfg_loop_delay`` cycles before the ``cfg_start`` cycle. Reset clears every
+pending flag, takes no antenna and counts as a commit long past.
 
 ``sts_void`` shows every reason that holds. A void measurement still runs the
 CORDIC and the fit, so with ``cfg_window`` of 0 bit 0 is also set unless

@@ -21,6 +21,7 @@ module gde_cal (
   // settings
   input  logic        cfg_frame,
   input  logic        cfg_start,
+  input  logic        cfg_abort,
   input  logic [4:0]  cfg_ant,
   input  logic [11:0] cfg_window,
   input  logic [23:0] cfg_threshold,
@@ -240,6 +241,7 @@ module gde_cal (
     .cfg_fd_commit (cfg_fd_commit),
     .cfg_commit    (cfg_commit),
     .open          (open),
+    .abort         (cfg_abort),
     .cfg_ant       (cfg_ant),
     .cfg_window    (cfg_window),
     .cfg_loop_delay(cfg_loop_delay),

@@ -15,6 +15,7 @@ module gde_cal_input (
   input  logic        cfg_fd_commit,
   input  logic        cfg_commit,
   input  logic        open,
+  input  logic        abort,
   input  logic [4:0]  cfg_ant,
   input  logic [11:0] cfg_window,
   input  logic [15:0] cfg_loop_delay,
@@ -44,6 +45,7 @@ module gde_cal_input (
   logic        est_seen;
   logic [1:0]  est_before;
   logic        open_seen;
+  logic        abort_seen;
 
   logic [7:0]  tone_index;
   logic [7:0]  index_now;
@@ -92,6 +94,7 @@ module gde_cal_input (
       commit_seen  <= 1'b0;
       est_seen     <= 1'b0;
       open_seen    <= 1'b0;
+      abort_seen   <= 1'b0;
     end else begin
       sample_valid <= lb_valid;
       frame_seen   <= cfg_frame;
@@ -99,6 +102,7 @@ module gde_cal_input (
       commit_seen  <= cfg_commit;
       est_seen     <= est_valid;
       open_seen    <= open;
+      abort_seen   <= abort;
     end
   end
 
@@ -179,7 +183,9 @@ module gde_cal_input (
   assign push_data = {sample_i, sample_q, index_now};
   assign acc_clear = open_seen;
 
-  assign window_done = (open_seen & (window_size == 12'd0)) | last_take;
+  // An abort closes an open window as its last sample would. It voids the
+  // measurement unless that sample came with it.
+  assign window_done = (open_seen & (window_size == 12'd0)) | last_take | (abort_seen & window_open);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -198,8 +204,11 @@ module gde_cal_input (
       if (take) begin
         window_count <= window_count + 12'd1;
       end
-      if (last_take) begin
+      if (last_take || abort_seen) begin
         window_open <= 1'b0;
+      end
+      if (abort_seen && !last_take) begin
+        void_window <= 1'b1;
       end
       if (take && fifo_full) begin
         void_overrun <= 1'b1;

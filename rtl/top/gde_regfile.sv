@@ -40,6 +40,7 @@ module gde_regfile (
   output logic [15:0] cal_first_bin,
   output logic [15:0] cal_loop_delay,
   output logic        cal_start,
+  output logic        cal_abort,
   output logic [4:0]  cal_ant,
   input  logic        cal_busy,
   input  logic        cal_done,
@@ -273,17 +274,23 @@ module gde_regfile (
   assign arm_clear = write_ok & (reg_addr == ADDR_COMMIT) & ~reg_wdata[0];
 
   // The antenna of a measurement is kept while a window is open, because the
-  // engine ignores a start then and cfg_seed_* must stay on its antenna.
+  // engine ignores a start then and cfg_seed_* must stay on its antenna. An
+  // abort goes to the engine whether or not it is busy, and the start bit of
+  // the same write is dropped.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cal_start   <= 1'b0;
+      cal_abort   <= 1'b0;
       cal_ant     <= '0;
       stage_write <= 1'b0;
       stage_ant   <= '0;
     end else begin
       cal_start   <= 1'b0;
+      cal_abort   <= 1'b0;
       stage_write <= 1'b0;
-      if (write_ok && reg_addr == ADDR_CAL_START && reg_wdata[8] && !cal_busy) begin
+      if (write_ok && reg_addr == ADDR_CAL_START && reg_wdata[9]) begin
+        cal_abort <= 1'b1;
+      end else if (write_ok && reg_addr == ADDR_CAL_START && reg_wdata[8] && !cal_busy) begin
         cal_start <= 1'b1;
         cal_ant   <= reg_wdata[4:0];
       end

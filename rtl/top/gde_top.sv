@@ -97,6 +97,7 @@ module gde_top (
   logic [15:0] cal_first_bin;
   logic [15:0] cal_loop_delay;
   logic        cal_start;
+  logic        cal_abort;
   logic [4:0]  cal_ant;
   logic        cal_fd_commit;
   logic        cal_commit;
@@ -232,6 +233,7 @@ module gde_top (
     .cal_first_bin (cal_first_bin),
     .cal_loop_delay(cal_loop_delay),
     .cal_start     (cal_start),
+    .cal_abort     (cal_abort),
     .cal_ant       (cal_ant),
     .cal_busy      (cal_busy),
     .cal_done      (cal_done),
@@ -526,6 +528,7 @@ module gde_top (
     .scan_out       (scan_out[19:16]),
     .cfg_frame      (frame_pulse),
     .cfg_start      (cal_start),
+    .cfg_abort      (cal_abort),
     .cfg_ant        (cal_ant),
     .cfg_window     (cal_window),
     .cfg_threshold  (cal_threshold),

@@ -141,6 +141,7 @@ module gde_xprop_tb #(
       .scan_out      (scan_out),
       .cfg_frame     (1'b0),
       .cfg_start     (1'b0),
+      .cfg_abort     (1'b0),
       .cfg_ant       (5'd0),
       .cfg_window    (12'd0),
       .cfg_threshold (24'd0),
