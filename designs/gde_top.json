@@ -79,7 +79,6 @@
       "+test=traffic",
       "+test=partitions",
       "+test=abort",
-      "+test=polling",
       "+test=random +seed=2",
       "+test=resets +seed=2",
       "+test=random +seed=3 +verilator+rand+reset+2"
