@@ -549,6 +549,10 @@ def calibration():
 def tracking():
     case = Case("tracking", seed=317, taps=TAPS)
     case.comment("tracking against the set that the paths apply")
+    # The bench plays this case after the calibration and hysteresis cases,
+    # so it starts from a reset.
+    case.drain(16)
+    case.reset()
     case.apbr(regs.ID)
     sequencer(case)
     case.load_tone()

@@ -55,7 +55,8 @@ def elaborate(design, replace, ties, partitions, out):
     boxes = " ".join(f"--blackboxed-module {box}" for box in partitions + BOXES)
     tie_commands = "".join(f"delete -port {top}/{port}; connect -set {port} 1'b{value}; "
                            for port, value in ties)
-    script = (f"read_slang --top {top} {boxes} {' '.join(files + MODELS)}; "
+    # Assertions are no logic of the design and become cells without a clock.
+    script = (f"read_slang --ignore-assertions --top {top} {boxes} {' '.join(files + MODELS)}; "
               f"hierarchy -top {top}; proc; setattr -set register_output 1 t:$dff t:$aldff %u %co:+[Q] w:* %i; "
               f"flatten; {tie_commands}"
               f"techmap; opt_expr; opt_clean; write_json {out}/netlist.json")

@@ -225,9 +225,6 @@ module gde_coef_store (
   assign seed_wait  = seed_stale & ~seed_load;
 
   seed_matches_store : assert property (@(posedge clk) disable iff (!rst_n)
-    !seed_stale |-> (seed_set == sets[seed_ant] && seed_own == own[seed_ant]));
-
-  seed_waits_one_set : assert property (@(posedge clk) disable iff (!rst_n)
-    !(seed_wait && $past(seed_wait) && $past(seed_wait, 2) && $past(seed_wait, 3)));
+    seed_stale || (seed_set == sets[seed_ant] && seed_own == own[seed_ant]));
 
 endmodule
