@@ -347,8 +347,9 @@ $(foreach level,gde_slice gde_top,$(eval $(call eco_correlate,$(level))))
 # the revision's final databases, and the scan shift and floorplan checks
 # read them there. The trace writes its own DEF and netlist (LEVEL_traced),
 # since sign-off runs may read the final ones at the same time. D1's
-# partitions are D's.
-REV_LEVELS_d  = $(LEVELS)
+# partitions are D's. The build keeps revision D's slice alone, on which
+# revision D2 stands (flow/revd2.mk).
+REV_LEVELS_d  = gde_slice
 REV_LEVELS_d1 = gde_top
 
 # $(call rev_checks,revision)
