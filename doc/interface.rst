@@ -125,18 +125,45 @@ Address     Register               Type  Reset        Fields
                                                       TONE_ADDR[7:0] += 1
 =========== ====================== ===== ============ ==========================================
 
-Two registers differ by revision, as the table below gives. Every other
+Three registers differ by revision, as the table below gives. Every other
 register is the same in all revisions. The compact derivative has revision
 D1's registers.
 
-=========================== ================== ====================================
-Register                    Revisions A to D   Revision D1
-=========================== ================== ====================================
-``ID``                      0x4744_0001        0x4744_0002
-``COMMIT.arm``, write of 0  ignored            withdraws an arm whose fd commit
-                                               has not been issued, also one
-                                               queued behind pending commits
-=========================== ================== ====================================
+=========================== ================== ================== ==================
+Register                    Revisions A to D   Revision D1        Revision D2
+=========================== ================== ================== ==================
+``ID``                      0x4744_0001        0x4744_0002        0x4744_0003
+``COMMIT.arm``, write of 0  ignored            withdraws an arm   as D1
+                                               whose fd commit
+                                               has not been
+                                               issued, also one
+                                               queued behind
+                                               pending commits
+``CAL_START[9]``            ignored            ignored            abort
+=========================== ================== ================== ==================
+
+Revisions A to D1 and the compact derivative also differ from revision D2
+where D2 mends a fault, as the table below gives. This document describes
+revision D2.
+
+======================================== ==============================================
+Case                                     Revisions A to D1 and the compact derivative
+======================================== ==============================================
+a window whose antenna never comes on    the engine stays busy until ``dfe_rst_n``
+the loopback
+the first ``CAL_STATUS`` read with busy  may show the previous measurement's void
+low                                      reasons
+a measurement after an estimate taken    the loop adds the residual to a state that
+with tracking off, or after a software   the paths did not apply, so it is counted
+write of a tracked antenna's set         again
+a state seeded from a set whose           the seed takes ``d_int`` as it stands, so the
+``d_int`` is below the Farrow centre c    antenna arrives up to c samples short of
+(the reset set, for example)             ``CAL_TARGET``
+a first measurement whose window closes  may be seeded from the set of the antenna
+during a burst of sets                   measured before, or an older set
+``apb_rst_n`` falling in the cycle in    the bridge may repeat the previous access, or
+which an access is launched              one at a mixed address with mixed data
+======================================== ==============================================
 
 ``STATUS`` bits are set by these events and cleared by software:
 
