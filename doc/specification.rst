@@ -790,9 +790,11 @@ doc/interface.rst. They hold the path enables, the commit arm, the sequencer's
 offset, length, period and time-domain commit delay, the engine's settings, a
 staging set, indirect access to the tables, estimate read-back and status.
 
-Two registers differ by revision. ``ID`` reads 0x4744_0001 in revisions A to
-D and 0x4744_0002 in revision D1. A write of 0 to ``COMMIT.arm`` is ignored
-in revisions A to D and withdraws the arm in revision D1 (section 7.4).
+Three registers differ by revision. ``ID`` reads 0x4744_0001 in revisions A
+to D, 0x4744_0002 in revision D1 and 0x4744_0003 in revision D2. A write of 0
+to ``COMMIT.arm`` is ignored in revisions A to D and withdraws the arm in
+revisions D1 and D2 (section 7.4). ``CAL_START[9]`` aborts a measurement in
+revision D2 alone (section 6.3).
 
 7.3 Coefficient store and broadcast
 -----------------------------------
@@ -1242,12 +1244,19 @@ Run                 Covers
                     ``FIGURE fd_latency_cycles``, equal on every antenna and lane
 ``calibration``     convergence of two antennas to one arrival, half-turn phase
                     estimates, corrections at the range ends, muted tones, empty
-                    window, unaligned windows, pending antennas, reset of the engine
+                    window, unaligned windows, pending antennas, reset of the engine,
+                    estimates with tracking off and software sets over a tracked
+                    antenna
 ``commits``         occasions ending with symbols in flight, commits against the
                     beats, sets written between the commits, delay edges and integer
-                    crossings, stream pause and flush, reset of the sets
+                    crossings, stream pause and flush, reset of the sets, first
+                    measurements started around a td commit with a burst of sets
+                    behind it
 ``registers``       every field, reset values, refused addresses, store read-back,
-                    windows started in every phase of the CORDIC's step count
+                    windows started in every phase of the CORDIC's step count,
+                    ``CAL_STATUS`` read back to back as measurements end
+``abort``           a window whose antenna never comes on the loopback, ended by
+                    an abort, and the engine free for the next start
 ``resets``          each reset alone in mid-traffic, transfers and accesses around
                     each release, minimum-length resets alone and together, a reset
                     in every cycle of an APB handshake (run again with seed 2)
@@ -1256,7 +1265,8 @@ Run                 Covers
 =================== ==================================================================
 
 The project's own scripts add a four-state reset check of every level
-(``scripts/check_xprop.sh``) and the floorplan check
+(``scripts/check_xprop.sh``), the reset structure check of the top's own
+logic (``scripts/check_resets.py``) and the floorplan check
 (``scripts/check_floorplan.py``). Flat timing (``flow/flat_timing.tcl``)
 times the top with the final netlist and extracted parasitics of every
 partition copy in place, in both modes at SS and at FF. It passes when no
@@ -1866,3 +1876,94 @@ Target                                Proof
 ``make compact`` builds both levels. Their sign-off configurations are
 ``signoff/gde_cal_wide.toml`` and ``signoff/gde_top_compact.toml``, and the
 top's names revision D's slices and revision D1's design file.
+
+19 Revision D2
+==============
+
+Revision D2 is the RTL of this specification: revision D1's function with
+six faults mended, each at its cause, and ``ID`` 0x4744_0003. The table gives
+the mends and the sections that now hold each rule. Revisions A to D1 and the
+compact derivative were built from the RTL before the mends and keep the
+faults.
+
+===================================== ================================================ ========
+Fault                                 Mend                                             Section
+===================================== ================================================ ========
+a window whose antenna never comes    ``CAL_START[9]`` aborts an open window, which    6.3
+on the loopback holds the engine      ends void with reason bit 1
+until ``dfe_rst_n``
+the loop adds a residual to a state   the state is carried only while the store's set  6.5, 7.3
+that the paths did not apply          is the engine's last estimate
+                                      (``cfg_seed_own``)
+a set below the Farrow centre seeds   the seed takes such a set at the centre, as the  6.5
+the state short of what the paths     time-domain path applies it
+apply
+the seed register can hold another    a stale seed register takes the store's read     7.3
+antenna's set when the engine         port ahead of the broadcast and read-back
+samples it
+``CAL_STATUS`` shows busy low with    the register reads the engine's ``sts_void``     7.2
+the previous void reasons             directly
+the bridge's reset logic samples the  two ``apb_clk`` register stages after the APB    3.2, 7.1
+APB reset synchronizer's              reset synchronizer
+asynchronous assertion
+===================================== ================================================ ========
+
+19.1 Levels
+-----------
+
+The mends change the engine and the top, whose ports gain ``cfg_abort`` and
+``cfg_seed_own`` between them. The slices are unchanged, so revision D2
+takes revision D's hardened slice, and lays the engine and the top out again
+from the RTL in the base's outlines, macros, pins and grids (section 9), on
+revision D's slice views. Both new levels are built at 850 ps and signed off
+at 870 ps with revision C's mode constraints, as the compact derivative is
+(section 18.7), and each gets a spare field by revision D's step (section
+16.4) on its routed layout. The top pin's partition insertion window and
+every other target are those of revision D.
+
+The engine's tree is built with its skew held to 30 ps (``CTS_ARGS``), and
+its root is padded with ``BUFx2_ASAP7_75t_L`` toward an aim of 320 ps. The
+base's settings put a spare flip-flop at 330 ps, on the window's edge.
+
+Their sign-off configurations are ``signoff/revd2/gde_cal.toml`` and
+``signoff/revd2/gde_top.toml``, with the base's limits and a period goal of
+870 ps. ``make revd2`` builds both levels (``flow/revd2.mk``), and ``make
+signoff`` builds revision D's slice by its path from revision A, then D2,
+its proofs, its sign-off runs and the project's checks.
+
+19.2 Verification
+-----------------
+
+The bench tests each mend, and each test fails on the RTL before its mend.
+The table gives where each runs.
+
+=================================== ================================================
+Mend                                Test
+=================================== ================================================
+abort                               run ``abort``, and the lone engine in run
+                                    ``partitions``
+loop state and centre seed          case ``tracking``, in run ``calibration``
+seed register                       seed starts swept over a td commit, in run
+                                    ``commits``
+``CAL_STATUS`` reasons              back-to-back reads over 130 measurements, in
+                                    run ``registers``
+APB reset stages                    ``make check-resets``, which holds every
+                                    register of the top's own logic to take a reset
+                                    through register stages on its clock, two on
+                                    ``apb_clk``, and ``make check-resets-bad``
+=================================== ================================================
+
+The proofs below cover the new levels.
+
+===================================== ==============================================================
+Target                                Proof
+===================================== ==============================================================
+``equiv-revd2-gde_cal``               the engine's routed netlist against the RTL, multipliers
+                                      included, as for revision A's engine (section 13.1)
+``equiv-spares-revd2-gde_cal``        the engine's final netlist, with its spare field, against its
+                                      routed netlist
+``equiv-spares-revd2-gde_top``        the top's final netlist, with its spare field, against its
+                                      routed netlist
+``signoff-d2-LEVEL``                  the sign-off command's equiv and rtl checks of either level,
+                                      the final netlist against the level's synthesis and RTL
+===================================== ==============================================================
