@@ -103,7 +103,7 @@ output_pct = [0.0, 50.0]
 scheme = "reset"
 from   = ["dfe_rst_n", "apb_rst_n"]
 modes  = ["func"]
-reason = "asynchronous reset pins, each into a reset synchronizer of its own in every domain that it reaches: dfe_rst_n into three stages and one register on dfe_clk and two stages and two registers on apb_clk, apb_rst_n into two stages and two registers on apb_clk; only the stages see the pins, and the logic takes the registers"
+reason = "asynchronous reset pins, each into a reset synchronizer of its own in every domain that it reaches: dfe_rst_n into three stages and one register on dfe_clk and two stages and two registers on apb_clk, apb_rst_n into two stages on apb_clk, whose output the APB bridge takes"
 
 [[crossing]]
 scheme = "other"
