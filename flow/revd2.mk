@@ -134,9 +134,10 @@ $(foreach level,$(REVD2_LEVELS),$(eval $(call revd2_level,$(level))))
 
 # Revision D's step on each new level's routed layout: the groups of section
 # 16 of the specification over the level's control registers, clocked and
-# stitched into the chains, then routed. It starts from the OpenRCX
-# extraction of the routed layout and times at the sign-off period.
-REVD2_SPARE_SCRIPTS = eco/revd/spares.tcl eco/revc/eco.tcl eco/eco.tcl eco/revd/control.txt \
+# stitched into the chains, then routed, at the pitches of
+# flow/revd2/control.txt. It starts from the OpenRCX extraction of the
+# routed layout and times at the sign-off period.
+REVD2_SPARE_SCRIPTS = eco/revd/spares.tcl eco/revc/eco.tcl eco/eco.tcl flow/revd2/control.txt \
   flow/extract_rcx.tcl flow/libraries.tcl
 
 revd2_lefs = $(EXTRACT_LEFS) $(if $(filter gde_top,$(1)),$(foreach part,$(PARTITIONS),$(REVD2)/$(part)/$(part).lef))
@@ -157,6 +158,7 @@ $(REVD2)/$(1)/spares.odb: $(REVD2)/$(1)/routed.odb $(REVD2)/$(1)/start/SS.spef $
     constraints/revc/$(1)_func.sdc
 	rm -f $(REVD2)/$(1)/spares_slack.txt
 	$$(call in_revd2,$(1)) GDE_ECO_ROUND=spares GDE_DONT_USE='$(DONT_USE)' GDE_ECO_FROM=$(REVD2)/$(1)/routed.odb \
+	  GDE_SPARE_TABLE=$(ROOT)/flow/revd2/control.txt \
 	  GDE_ECO_SPEF_SS=$(REVD2)/$(1)/start/SS.spef GDE_ECO_SPEF_FF=$(REVD2)/$(1)/start/SS.spef \
 	  GDE_ECO_SDC=$(ROOT)/constraints/revc/$(1)_func.sdc GDE_EXTRACT_RUN='$(EXTRACT_RUN)' \
 	  GDE_EXTRACT_LEFS='$$(call revd2_lefs,$(1))' \

@@ -22,7 +22,12 @@ set dbu    [$block getDbUnitsPerMicron]
 
 set pitch    {}
 set patterns {}
-set table [open $::env(GDE_ROOT)/eco/revd/control.txt]
+# revision D's table unless a later revision names its own
+if {[info exists ::env(GDE_SPARE_TABLE)]} {
+  set table [open $::env(GDE_SPARE_TABLE)]
+} else {
+  set table [open $::env(GDE_ROOT)/eco/revd/control.txt]
+}
 foreach line [split [read $table] \n] {
   if {[regexp {^\s*(#|$)} $line]} {
     continue
