@@ -605,6 +605,26 @@ def tracking():
     assert measure(case, channel, 14).void == 0
     case.commit()
 
+    # The channel drifts while tracking is off, so the estimate that the
+    # store does not take carries a residual that the paths never applied.
+    case.comment("estimate with tracking off over a tracked antenna")
+    case.apbw(regs.CTRL, 0x4)
+    case.write_set(10, CoefSet(4, 0x1000, 0, 0))
+    case.commit()
+    channel.delay[10], channel.phase[10] = 3.3, 0.02
+    assert measure(case, channel, 10).void == 0
+    case.commit()
+    assert abs(arrival_error(case, channel, 10)) < precision
+    case.apbw(regs.CTRL, 0)
+    channel.delay[10] += 0.8
+    assert measure(case, channel, 10).void == 0
+    case.commit()
+    case.apbw(regs.CTRL, 0x4)
+    assert measure(case, channel, 10).void == 0
+    case.read_store(10)
+    case.commit()
+    assert abs(arrival_error(case, channel, 10)) < precision
+
     case.drain(16)
     return case
 
