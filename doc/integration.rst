@@ -11,9 +11,10 @@ in ASAP7, with four panel slices (``gde_slice``) and the calibration engine
 the partitions' layouts, so the chip places one block. It routes signals on
 M1 to M7 and carries its supply mesh on M8 and M9.
 
-Five revisions share one outline, one pin list and one clock tree.
-Revisions A to D have one netlist function, and revision D1 changes two
-registers of the top (section 8).
+Six revisions share one outline and one pin list. Revisions A to D have
+one netlist function, revision D1 changes two registers of the top (section
+8), and revision D2 mends six faults of the engine and the top, whose
+layouts it makes again (section 11).
 
 ========== ============ =========== ==============================================
 Revision   dfe_clk      Run         Made by
@@ -23,6 +24,8 @@ B          893 ps       r08         ECO round 1 on the routed databases of r07
 C          870 ps       r12         ECO round 1 on revision B's routed databases
 D          870 ps       r16         a spare-cell field on revision C, all layers
 D1         870 ps       r17         a metal-only change on revision D's top
+D2         870 ps       r21         the engine and the top laid out again from the
+                                    mended RTL, on revision D's slices
 ========== ============ =========== ==============================================
 
 Figures of revision A below come from run r07, figures of revision B from
@@ -34,11 +37,12 @@ run r09.
 1.1 Hand-off files
 ------------------
 
-``make handoff`` writes one folder for each revision and level,
-``handoff/revA/LEVEL`` to ``handoff/revD/LEVEL`` under the build folder, and
-``handoff/revD1/gde_top`` for revision D1, whose partitions are those of
-``handoff/revD``.
-Each folder holds the files below and a ``manifest.txt`` with their SHA-256
+``make handoff`` writes one folder for each level of revision D2,
+``handoff/revD2/LEVEL`` under the build folder, the slice's from revision
+D. At commit 8895fb0 it wrote ``handoff/revA/LEVEL`` to
+``handoff/revD/LEVEL``, ``handoff/revD1/gde_top`` for revision D1, whose
+partitions are those of ``handoff/revD``, and the derivative's (section
+10.5). Each folder holds the files below and a ``manifest.txt`` with their SHA-256
 sums.
 
 ======================== ======================================================
@@ -245,7 +249,9 @@ Reset         Minimum low time   Clears
 Both minimums are four ``apb_clk`` periods. After ``dfe_rst_n`` rises, a
 stream source must not send before the sixth rising edge of ``dfe_clk``,
 and an APB access that starts less than four ``apb_clk`` edges after it is
-refused with ``apb_pslverr``. The reset pins are timed to the synchronizers'
+refused with ``apb_pslverr``. After ``apb_rst_n`` rises, revision D2 serves
+an access that starts on the fourth ``apb_clk`` edge or later, and
+revisions A to D1 one that starts on the second or later. The reset pins are timed to the synchronizers'
 clear pins within one ``dfe_clk`` period, and their hold is not checked.
 
 ``test_mode`` bypasses both synchronizers, so in test the reset pins act
@@ -388,6 +394,7 @@ Revision       ``ID``
 ============== =============
 A, B, C, D     0x4744_0001
 D1             0x4744_0002
+D2             0x4744_0003
 ============== =============
 
 8.1 Pictures
@@ -588,3 +595,26 @@ south-west corner, and the top's own cells in the strip east of it.
 
 .. image:: layout/gde_top_compact_final.png
    :alt: compact derivative top, final layout
+
+11 Revision D2
+==============
+
+Revision D2 is the block to integrate from now on. It has revision D1's
+registers and function with six faults mended (specification, section 19),
+the same outline, pins, port budgets, grid and bump array as the base, and
+its timing views at 870 ps. Its slices are revision D's hardened blocks, and
+its engine and top are new layouts of all layers. The engine's ports gain
+``cfg_abort`` and ``cfg_seed_own``, which stay inside the block.
+
+Software sees three changes. ``ID`` reads 0x4744_0003, a write to
+``CAL_START`` with bit 9 set aborts a measurement whose window is still open,
+and after ``apb_rst_n`` rises the first access served starts on the fourth
+``apb_clk`` edge (section 5). The interface document lists what revisions A
+to D1 and the compact derivative do differently, where D2 mends a fault.
+
+``make handoff`` writes revision D2's folder (``build/handoff/revD2``), one
+subfolder a level with the files of section 1.1, the slice's from revision
+D. The folders of revisions A to D1 and of the derivative are made at commit
+8895fb0.
+
+@@D2FIGURES@@

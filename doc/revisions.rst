@@ -2,9 +2,10 @@
 Leafbird-GDE revisions
 ======================
 
-Leafbird-GDE is built in five revisions from the RTL frozen at commit
-123fc1d, each signed off at its own period in whole runs (both modes, both
-corners). In each revision the partitions and then the top were signed off,
+Leafbird-GDE was built in five revisions from the RTL frozen at commit
+123fc1d, and in a sixth, revision D2, from the RTL with six faults mended
+(section 8). Each was signed off at its own period in whole runs (both
+modes, both corners). In each revision the partitions and then the top were signed off,
 on the layouts that the top reads, and the top's levels check found both
 partitions' runs PASS on the same GDS and RTL. Every whole run is recorded
 in ``runs/signoff.csv``. Slacks are in ps, setup at SS and hold at FF in the
@@ -373,11 +374,15 @@ build them.
 6.2 Build and run times
 -----------------------
 
-``make signoff`` builds all five revisions: every level to GDS, the ECO
-rounds of revisions B and C, revision D's spare field and D1's metal change,
-their proofs, the sign-off command on every level with its figures recorded,
-and then the project's checks. ``SIGNOFF_ARGS=--release`` makes a release
-run, which compares the figures with the record.
+Up to release 1.3, ``make signoff`` built all five revisions and the
+derivative: every level to GDS, the ECO rounds of revisions B and C,
+revision D's spare field and D1's metal change, their proofs, the sign-off
+command on every level with its figures recorded, and then the project's
+checks. Since revision D2 it builds revision D's slice by its path from
+revision A, with the sign-off runs of A, B and D that the path reads, and
+then revision D2, its proofs, its sign-off runs and the project's checks on
+it (section 8). ``SIGNOFF_ARGS=--release`` makes a release run, which
+compares the figures with the record.
 
 The layout steps and ECO rounds repeat exactly at a fixed ``THREADS``, and
 the records were made with ``make signoff THREADS=4``. ``SIGNOFF_THREADS``
@@ -391,7 +396,10 @@ r15).
 -----------
 
 The table gives the targets of single steps and checks. The README lists
-those of the whole flow.
+those of the whole flow. The targets of revision A's engine and top, of the
+ECO rounds on them, of revision D1 and of the derivative build from the RTL
+of this commit, which carries revision D2's mends, so those revisions are
+made again at commit 8895fb0.
 
 =========================== ======================================================
 Target                      Does
@@ -448,6 +456,18 @@ Target                      Does
                             ``fronthaul-lane-REV``
 ``make drop-maps``          drop pictures of each level's sign-off run, and
                             ``drop-maps-REV``
+``make check-resets``       every register of the top's own logic takes its reset
+                            through register stages on its clock, and
+                            ``check-resets-bad`` on two reset controls that must fail
+``make revd2``              revision D2's engine and top from the RTL to GDS, with
+                            their spare fields
+``make signoff-d2-LEVEL``   the sign-off command on revision D2's engine or top
+``make equiv-revd2-LEVEL``  proves D2's routed engine equal to the RTL
+                            (``gde_cal``), and ``equiv-spares-revd2-LEVEL`` each
+                            final netlist equal to its routed one
+``make check-vt-d2``        SLVT share, and ``spare-field-d2``, ``check-clock-d2``,
+                            ``supply-points-d2``, ``check-scan-d2``,
+                            ``check-floorplan-d2`` and ``flat-d2`` on revision D2
 =========================== ======================================================
 
 7 Compact derivative
@@ -482,3 +502,23 @@ both lanes gain 32 to 224 ps of slack in the compact arrangement (run r19,
 section 5). The derivative's checks read its own entry of
 ``flow/designs.toml``, and each check that holds a floorplan fails on its
 layout held to the base's entry (review R22).
+
+8 Revision D2
+=============
+
+Revision D2 is revision D1's function with six faults mended, and ``ID``
+reads 0x4744_0003 (specification, section 19). It is a new stepping of the
+engine and the top, laid out again from the RTL in the base's outlines and
+pins on revision D's slice, built at 850 ps and signed off at 870 ps (run
+r21, ``runs/r21_revd2.rst``, ``flow/revd2.mk``). Revisions A to D1 and the
+compact derivative keep the faults.
+
+Since the RTL now carries the mends, ``make signoff`` builds revision D's
+slice by its path from revision A and then revision D2. The scripts of the
+other revisions stay in the tree and are not run by the build or CI:
+revision A's engine and top, the ECO rounds of B, C and D on the engine and
+the top, D1's patches and metal change (``eco/revd1/``) and the compact
+derivative (``flow/compact.mk``). They run at commit 8895fb0, release 1.3,
+whose release run r20 rebuilt all of them.
+
+@@TABLE@@

@@ -69,6 +69,23 @@ gde_cal-revd,setup_slack_ns,0.021163
 gde_cal-revd,synth_cells,15357
 gde_cal-revd,timed_endpoints,14314
 gde_cal-revd,wire_length_um,87275.1
+gde_cal-revd2,bench_fd_latency_cycles,8
+gde_cal-revd2,bench_samples_per_cycle,1
+gde_cal-revd2,bench_td_latency_cycles,14
+gde_cal-revd2,bench_window_from_ns,23737.3
+gde_cal-revd2,bench_window_to_ns,24666.4
+gde_cal-revd2,cell_area_um2,2916.22
+gde_cal-revd2,core_area_um2,6199.65
+gde_cal-revd2,die_area_um2,6544.67
+gde_cal-revd2,excepted_endpoints,0
+gde_cal-revd2,exceptions,3
+gde_cal-revd2,hold_slack_ns,0.011287
+gde_cal-revd2,period_ns,0.87
+gde_cal-revd2,power_mw,13.2478
+gde_cal-revd2,setup_slack_ns,0.048805
+gde_cal-revd2,synth_cells,15386
+gde_cal-revd2,timed_endpoints,14322
+gde_cal-revd2,wire_length_um,87243.6
 gde_cal_wide,bench_fd_latency_cycles,8
 gde_cal_wide,bench_samples_per_cycle,1
 gde_cal_wide,bench_td_latency_cycles,14
