@@ -281,7 +281,7 @@ check-vt-d2: $(REVD2)/gde_top/gde_top_final.def | $(REVD2_LINKS)
 
 # the spare field of both new levels against section 16's bars
 spare-field-d2: $(REVD2)/gde_top/gde_top_final.def
-	FLOW_HOME=$(FLOW_HOME) $(PYTHON) $(ROOT)/scripts/spare_field.py \
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) $(ROOT)/scripts/spare_field.py --control $(ROOT)/flow/revd2/control.txt \
 	  $(foreach level,$(REVD2_LEVELS),$(REVD2)/$(level)/$(level)_final.def) \
 	  > $(REVD2)/spare_field.txt; status=$$?; cat $(REVD2)/spare_field.txt; exit $$status
 
