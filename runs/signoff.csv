@@ -265,6 +265,24 @@ gde_top-revd1,setup_slack_ns,0.020473
 gde_top-revd1,synth_cells,7328
 gde_top-revd1,timed_endpoints,16711
 gde_top-revd1,wire_length_um,191872
+gde_top-revd2,bench_fd_latency_cycles,8
+gde_top-revd2,bench_samples_per_cycle,1
+gde_top-revd2,bench_td_latency_cycles,14
+gde_top-revd2,bench_window_from_ns,23737.3
+gde_top-revd2,bench_window_to_ns,24666.4
+gde_top-revd2,cell_area_um2,2689
+gde_top-revd2,core_area_um2,64160.6
+gde_top-revd2,die_area_um2,65381.2
+gde_top-revd2,excepted_endpoints,8580
+gde_top-revd2,exceptions,9
+gde_top-revd2,hold_slack_ns,0.008903
+gde_top-revd2,max_delays_ns,10.87
+gde_top-revd2,period_ns,0.87
+gde_top-revd2,power_mw,123.074
+gde_top-revd2,setup_slack_ns,0.036529
+gde_top-revd2,synth_cells,7593
+gde_top-revd2,timed_endpoints,16868
+gde_top-revd2,wire_length_um,191576
 gde_top_compact,bench_fd_latency_cycles,8
 gde_top_compact,bench_samples_per_cycle,1
 gde_top_compact,bench_td_latency_cycles,14
