@@ -617,4 +617,18 @@ subfolder a level with the files of section 1.1, the slice's from revision
 D. The folders of revisions A to D1 and of the derivative are made at commit
 8895fb0.
 
-@@D2FIGURES@@
+The table gives revision D2's figures that integration reads (run r21),
+beside revision D1's.
+
+=============================== ================ ================
+Figure                          Revision D1      Revision D2
+=============================== ================ ================
+top pin to partition pins       243.0 to 254.1   242.8 to 255.4
+top pin to every register, flat 522.5 to 581.8   515.7 to 573.9
+setup, flat, at 870 ps          +12.4 ps         +12.4 ps
+hold, flat, at FF               +11.6 ps         +8.9 ps
+power, whole block, workload    123.0 mW         123.1 mW
+static drop, top                1.24%            1.24%
+=============================== ================ ================
+
+Insertion is in ps from the top's ``dfe_clk`` pin at SS.

@@ -521,4 +521,27 @@ the top, D1's patches and metal change (``eco/revd1/``) and the compact
 derivative (``flow/compact.mk``). They run at commit 8895fb0, release 1.3,
 whose release run r20 rebuilt all of them.
 
-@@TABLE@@
+The table gives revision D2's sign-off figures against revision D1's, whose
+slice D2 keeps (run r21).
+
+============================ ===================== =====================
+Figure                       Revision D1           Revision D2
+============================ ===================== =====================
+setup at SS, engine / top    +21.2 / +20.5 ps      +48.8 / +36.5 ps
+hold at FF, engine / top     +11.5 / +12.2 ps      +11.3 / +8.9 ps
+flat setup, flat hold        +12.4 / +11.6 ps      +12.4 / +8.9 ps
+fronthaul lane at 870 ps     +59.4 ps              +48.7 ps
+static drop, engine / top    0.39 / 1.24%          0.39 / 1.24%
+power, engine / whole        13.2 / 123.0 mW       13.2 / 123.1 mW
+SLVT share, engine / top     12.8 / 11.4%          11.3 / 12.0%
+spare share, engine / top    1.11 / 1.19%          1.13 / 1.25%
+spare reach, engine / top    12.8 / 21.0 um        12.7 / 19.7 um
+utilization, engine          54.5%                 54.2%
+============================ ===================== =====================
+
+Flat setup is limited by revision D's slice at 870 ps in both, with 925
+endpoints of D2 under 40 ps. The top's hold of +8.9 ps is the smallest of
+any level signed off so far, and passes. The engine's tree is held to 30 ps
+of skew and the top's spare pitch is 29 um, each in D2's own settings
+(``flow/revd2/``), since the base's left a spare flip-flop at the clock
+window's edge and a control register outside the spare reach.
