@@ -64,6 +64,8 @@ r18   e3ee6cd all             release run      as r09   as r09   as r09   as r12
 r19   8bb17f4 gde_cal_wide    final            n/a      n/a      n/a      +34.9    +9.6     0        0         2,885.6
 r19   8bb17f4 gde_top_compact final            n/a      n/a      n/a      +35.1    +9.4     0        0         2,632.7
 r20   8895fb0 all             release run      as r09   as r09   as r09   as r12   as r09   as r09   0         as r09
+r21   bd45198 gde_cal         final            n/a      n/a      n/a      +48.8    +11.3    1        0         2,916.2
+r21   bd45198 gde_top         final            n/a      n/a      n/a      +36.5    +8.9     9        0         2,689.0
 ===== ======= =============== ================ ======== ======== ======== ======== ======== ======== ========= ==========
 
 Slacks are in ps. From r06 on, overflow is the total of the global
@@ -93,6 +95,8 @@ Row r20 covers the derivative as r19 does.
 Rows of r19 are the layout tool's report of the routed layout before the
 spare field, at 870 ps, of a level built at 850 ps, with the standard-cell
 area of that layout; the whole runs' slacks are in the record.
+Rows of r21 are revision D2's whole sign-off runs at 870 ps of levels built
+at 850 ps, with the cell area of those runs.
 Row r07-1 is the first top of run r07, routed again after the engine's grid
 was mended (``r07_power_grid.rst``). "n/r" marks a figure that the run did
 not record. Run
@@ -151,3 +155,6 @@ so they name no commit. Their records give the settings that differed.
   with the release bars on a clean clone, revisions A to D1 and the compact
   derivative signed off with every figure against the record, exit status
   0.
+- ``r21_revd2.rst``: revision D2, the engine and the top laid out again from
+  the mended RTL on revision D's slice, the builds that came before, its
+  sign-off runs, proofs and checks.
