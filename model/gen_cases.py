@@ -32,7 +32,8 @@ def package_taps(default=4):
 
 TAPS = package_taps()
 FLUSH = 31 + TAPS // 2
-FILE_LIMIT = 400 * 1024
+# The tracking case measures every antenna three times with full windows.
+FILE_LIMIT = 600 * 1024
 TOTAL_LIMIT = 3 * 1024 * 1024
 
 MU_LOW = -8192
@@ -605,25 +606,27 @@ def tracking():
     assert measure(case, channel, 14).void == 0
     case.commit()
 
-    # The channel drifts while tracking is off, so the estimate that the
+    # The channel drifts while tracking is off, so an estimate that the
     # store does not take carries a residual that the paths never applied.
-    case.comment("estimate with tracking off over a tracked antenna")
+    # Every antenna goes through it, since each has its own bit in the store.
+    case.comment("estimates with tracking off over every tracked antenna")
     case.apbw(regs.CTRL, 0x4)
-    case.write_set(10, CoefSet(4, 0x1000, 0, 0))
+    for ant in range(32):
+        channel.delay[ant], channel.phase[ant] = 2.0 + 0.1 * ant, 0.01 * ant
+        assert measure(case, channel, ant).void == 0
     case.commit()
-    channel.delay[10], channel.phase[10] = 3.3, 0.02
-    assert measure(case, channel, 10).void == 0
-    case.commit()
-    assert abs(arrival_error(case, channel, 10)) < precision
     case.apbw(regs.CTRL, 0)
-    channel.delay[10] += 0.8
-    assert measure(case, channel, 10).void == 0
+    for ant in range(32):
+        channel.delay[ant] += 0.8
+        assert measure(case, channel, ant).void == 0
     case.commit()
     case.apbw(regs.CTRL, 0x4)
-    assert measure(case, channel, 10).void == 0
-    case.read_store(10)
+    for ant in range(32):
+        assert measure(case, channel, ant).void == 0
     case.commit()
-    assert abs(arrival_error(case, channel, 10)) < precision
+    for ant in range(32):
+        case.read_store(ant)
+        assert abs(arrival_error(case, channel, ant)) < precision
 
     case.drain(16)
     return case
