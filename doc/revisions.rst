@@ -382,7 +382,8 @@ checks. Since revision D2 it builds revision D's slice by its path from
 revision A, with the sign-off runs of A, B and D that the path reads, and
 then revision D2, its proofs, its sign-off runs and the project's checks on
 it (section 8). ``SIGNOFF_ARGS=--release`` makes a release run, which
-compares the figures with the record.
+compares the figures with the record. Run r22 ran it so on a clean clone of
+commit 24cc0d0 in 132 minutes, exit status 0 (``runs/r22_signoff.rst``).
 
 The layout steps and ECO rounds repeat exactly at a fixed ``THREADS``, and
 the records were made with ``make signoff THREADS=4``. ``SIGNOFF_THREADS``

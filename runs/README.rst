@@ -66,6 +66,7 @@ r19   8bb17f4 gde_top_compact final            n/a      n/a      n/a      +35.1 
 r20   8895fb0 all             release run      as r09   as r09   as r09   as r12   as r09   as r09   0         as r09
 r21   bd45198 gde_cal         final            n/a      n/a      n/a      +48.8    +11.3    1        0         2,916.2
 r21   bd45198 gde_top         final            n/a      n/a      n/a      +36.5    +8.9     9        0         2,689.0
+r22   24cc0d0 all             make signoff     n/a      n/a      n/a      as r21   as r21   as r21   0         as r21
 ===== ======= =============== ================ ======== ======== ======== ======== ======== ======== ========= ==========
 
 Slacks are in ps. From r06 on, overflow is the total of the global
@@ -158,3 +159,6 @@ so they name no commit. Their records give the settings that differed.
 - ``r21_revd2.rst``: revision D2, the engine and the top laid out again from
   the mended RTL on revision D's slice, the builds that came before, its
   sign-off runs, proofs and checks.
+- ``r22_signoff.rst``: ``make signoff`` with the release bars on a clean
+  clone, revision D's slice by its path from A and revision D2 signed off
+  with every figure against the record, exit status 0.
