@@ -38,6 +38,8 @@ module gde_cal (
   input  logic [31:0] cfg_seed_ramp,
   input  logic [31:0] cfg_seed_start,
   input  logic        cfg_seed_own,
+  input  logic        cfg_sw_write,
+  input  logic [4:0]  cfg_sw_ant,
   // tone table
   input  logic        tbl_we,
   input  logic [7:0]  tbl_addr,
@@ -247,6 +249,9 @@ module gde_cal (
     .cfg_loop_delay(cfg_loop_delay),
     .est_valid     (est_valid),
     .est_ant       (est_ant),
+    .sw_write      (cfg_sw_write),
+    .sw_ant        (cfg_sw_ant),
+    .seed_load     (settings_load),
     .push          (push),
     .push_data     (push_data),
     .fifo_full     (fifo_full),

@@ -21,6 +21,9 @@ module gde_cal_input (
   input  logic [15:0] cfg_loop_delay,
   input  logic        est_valid,
   input  logic [4:0]  est_ant,
+  input  logic        sw_write,
+  input  logic [4:0]  sw_ant,
+  input  logic        seed_load,
   // towards the FIFO
   output logic        push,
   output logic [39:0] push_data,
@@ -44,6 +47,11 @@ module gde_cal_input (
   logic        commit_seen;
   logic        est_seen;
   logic [1:0]  est_before;
+  logic        sw_seen;
+  logic [4:0]  sw_seen_ant;
+  logic        sw_before;
+  logic [4:0]  sw_before_ant;
+  logic        measuring;
   logic        open_seen;
   logic        abort_seen;
 
@@ -54,6 +62,8 @@ module gde_cal_input (
   logic [31:0] pending_now;
   logic [31:0] est_mask;
   logic [31:0] est_recent;
+  logic [31:0] sw_mask;
+  logic [31:0] sw_recent;
   logic [31:0] taken;
   logic [31:0] taken_now;
   logic [15:0] since_commit;
@@ -93,6 +103,7 @@ module gde_cal_input (
       fd_seen      <= 1'b0;
       commit_seen  <= 1'b0;
       est_seen     <= 1'b0;
+      sw_seen      <= 1'b0;
       open_seen    <= 1'b0;
       abort_seen   <= 1'b0;
     end else begin
@@ -101,9 +112,14 @@ module gde_cal_input (
       fd_seen      <= cfg_fd_commit;
       commit_seen  <= cfg_commit;
       est_seen     <= est_valid;
+      sw_seen      <= sw_write;
       open_seen    <= open;
       abort_seen   <= abort;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    sw_seen_ant <= sw_ant;
   end
 
   always_ff @(posedge clk) begin
@@ -136,15 +152,22 @@ module gde_cal_input (
   // Commit guard
   // ==========================================================================
 
-  // The fd commit takes the pending antennas and the td commit clears only
-  // those. The engine sees the fd commit two cycles after the top decided
-  // it, so an estimate of those two cycles or of the fd cycle itself is not
-  // in the committed set and is left out. Estimates are far more than three
+  // An antenna is pending from a change of its set in the store, by an
+  // estimate or by a software write, until a commit pair has copied that
+  // set to the paths. The fd commit takes the pending antennas and the td
+  // commit clears only those. The engine sees the fd commit two cycles after
+  // the top decided it, so an estimate of those two cycles or of the fd
+  // cycle itself is not in the committed set and is left out. A software
+  // write arrives one cycle after the store took it, so one of the fd cycle
+  // or of the cycle before is left out. Estimates are far more than three
   // cycles apart, so est_ant names each of them.
   assign est_mask    = est_seen ? (32'd1 << est_ant) : 32'd0;
   assign est_recent  = (est_seen | (|est_before)) ? (32'd1 << est_ant) : 32'd0;
-  assign taken_now   = fd_seen ? (pending & ~est_recent) : (taken & ~est_mask);
-  assign pending_now = (pending & ~(taken_now & {32{commit_seen}})) | est_mask;
+  assign sw_mask     = sw_seen ? (32'd1 << sw_seen_ant) : 32'd0;
+  assign sw_recent   = sw_mask | (sw_before ? (32'd1 << sw_before_ant) : 32'd0);
+  assign taken_now   = fd_seen ? (pending & ~est_recent & ~sw_recent)
+                               : (taken & ~est_mask & ~sw_mask);
+  assign pending_now = (pending & ~(taken_now & {32{commit_seen}})) | est_mask | sw_mask;
 
   // Cycles since the last commit, held at the top of the range. Reset loads
   // the top, so that a window after reset does not wait.
@@ -161,15 +184,21 @@ module gde_cal_input (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       est_before   <= '0;
+      sw_before    <= 1'b0;
       taken        <= '0;
       pending      <= '0;
       since_commit <= 16'hFFFF;
     end else begin
       est_before   <= {est_before[0], est_seen};
+      sw_before    <= sw_seen;
       taken        <= commit_seen ? 32'd0 : taken_now;
       pending      <= pending_now;
       since_commit <= since_commit_now;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    sw_before_ant <= sw_seen_ant;
   end
 
   // ==========================================================================
@@ -187,6 +216,19 @@ module gde_cal_input (
   // measurement unless that sample came with it.
   assign window_done = (open_seen & (window_size == 12'd0)) | last_take | (abort_seen & window_open);
 
+  // The measurement runs from the window's opening until the engine takes
+  // the seed. A software write of the antenna in that time voids it, since
+  // the seed would be a set that the paths did not apply in the window.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      measuring <= 1'b0;
+    end else if (open_seen) begin
+      measuring <= 1'b1;
+    end else if (seed_load) begin
+      measuring <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       window_open  <= 1'b0;
@@ -200,20 +242,25 @@ module gde_cal_input (
       void_window  <= (window_size == 12'd0);
       void_overrun <= 1'b0;
       void_commit  <= pending_now[ant] | (since_commit_now < loop_delay) | commit_seen;
-    end else if (window_open) begin
-      if (take) begin
-        window_count <= window_count + 12'd1;
+    end else begin
+      if (window_open) begin
+        if (take) begin
+          window_count <= window_count + 12'd1;
+        end
+        if (last_take || abort_seen) begin
+          window_open <= 1'b0;
+        end
+        if (abort_seen && !last_take) begin
+          void_window <= 1'b1;
+        end
+        if (take && fifo_full) begin
+          void_overrun <= 1'b1;
+        end
+        if (commit_seen) begin
+          void_commit <= 1'b1;
+        end
       end
-      if (last_take || abort_seen) begin
-        window_open <= 1'b0;
-      end
-      if (abort_seen && !last_take) begin
-        void_window <= 1'b1;
-      end
-      if (take && fifo_full) begin
-        void_overrun <= 1'b1;
-      end
-      if (commit_seen) begin
+      if (measuring && sw_mask[ant]) begin
         void_commit <= 1'b1;
       end
     end

@@ -37,7 +37,11 @@ module gde_coef_store (
   output logic        seed_wait,
   output logic [85:0] read_set,
   output logic [85:0] seed_set,
-  output logic        seed_own
+  output logic        seed_own,
+
+  // software writes that the store took, one cycle later
+  output logic        sw_taken,
+  output logic [4:0]  sw_taken_ant
 );
 
   logic [85:0] sets [32];
@@ -95,6 +99,20 @@ module gde_coef_store (
     end else begin
       write_set = {est_d_int, est_mu, est_ramp, est_start};
     end
+  end
+
+  // The engine counts a software write as a change of the set that the
+  // paths have not applied, as it counts an estimate.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sw_taken <= 1'b0;
+    end else begin
+      sw_taken <= sw_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sw_taken_ant <= sw_ant;
   end
 
   // ==========================================================================

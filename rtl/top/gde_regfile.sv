@@ -108,7 +108,7 @@ module gde_regfile (
   localparam logic [9:0] ADDR_TONE_ADDR      = 10'h082;
   localparam logic [9:0] ADDR_TONE_DATA      = 10'h083;
 
-  localparam logic [31:0] ID_VALUE = 32'h4744_0003;
+  localparam logic [31:0] ID_VALUE = 32'h4744_0004;
 
   logic [4:0]  status;
   logic [3:0]  sine_mask;

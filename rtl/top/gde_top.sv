@@ -131,6 +131,8 @@ module gde_top (
   logic [85:0] read_set;
   logic [85:0] seed_set;
   logic        seed_own;
+  logic        sw_taken;
+  logic [4:0]  sw_taken_ant;
   logic        seed_wait;
   logic [31:0] dirty;
   logic        take;
@@ -296,7 +298,9 @@ module gde_top (
     .seed_wait    (seed_wait),
     .read_set     (read_set),
     .seed_set     (seed_set),
-    .seed_own     (seed_own)
+    .seed_own     (seed_own),
+    .sw_taken     (sw_taken),
+    .sw_taken_ant (sw_taken_ant)
   );
 
   gde_broadcast u_broadcast (
@@ -545,6 +549,8 @@ module gde_top (
     .cfg_seed_ramp  (seed_set[63:32]),
     .cfg_seed_start (seed_set[31:0]),
     .cfg_seed_own   (seed_own),
+    .cfg_sw_write   (sw_taken),
+    .cfg_sw_ant     (sw_taken_ant),
     .tbl_we         (tone_we),
     .tbl_addr       (tone_addr),
     .tbl_data       (table_data),
