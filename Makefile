@@ -442,14 +442,14 @@ bumps: $(if $(filter base,$(DESIGN)),$(OUT)/gde_top/gde_top_final.def)
 # Whole sign-off
 # ============================================================================
 
-# Revision D2 from the RTL: revision D's slice by its path from revision A
+# Revision D3 from the RTL: revision D's slice by its path from revision A
 # (the base layout, B's and C's ECO rounds and D's spare field, with the
-# sign-off runs of A and B whose parasitics the next round starts from), D2's
+# sign-off runs of A and B whose parasitics the next round starts from), D3's
 # engine and top laid out from the RTL with their spare fields, the sign-off
-# command on the slice of A, B and D and on D2's two levels, the proofs, and
-# the project's checks on D2. Revisions A to D1 and the compact derivative
-# were built from the RTL before D2's mends and are rebuilt by make signoff
-# at release 1.3 (commit 8895fb0); their scripts stay in eco/ and flow/.
+# command on the slice of A, B and D and on D3's two levels, the proofs, and
+# the project's checks on D3. Revisions A to D1 and the compact derivative
+# are rebuilt by make signoff at release 1.3 (commit 8895fb0), and revision
+# D2 at commit 310939b; their scripts stay in eco/ and flow/.
 # Steps that do not read each other's results run side by side. A top's run
 # starts only when its partition runs have ended, since its levels, power
 # and drop checks read their reports. A failing step does not stop the
@@ -473,14 +473,14 @@ signoff:
 	  > $(OUT)/step_$$1.log 2>&1 || echo $$1 >> $(OUT)/signoff_failed.txt; echo "signoff: $$1 ended"; }; \
 	{ step signoff-gde_slice; step eco-gde_slice; step signoff-b-gde_slice; step eco-c-gde_slice; \
 	  step eco-d-gde_slice; step views-d-gde_slice; step scan-chains-d; } & \
-	{ step check-floorplan-gde_slice; step equiv-final-gde_slice; step views-revd2-gde_cal; } & wait; \
-	step signoff-d-gde_slice & step signoff-d2-gde_cal & \
-	{ step equiv-b-gde_slice; step equiv-c-gde_slice; step equiv-d-gde_slice; step equiv-revd2-gde_cal; } & \
-	{ step revd2; step equiv-spares-revd2-gde_cal; step equiv-spares-revd2-gde_top; } & wait; \
-	step signoff-d2-gde_top & \
-	{ step check-vt-d2; step check-scan-d2; step check-floorplan-d2; step spare-field-d2; } & \
-	{ step check-clock-d2; step supply-points-d2; } & wait; \
-	step flat-d2 & step exception-cover-d2 & step fronthaul-lane-d2 & wait; \
+	{ step check-floorplan-gde_slice; step equiv-final-gde_slice; step views-revd3-gde_cal; } & wait; \
+	step signoff-d-gde_slice & step signoff-d3-gde_cal & \
+	{ step equiv-b-gde_slice; step equiv-c-gde_slice; step equiv-d-gde_slice; step equiv-revd3-gde_cal; } & \
+	{ step revd3; step equiv-spares-revd3-gde_cal; step equiv-spares-revd3-gde_top; } & wait; \
+	step signoff-d3-gde_top & \
+	{ step check-vt-d3; step check-scan-d3; step check-floorplan-d3; step spare-field-d3; } & \
+	{ step check-clock-d3; step supply-points-d3; } & wait; \
+	step flat-d3 & step exception-cover-d3 & step fronthaul-lane-d3 & wait; \
 	if [ -s $(OUT)/signoff_failed.txt ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(OUT)/signoff_failed.txt)"; exit 1; fi
 
 $(addprefix signoff-,$(LEVELS)): signoff-%:
@@ -611,7 +611,7 @@ pictures-bad:
 # and revision D1, a new top alone, takes its partitions from revision D.
 # Each has the targets drop-maps-REV, exception-cover-REV and
 # fronthaul-lane-REV (drop-maps-c for revision C).
-CHECK_REVISIONS = b c d d1 d2
+CHECK_REVISIONS = b c d d1 d3
 CHECK_LEVELS_d1 = gde_top
 CHECK_PARTS_d1  = d
 
@@ -825,5 +825,6 @@ include eco/revd1/revd1.mk
 # The compact derivative (flow/compact.mk)
 include flow/compact.mk
 
-# Revision D2 (flow/revd2.mk)
-include flow/revd2.mk
+# Revision D3 (flow/revd3.mk). Revision D2 (flow/revd2.mk) runs at commit
+# 310939b.
+include flow/revd3.mk

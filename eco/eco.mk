@@ -348,7 +348,7 @@ $(foreach level,gde_slice gde_top,$(eval $(call eco_correlate,$(level))))
 # read them there. The trace writes its own DEF and netlist (LEVEL_traced),
 # since sign-off runs may read the final ones at the same time. D1's
 # partitions are D's. The build keeps revision D's slice alone, on which
-# revision D2 stands (flow/revd2.mk).
+# revisions D2 and D3 stand (flow/revd2.mk, flow/revd3.mk).
 REV_LEVELS_d  = gde_slice
 REV_LEVELS_d1 = gde_top
 
@@ -362,7 +362,7 @@ scan-chains-$(1): $(foreach level,$(REV_LEVELS_$(1)),$(ECO_DIR_$(1))/$(level)/$(
 	    { tail -20 $(ECO_DIR_$(1))/$$$$level/export_traced.log; exit 1; }; \
 	done
 
-check-scan-$(1): scan-chains-$(1) $(if $(filter d1 d2,$(1)),scan-chains-d)
+check-scan-$(1): scan-chains-$(1) $(if $(filter d1 d2 d3,$(1)),scan-chains-d)
 	THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/check_scan.py --build $(ECO_DIR_$(1)) --stage traced $(LEVELS)
 
 check-floorplan-$(1): scan-chains-$(1)

@@ -1,10 +1,10 @@
 # ----------------------------------------------------------------------------
-# handoff.mk : hand-off views of revision D2
+# handoff.mk : hand-off views of revision D3
 # ----------------------------------------------------------------------------
 
 HANDOFF      = $(OUT)/handoff
 HANDOFF_WORK = $(HANDOFF)/work
-REVISIONS    = revD2
+REVISIONS    = revD3
 
 # where each revision keeps its layouts, sign-off runs and mode SDCs
 HANDOFF_BUILD_revA   = $(OUT)
@@ -14,6 +14,7 @@ HANDOFF_BUILD_revD   = $(OUT)/revd
 HANDOFF_BUILD_revD1  = $(OUT)/revd1
 HANDOFF_BUILD_compact = $(OUT)/compact
 HANDOFF_BUILD_revD2  = $(OUT)/revd2
+HANDOFF_BUILD_revD3  = $(OUT)/revd3
 HANDOFF_SIGNOFF_revA = $(OUT)/signoff
 HANDOFF_SIGNOFF_revB = $(OUT)/signoff/revb
 HANDOFF_SIGNOFF_revC = $(OUT)/signoff/revc
@@ -21,6 +22,7 @@ HANDOFF_SIGNOFF_revD = $(OUT)/signoff/revd
 HANDOFF_SIGNOFF_revD1 = $(OUT)/signoff/revd1
 HANDOFF_SIGNOFF_compact = $(OUT)/signoff/compact
 HANDOFF_SIGNOFF_revD2 = $(OUT)/signoff/revd2
+HANDOFF_SIGNOFF_revD3 = $(OUT)/signoff/revd3
 HANDOFF_SDC_revA     = constraints
 HANDOFF_SDC_revB     = constraints/revb
 HANDOFF_SDC_revC     = constraints/revc
@@ -28,6 +30,7 @@ HANDOFF_SDC_revD     = constraints/revc
 HANDOFF_SDC_revD1    = constraints/revc
 HANDOFF_SDC_compact  = constraints/revc
 HANDOFF_SDC_revD2    = constraints/revc
+HANDOFF_SDC_revD3    = constraints/revc
 HANDOFF_PERIOD_revA  = 930
 HANDOFF_PERIOD_revB  = 893
 HANDOFF_PERIOD_revC  = 870
@@ -35,11 +38,13 @@ HANDOFF_PERIOD_revD  = 870
 HANDOFF_PERIOD_revD1 = 870
 HANDOFF_PERIOD_compact = 870
 HANDOFF_PERIOD_revD2 = 870
+HANDOFF_PERIOD_revD3 = 870
 
-# Revision D2's folder holds revision D's slice beside its own engine and
-# top (flow/revd2.mk), so its hand-off carries the slice's views too. The
+# Revision D3's folder holds revision D's slice beside its own engine and
+# top (flow/revd3.mk), so its hand-off carries the slice's views too. The
 # settings of revisions A to D1 and of the derivative are those of their
-# hand-off at release 1.3, whose RTL they were built from.
+# hand-off at release 1.3, and D2's those at commit 310939b, whose RTL they
+# were built from.
 HANDOFF_LEVELS_revD1 = gde_top
 handoff_levels = $(or $(HANDOFF_LEVELS_$(1)),$(LEVELS))
 
@@ -84,7 +89,7 @@ $(HANDOFF_WORK)/$(1)/gde_top/gde_top.lef: $(HANDOFF_BUILD_$(1))/gde_top/results/
 	for corner in FF TT SS; do \
 	  (cd $$(@D) && GDE_LEVEL=gde_top GDE_RESULTS=$$(<D) GDE_ROOT=$$(@D)/root GDE_OUT=$(HANDOFF_BUILD_$(1)) \
 	    FLOW_HOME=$(FLOW_HOME) GDE_CORNER=$$$$corner GDE_STAGE=6_final GDE_DFE_PERIOD_PS=$(HANDOFF_PERIOD_$(1)) \
-	    $(if $(filter revC revD revD1 compact revD2,$(1)),GDE_VIEWS_SPEF=$(HANDOFF_SIGNOFF_$(1))/gde_top/parasitics/$$$$corner.spef) \
+	    $(if $(filter revC revD revD1 compact revD2 revD3,$(1)),GDE_VIEWS_SPEF=$(HANDOFF_SIGNOFF_$(1))/gde_top/parasitics/$$$$corner.spef) \
 	    $(PNR_RUN) $(ROOT)/flow/write_views.tcl > views_$$$$corner.log 2>&1) || \
 	  { tail -20 $$(@D)/views_$$$$corner.log; exit 1; }; \
 	done
