@@ -504,6 +504,8 @@ Port                     Dir   Edge   Description
 ``cfg_seed_ramp[31:0]``  in    north
 ``cfg_seed_start[31:0]`` in    north
 ``cfg_seed_own``         in    north  the set is the engine's last estimate
+``cfg_sw_write``         in    north  one-cycle pulse, software wrote a set
+``cfg_sw_ant[4:0]``      in    north  antenna of that set
 ``tbl_we``               in    north  tone table write
 ``tbl_addr[7:0]``        in    north
 ``tbl_data[31:0]``       in    north  {cosine, sine}
