@@ -556,8 +556,9 @@ sampled once the window has closed and the correlator has taken the last
 sample, 16 cycles after ``cfg_start`` at the earliest (one sample presented in
 the next cycle). With ``cfg_window`` of 0 they are sampled 2 cycles after
 ``cfg_start``, but the measurement is void and uses no seed. The seed set must
-be held from the fourth cycle after ``cfg_start`` to ``sts_done``, and every
-other ``cfg_`` setting from ``cfg_start``.
+be held from the fourth cycle after ``cfg_start`` to ``sts_done``, except for
+a change that ``cfg_sw_write`` reports, and every other ``cfg_`` setting from
+``cfg_start``.
 
 A ``cfg_abort`` closes the open window at once, as its last sample would, and
 the measurement runs on to ``sts_done`` and is void. It acts from the cycle
@@ -598,34 +599,50 @@ Bit   Reason
 1     the window closed before it took ``cfg_window`` samples, because
       ``cfg_window`` is 0 or a ``cfg_abort`` ended it
 2     the FIFO overran during the window
-3     a commit came inside the window, or the antenna's last set had not
-      been committed ``cfg_loop_delay`` cycles before the window opened
+3     a commit came inside the window, the antenna's last set had not
+      been committed ``cfg_loop_delay`` cycles before the window opened, or
+      software wrote the set before the engine sampled its seed
 ===== ===================================================================
 
-The rule of bit 3 keeps the loop from counting one residual twice. An
-antenna is pending from the cycle its estimate leaves on ``est_`` until the
-``cfg_commit`` of the first commit pair whose ``cfg_fd_commit`` comes three or
-more cycles after that estimate, whether or not the store took the estimate.
-While tracking is enabled, this is the pair that copies the estimate to the
-paths. A window that opens while the antenna is pending, or less than
-``cfg_loop_delay`` cycles after the last commit, is void.
+The rule of bit 3 keeps the loop from counting one residual twice and from
+seeding its state from a set that the paths did not apply. An antenna is
+pending from the cycle in which its estimate leaves on ``est_`` or a
+``cfg_sw_write`` of it comes. It stays pending until the ``cfg_commit`` of the
+first commit pair whose ``cfg_fd_commit`` comes three or more cycles after
+that estimate, whether or not the store took the estimate, or two or more
+cycles after that ``cfg_sw_write``. This is the pair that copies the new set
+to the paths (for an estimate, while tracking is enabled). A window that
+opens while the antenna is pending, or less than ``cfg_loop_delay`` cycles
+after the last commit, is void.
 
 The top decides the frequency-domain commit two cycles before the engine sees
-it and writes an estimate into the store in the cycle it leaves on ``est_``, so
-an estimate that leaves in the cycle of the ``cfg_fd_commit`` or in the two
-cycles before it is not in the committed set. Its antenna stays pending until
-the following pair, and if the store took it, it stays dirty there until then,
-like any later estimate. A ``cfg_fd_commit`` and a ``cfg_commit`` in the same
-cycle act in that order.
+it. It writes an estimate into the store in the cycle in which the estimate
+leaves on ``est_``, and a software set one cycle before it reports the write
+on ``cfg_sw_write`` (section 7.3). An estimate that leaves in the cycle of the
+``cfg_fd_commit`` or in the two cycles before it is therefore not in the
+committed set, and neither is a software write reported in that cycle or in
+the cycle before. The antenna then stays pending until the following pair,
+and a set that the store took is sent to the slices only after the current
+pair. A ``cfg_fd_commit`` and a ``cfg_commit`` in the same cycle act in that
+order.
 
 The window spans the cycles from ``cfg_start`` to the arrival of its last
 sample or to the ``cfg_abort`` that ends it, both included, or the
-``cfg_start`` cycle alone when ``cfg_window`` is 0. An estimate and a
-``cfg_commit`` in the same cycle leave the antenna pending. Bit 3 is set when
-the antenna is pending in the ``cfg_start`` cycle, when a ``cfg_commit`` comes
-in the window, or when the last ``cfg_commit`` came fewer than
-``cfg_loop_delay`` cycles before the ``cfg_start`` cycle. Reset clears every
-pending flag, takes no antenna and counts as a commit long past.
+``cfg_start`` cycle alone when ``cfg_window`` is 0. An estimate or a
+``cfg_sw_write`` in the same cycle as a ``cfg_commit`` leaves the antenna
+pending. Bit 3 is set when any of these holds:
+
+- the antenna is pending in the ``cfg_start`` cycle;
+- a ``cfg_commit`` comes in the window;
+- the last ``cfg_commit`` came fewer than ``cfg_loop_delay`` cycles before the
+  ``cfg_start`` cycle;
+- a ``cfg_sw_write`` of the antenna comes after the ``cfg_start`` cycle and
+  before the cycle in which the seed set is sampled.
+
+A measurement that is not void is therefore made with the store's set of the
+antenna applied at the paths for the whole window, and that set is its seed.
+Reset clears every pending flag, takes no antenna and counts as a commit long
+past.
 
 ``sts_void`` shows every reason that holds. A void measurement still runs the
 CORDIC and the fit, so with ``cfg_window`` of 0 bit 0 is also set unless
