@@ -688,9 +688,15 @@ The state is carried when the antenna's flag is set and ``cfg_seed_own`` is 1.
 The top sets ``cfg_seed_own`` while the store's set of the antenna is the last
 estimate that the engine issued for it (section 7.3), so the paths applied the
 set made from the state. After an estimate that the store did not take, or
-after a software write of the set, the paths applied another set, and the
-state is seeded again from that set. ``cfg_seed_own`` is sampled with the seed
-set.
+after a software write of the set, the state is seeded again from the store's
+set. Only a measurement that is not void takes a seed, and bit 3 (section 6.3)
+voids every measurement of the antenna until a commit pair has copied the
+store's set to the paths and ``cfg_loop_delay`` has passed, as well as one
+whose set is written before the seed is sampled. The seed is therefore the
+set that the paths applied during the window. The first measurement of an
+antenna after reset, whose flag is clear, is seeded in the same way, from the
+reset set or from a software set that a pair has applied. ``cfg_seed_own`` is
+sampled with the seed set.
 
 For a measurement that is not void, with residual e = ``cfg_target`` - delay
 (24 bits signed) and phase residual f = 0 - phase (24 bits, taken modulo a
