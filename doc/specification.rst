@@ -844,6 +844,12 @@ since the staging set holds still, and gives way there to a new estimate of
 its own antenna. Reset clears every set and flag, as it clears the slices'
 sets, so the store and the slices agree after reset.
 
+The store reports each software write that it takes to the engine one cycle
+after the write, as a pulse on ``cfg_sw_write`` with the antenna on
+``cfg_sw_ant``. A write that gives way to an estimate is not taken and not
+reported. The engine holds the antenna pending from the report until a commit
+pair has copied the set (section 6.3), as it does from an estimate.
+
 The store has one read port, shared by the broadcast, a read of
 ``STORE_DELAY``, ``STORE_RAMP`` or ``STORE_START``, and the seed register,
 which drives ``cfg_seed_*`` with the set of ``cfg_ant``. The register loads in
@@ -856,7 +862,8 @@ it became stale. The engine samples it no earlier than 16 cycles after
 ``cfg_start`` (section 6.3), so a measurement is seeded from its own antenna's
 set also when the window closes during a burst of sets. A set of ``cfg_ant``
 written while the engine is busy reaches the register in the same way, and the
-measurement may be seeded from either set.
+measurement is void if the write is reported before the engine samples the
+seed (section 6.3). A later write does not reach the measurement.
 
 A read of the store holds back the next set and waits for the beats of the
 set being sent. Sets otherwise follow one another without a gap, and each
