@@ -192,8 +192,13 @@ the write.
 ============================================= =================================================
 Requests                                      Outcome
 ============================================= =================================================
-``STAGE_WRITE`` and an engine estimate for     both are written whole; in the same cycle the
-the same antenna                               software set is written last and stays
+``STAGE_WRITE`` and an estimate, one antenna  both are written whole, and in the same cycle
+                                              the software set is written last and stays
+``STAGE_WRITE`` of a tracked antenna          measurements of the antenna are void
+                                              (CAL_STATUS reason bit 3) until a commit pair
+                                              has applied the written set and
+                                              CAL_LOOP_DELAY has passed, and the first valid
+                                              one seeds the loop from that set
 Engine estimate while tracking is off         the store is not written; CAL_STATUS and
                                                CAL_DELAY still show the measurement
 Sine table write while fd_enable is 1         dropped, STATUS.tbl_drop set unless the slice
@@ -226,9 +231,10 @@ Back-to-back APB accesses                     served in order, each after the pr
 antenna, while sets are being sent            the next set, which follows one cycle later,
                                               and the measurement is seeded from the
                                               antenna's current set
-``STAGE_WRITE`` of the antenna under          written at once; the measurement may be
-measurement while CAL_STATUS.busy is 1        seeded from either set, so software writes
-                                              the set first
+``STAGE_WRITE`` of the measured antenna       written at once, and the measurement is void
+                                              with reason bit 3 unless the engine had
+                                              already sampled its seed (specification,
+                                              section 6.3)
 Abort while a window is open                  the window closes, and the measurement ends
                                               void with reason bit 1
 Abort with no window open                     ignored, also while a measurement runs on after
