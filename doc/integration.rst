@@ -604,7 +604,8 @@ registers and function with six faults mended (specification, section 19),
 the same outline, pins, port budgets, grid and bump array as the base, and
 its timing views at 870 ps. Its slices are revision D's hardened blocks, and
 its engine and top are new layouts of all layers. The engine's ports gain
-``cfg_abort`` and ``cfg_seed_own``, which stay inside the block.
+``cfg_abort`` and ``cfg_seed_own``, and in revision D3 also ``cfg_sw_write``
+and ``cfg_sw_ant[4:0]``. All of them stay inside the block.
 
 Software sees three changes. ``ID`` reads 0x4744_0003, a write to
 ``CAL_START`` with bit 9 set aborts a measurement whose window is still open,
