@@ -356,6 +356,7 @@ REV_LEVELS_d1 = gde_top
 define rev_checks
 .PHONY: scan-chains-$(1) check-scan-$(1) check-floorplan-$(1)
 scan-chains-$(1): $(foreach level,$(REV_LEVELS_$(1)),$(ECO_DIR_$(1))/$(level)/$(level)_final.def)
+	@test -n "$(REV_LEVELS_$(1))" -a -n "$(ECO_DIR_$(1))" || { echo "revision $(1) names no levels or folder"; exit 1; }
 	for level in $(REV_LEVELS_$(1)); do \
 	  (cd $(ECO_DIR_$(1))/$$$$level && GDE_LEVEL=$$$$level GDE_RESULTS=$(ECO_DIR_$(1))/$$$$level/results/asap7/$$$$level/base \
 	    GDE_ROOT=$(ROOT) GDE_STAGE=6_final GDE_NAME=traced $(PNR_RUN) $(ROOT)/flow/export.tcl > export_traced.log 2>&1) || \
@@ -366,6 +367,7 @@ check-scan-$(1): scan-chains-$(1) $(if $(filter d1 d2 d3,$(1)),scan-chains-d)
 	THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/check_scan.py --build $(ECO_DIR_$(1)) --stage traced $(LEVELS)
 
 check-floorplan-$(1): scan-chains-$(1)
+	@test -n "$(REV_LEVELS_$(1))" || { echo "revision $(1) names no levels"; exit 1; }
 	for level in $(REV_LEVELS_$(1)); do \
 	  $(PYTHON) scripts/check_floorplan.py --level $$$$level --stage final --def $(ECO_DIR_$(1))/$$$$level/$$$${level}_traced.def \
 	    --config flow/$$$$level/config.mk --scan $(ECO_DIR_$(1))/$$$$level/scan_chains_traced.txt \

@@ -18,7 +18,7 @@ write_verilog ${level}_$name.v
 
 # The next scan input, scan output port or partition scan pin behind a net,
 # through the buffers and inverters that placement and repair put on the
-# way. A flop's output also feeds its function, and the hold buffers of the
+# way, clock inverters among them. A flop's output also feeds its function, and the hold buffers of the
 # shift path can put its next scan input behind a functional output port, so
 # only scan ports end a chain.
 proc next_in_chain {net} {
@@ -44,7 +44,7 @@ proc next_in_chain {net} {
       if {[[[$iterm getInst] getMaster] isBlock] && [string match scan_in* $pin]} {
         return [list port "[[$iterm getInst] getName]/$pin"]
       }
-      if {$pin eq "A" && [regexp {^(BUF|INV|HB)} $cell]} {
+      if {$pin eq "A" && [regexp {^(BUF|INV|HB|CKINV)} $cell]} {
         lappend nets [[[$iterm getInst] findITerm Y] getNet]
       }
     }

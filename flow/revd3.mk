@@ -220,12 +220,12 @@ $(REVD3)/gde_top/gp.done: $(REVD3_VIEWS)
 # D3 is a revision of the base design for the sign-off runs and the checks
 # of the Makefile, with revision C's constraints at 870 ps, its own folder
 # and its own sign-off runs, and D's slice through the links.
-ECO_DIR_d2     = $(REVD3)
-ECO_NAME_d2    = revd3
-ECO_SDC_d2     = revc
-ECO_PERIOD_d2  = $(REVD3_SIGNOFF_PS)
-CHECK_LEVELS_d2 = $(REVD3_LEVELS)
-REV_LEVELS_d2  = $(REVD3_LEVELS)
+ECO_DIR_d3     = $(REVD3)
+ECO_NAME_d3    = revd3
+ECO_SDC_d3     = revc
+ECO_PERIOD_d3  = $(REVD3_SIGNOFF_PS)
+CHECK_LEVELS_d3 = $(REVD3_LEVELS)
+REV_LEVELS_d3  = $(REVD3_LEVELS)
 
 $(foreach level,$(REVD3_LEVELS),$(eval $(call eco_signoff,$(level),d3)))
 
@@ -289,7 +289,7 @@ spare-field-d3: $(REVD3)/gde_top/gde_top_final.def
 # runs, at its period
 flat-d3: | $(REVD3_LINKS)
 	ln -sfn $(OUT)/signoff/revd3 $(REVD3)/signoff
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flat-timing BUILD=$(REVD3) FLAT_PERIOD=$(ECO_PERIOD_d2)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flat-timing BUILD=$(REVD3) FLAT_PERIOD=$(ECO_PERIOD_d3)
 
 # Insertion windows of both new levels, with D's slices under the top
 check-clock-d3: | $(REVD3_LINKS)

@@ -26,7 +26,7 @@ KIT_MODELS = ["AO", "INVBUF", "OA", "SEQ", "SIMPLE"]
 THRESHOLDS = ["R", "L", "SL"]
 
 BUFFER = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
+INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF")
 
 
