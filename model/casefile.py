@@ -42,7 +42,7 @@ class Window:
 
 
 class Case:
-    def __init__(self, name, seed, taps=4, revision="A"):
+    def __init__(self, name, seed, taps=4, revision=regs.CURRENT):
         self.name = name
         self.top = Top(taps, revision)
         self.rng = random.Random(seed)
@@ -330,6 +330,7 @@ class Case:
                 raise TimingError("%s: window opens too near the loop delay" % self.name)
         self.window = Window(ant, self.top.regs[regs.CAL_WINDOW], first, last, late)
         self.result = None
+        self.top.engine.open(ant)
         if self.window.size == 0:
             self.finish_window()
 

@@ -155,6 +155,8 @@ class Engine:
         self.last_d_int = [0] * 32
         self.pending = [False] * 32
         self.taken = [False] * 32
+        self.measured = None
+        self.void_commit = None
 
     # loopback stream
     def frame(self):
@@ -175,6 +177,23 @@ class Engine:
                         for pending, taken in zip(self.pending, self.taken)]
         self.taken = [False] * 32
 
+    # A software write is a change of the set that the paths have not
+    # applied, as an estimate is. A write of the measured antenna from the
+    # window's opening until the seed is taken voids the measurement, since
+    # the seed would not be the set that the window saw.
+    def software_write(self, ant):
+        self.pending[ant] = True
+        self.taken[ant] = False
+        if ant == self.measured:
+            self.void_commit = True
+
+    def open(self, ant):
+        self.measured = ant
+        self.void_commit = self.pending[ant]
+
+    def seed_taken(self):
+        self.measured = None
+
     # measurement
     def measure(self, ant, samples, settings, seed, late_commit=False,
                 overrun=False, arrivals=None, seed_own=True):
@@ -185,8 +204,14 @@ class Engine:
         is set when a commit fell inside the window or less than the loop
         delay before it opened, which the caller works out from its timeline.
         seed_own is cfg_seed_own: the store's set is the antenna's last
-        estimate.
+        estimate. Without a call of open() the window opens here.
         """
+        if self.void_commit is None:
+            self.open(ant)
+        void_commit = self.void_commit
+        self.measured = None
+        self.void_commit = None
+
         if arrivals is not None:
             kept = fifo_kept(arrivals)
             overrun = overrun or not all(kept)
@@ -197,7 +222,7 @@ class Engine:
             samples = []
         if overrun:
             void |= VOID_OVERRUN
-        if late_commit or self.pending[ant]:
+        if late_commit or void_commit:
             void |= VOID_COMMIT
 
         if any(self.tone_table[word] is None for word in range(256)):

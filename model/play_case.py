@@ -26,7 +26,7 @@ class Player:
     and pipeline latencies, all within what the specification leaves open.
     The case must pass whatever the choice."""
 
-    def __init__(self, seed, taps=4, apb=(53, 200), revision="A"):
+    def __init__(self, seed, taps=4, apb=(53, 200), revision=regs.CURRENT):
         self.rng = random.Random(seed)
         self.apb = apb
         self.revision = revision
@@ -196,6 +196,7 @@ class Player:
         if self.last_commit is not None:
             late = self.cycle - self.last_commit < settings.loop_delay
         self.busy = True
+        self.top.engine.open(ant)
         self.window = {"ant": ant, "size": settings.window, "samples": [], "count": 0,
                        "late": late, "overrun": False, "closed": settings.window == 0}
         self.taken = []
@@ -223,16 +224,19 @@ class Player:
             return
         if self.taken and self.cycle < self.taken[-1] + 8:
             return
+        # the seed is taken with the settings, once the correlator is idle
         window["finish"] = True
+        window["seed"] = (self.top.store[window["ant"]], self.top.own[window["ant"]])
+        self.top.engine.seed_taken()
         self.at(self.estimate_latency, self.engine_finish)
 
     def engine_finish(self):
         window = self.window
         top = self.top
+        seed, seed_own = window["seed"]
         result = top.engine.measure(window["ant"], window["samples"], top.settings(),
-                                    top.store[window["ant"]], late_commit=window["late"],
-                                    overrun=window["overrun"],
-                                    seed_own=top.own[window["ant"]])
+                                    seed, late_commit=window["late"],
+                                    overrun=window["overrun"], seed_own=seed_own)
         top.cal_status = result.status()
         top.cal_delay = result.delay
         top.cal_phase = result.phase
@@ -269,6 +273,7 @@ class Player:
                 self.store_write(data & 0x1F, CoefSet.from_beats(
                     top.regs[regs.STAGE_DELAY], top.regs[regs.STAGE_RAMP],
                     top.regs[regs.STAGE_START]))
+                top.engine.software_write(data & 0x1F)
             return False
         if address == regs.COMMIT:
             if data & 1:
@@ -367,7 +372,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("files", nargs="+")
     parser.add_argument("--seeds", type=int, default=3)
-    parser.add_argument("--revision", choices=regs.REVISIONS, default="A")
+    parser.add_argument("--revision", choices=regs.REVISIONS, default=regs.CURRENT)
     arguments = parser.parse_args()
     failed = 0
     for path in arguments.files:

@@ -374,6 +374,105 @@ def test_estimate_between_the_commits_stays_pending():
     assert unit.measure(1, tone_samples(6, 0), settings, seed).void == 0
 
 
+def test_software_write_is_pending_until_a_pair_copies_it():
+    settings = Settings(window=128, threshold=2000, target=8 << 16, frac_time=True)
+    unit = loaded_engine()
+    seed = CoefSet(4, 0, 0, 0)
+    samples = tone_samples(6, 0)
+    unit.software_write(5)
+    assert unit.measure(5, samples, settings, seed).void == 8
+    unit.fd_commit()
+    unit.software_write(5)
+    unit.commit()
+    assert unit.measure(5, samples, settings, seed).void == 8
+    unit.fd_commit()
+    unit.commit()
+    assert unit.measure(5, samples, settings, seed).void == 0
+    unit.fd_commit()
+    unit.commit()
+
+    # a write inside the measurement, of the antenna or of another one
+    unit.open(5)
+    unit.software_write(6)
+    assert unit.measure(5, samples, settings, seed).void == 0
+    unit.fd_commit()
+    unit.commit()
+    unit.open(5)
+    unit.software_write(5)
+    unit.fd_commit()
+    unit.commit()
+    assert unit.measure(5, samples, settings, seed).void == 8
+    unit.open(5)
+    unit.seed_taken()
+    unit.software_write(5)
+    assert unit.measure(5, samples, settings, seed).void == 0
+
+
+def tracked_chip(channel):
+    """Top with tracking in the frequency-domain fraction, and a measurement
+    of one antenna whose loopback adds channel samples to the applied set."""
+    chip = Top()
+    chip.engine.tone_table = tables.tone_table_words()
+
+    def setup():
+        chip.write(regs.CAL_WINDOW, 256)
+        chip.write(regs.CAL_TARGET, 0x09A000)
+        chip.write(regs.CTRL, 0xC)
+
+    def arrival(ant):
+        coef = chip.active(ant)
+        return channel + max(coef.d_int, chip.engine.centre) + wrap(coef.mu, 17) / 32768.0
+
+    def measure(ant):
+        return chip.finish_measurement(ant, tone_samples(arrival(ant), 0.1, count=256))
+
+    setup()
+    return chip, setup, arrival, measure
+
+
+def test_software_set_over_a_tracked_antenna_counts_each_residual_once():
+    chip, _, arrival, measure = tracked_chip(4.6)
+    target = 0x09A000 / 65536.0
+    for _ in range(2):
+        assert measure(3).void == 0
+        chip.fd_commit()
+        chip.td_commit()
+    assert abs(arrival(3) - target) < 0.002
+
+    # The paths still apply the estimate, so the window must be void.
+    tracked = chip.store[3]
+    written = CoefSet(tracked.d_int + 2, tracked.mu, tracked.ramp, tracked.start)
+    for address, word in zip((regs.STAGE_DELAY, regs.STAGE_RAMP, regs.STAGE_START),
+                             written.beats()):
+        chip.write(address, word)
+    chip.write(regs.STAGE_WRITE, 0x103)
+    assert measure(3).void == 8
+    assert chip.store[3] == written
+    chip.fd_commit()
+    chip.td_commit()
+    assert chip.active(3) == written
+    assert measure(3).void == 0
+    chip.fd_commit()
+    chip.td_commit()
+    assert abs(arrival(3) - target) < 0.002
+
+
+def test_first_measurement_after_a_software_write_waits_for_its_pair():
+    chip, setup, arrival, measure = tracked_chip(4.6)
+    chip.reset()
+    setup()
+    target = 0x09A000 / 65536.0
+    chip.write(regs.STAGE_DELAY, (chip.engine.centre + 4) << 17)
+    chip.write(regs.STAGE_WRITE, 0x11C)
+    assert measure(28).void == 8
+    chip.fd_commit()
+    chip.td_commit()
+    assert measure(28).void == 0
+    chip.fd_commit()
+    chip.td_commit()
+    assert abs(arrival(28) - target) < 0.002
+
+
 # ============================================================================
 # Top level
 # ============================================================================
@@ -523,7 +622,7 @@ def test_reset_clears_sets_and_flags_and_keeps_memories():
 
 def test_register_file_behaviour():
     chip = Top()
-    assert chip.read(regs.ID) == 0x47440001
+    assert chip.read(regs.ID) == 0x47440004
     assert chip.read(regs.SEQ_PERIOD) == 1 and chip.read(regs.CAL_FFT) == 12
     chip.write(regs.SEQ_PERIOD, 0)
     assert chip.read(regs.SEQ_PERIOD) == 1
@@ -543,11 +642,12 @@ def test_register_file_by_revision():
         chip.write(regs.COMMIT, 1)
         chip.write(regs.COMMIT, 0)
         assert chip.read(regs.COMMIT) == 1
-    chip = Top(revision="D1")
-    assert chip.read(regs.ID) == 0x47440002
-    chip.write(regs.COMMIT, 1)
-    chip.write(regs.COMMIT, 0)
-    assert chip.read(regs.COMMIT) == 0
+    for revision, value in (("D1", 0x47440002), ("D2", 0x47440003), ("D3", 0x47440004)):
+        chip = Top(revision=revision)
+        assert chip.read(regs.ID) == value
+        chip.write(regs.COMMIT, 1)
+        chip.write(regs.COMMIT, 0)
+        assert chip.read(regs.COMMIT) == 0
     try:
         Top(revision="E")
     except ValueError:

@@ -44,17 +44,22 @@ TONE_DATA = 0x20C
 
 ID_VALUE = 0x47440001
 
-# Revisions A to D share one register file. D1 reads its own ID, and a write
-# of 0 to COMMIT.arm withdraws an arm whose fd commit has not been issued.
-REVISIONS = ("A", "B", "C", "D", "D1")
+# Revisions A to D share one register file. Each later revision reads its own
+# ID, and from D1 on a write of 0 to COMMIT.arm withdraws an arm whose fd
+# commit has not been issued. D3 is the current RTL.
+REVISIONS = ("A", "B", "C", "D", "D1", "D2", "D3")
+CURRENT = "D3"
 ID_VALUE_D1 = 0x47440002
-WITHDRAWAL = {"D1"}
+ID_VALUE_D2 = 0x47440003
+ID_VALUE_D3 = 0x47440004
+LATER_IDS = {"D1": ID_VALUE_D1, "D2": ID_VALUE_D2, "D3": ID_VALUE_D3}
+WITHDRAWAL = {"D1", "D2", "D3"}
 
 
 def revision_id(revision):
     if revision not in REVISIONS:
         raise ValueError("no revision %s" % revision)
-    return ID_VALUE_D1 if revision == "D1" else ID_VALUE
+    return LATER_IDS.get(revision, ID_VALUE)
 
 # writable registers and their field masks
 WRITE_MASK = {
@@ -106,7 +111,7 @@ class Sequencer:
     caller adds where it needs the arrival.
     """
 
-    def __init__(self, revision="A"):
+    def __init__(self, revision=CURRENT):
         revision_id(revision)
         self.withdrawal = revision in WITHDRAWAL
         self.offset = 0
@@ -160,7 +165,7 @@ class Sequencer:
 # ============================================================================
 
 class Top:
-    def __init__(self, taps=4, revision="A"):
+    def __init__(self, taps=4, revision=CURRENT):
         self.id_value = revision_id(revision)
         self.withdrawal = revision in WITHDRAWAL
         self.slices = [Slice(taps) for _ in range(4)]
@@ -210,6 +215,7 @@ class Top:
                 coef = CoefSet.from_beats(self.regs[STAGE_DELAY], self.regs[STAGE_RAMP],
                                           self.regs[STAGE_START])
                 self.store_write(data & 0x1F, coef)
+                self.engine.software_write(data & 0x1F)
         elif address == SINE_DATA:
             control = self.regs[SINE_ADDR]
             for lane in range(4):
