@@ -633,6 +633,127 @@ def tracking():
 
 
 # ============================================================================
+# Software sets against the tracking loop
+# ============================================================================
+
+def measure_around(case, channel, ant, position, access, spacing=8):
+    """A measurement whose window holds an access after 'position' samples."""
+    case.apbw(regs.CAL_START, 0x100 | ant)
+    delay, phase = channel.arrival(ant)
+    for number in range(case.top.regs[regs.CAL_WINDOW]):
+        if number == position:
+            access()
+        index = case.top.engine.tone_index
+        case.lb(ant, *case.tone_sample(index, delay, phase, [3000] * 8))
+        case.tick(spacing)
+    result = case.waitcal()
+    case.read_cal()
+    return result
+
+
+def shifted(coef, steps):
+    return CoefSet(coef.d_int + steps, coef.mu, coef.ramp, coef.start)
+
+
+# A set that software writes is pending until a commit pair copies it, as an
+# estimate is, so a window that opens before that pair, or a write of the
+# antenna while it is measured, leaves the measurement void. Otherwise the
+# loop would add a residual measured on the applied set to the written one.
+def writes():
+    case = Case("writes", seed=331, taps=TAPS)
+    case.comment("software sets against measurements of the same antenna")
+    # The bench plays this case after the tracking case.
+    case.drain(16)
+    case.reset()
+    case.apbr(regs.ID)
+    sequencer(case)
+    case.load_tone()
+
+    def settings():
+        case.apbw(regs.CAL_WINDOW, 256)
+        case.apbw(regs.CAL_THRESHOLD, 0)
+        case.apbw(regs.CAL_TARGET, 0x09A000)
+        case.apbw(regs.CAL_GAIN, 0)
+        case.apbw(regs.CAL_LOOP_DELAY, 0)
+        case.apbw(regs.CTRL, 0x4)
+        case.frame()
+        case.tick(FRAME_GAP + 4)
+
+    settings()
+    channel = Channel(case)
+    precision = 0.002
+
+    case.comment("set with d_int 2 larger over the tracked antenna 3")
+    channel.delay[3], channel.phase[3] = 4.6, 0.1
+    for _ in range(2):
+        assert measure(case, channel, 3, spacing=8).void == 0
+        case.commit()
+    assert abs(arrival_error(case, channel, 3)) < precision
+    case.read_store(3)
+    case.write_set(3, shifted(case.top.store[3], 2))
+    assert measure(case, channel, 3, spacing=8).void == 8
+    case.read_store(3)
+    case.commit()
+    assert measure(case, channel, 3, spacing=8).void == 0
+    case.read_store(3)
+    case.commit()
+    assert abs(arrival_error(case, channel, 3)) < precision
+
+    # Antenna 19 differs from antenna 3 in one bit.
+    case.comment("writes inside the window of antenna 3")
+    case.write_set(19, CoefSet(6, 0, 0, 0))
+    case.commit()
+    result = measure_around(case, channel, 3, 100,
+                            lambda: case.write_set(19, CoefSet(7, 0, 0, 0)), spacing=8)
+    assert result.void == 0
+    case.commit()
+    lowered = shifted(case.top.store[3], -1)
+    result = measure_around(case, channel, 3, 100,
+                            lambda: case.write_set(3, lowered), spacing=8)
+    assert result.void == 8
+    case.read_store(3)
+    case.commit()
+    assert measure(case, channel, 3, spacing=8).void == 0
+    case.read_store(3)
+    case.commit()
+    assert abs(arrival_error(case, channel, 3)) < precision
+
+    case.comment("set written between the fd and td commits")
+    case.apbw(regs.TD_DELAY, 3000)
+    case.apbw(regs.COMMIT, 1)
+    case.tick(64)
+    case.write_set(3, shifted(case.top.store[3], 1))
+    settle(case)
+    case.tick(timeline.GUARD)
+    assert measure(case, channel, 3, spacing=8).void == 8
+    case.apbw(regs.TD_DELAY, 8)
+    case.commit()
+    assert measure(case, channel, 3, spacing=8).void == 0
+    case.read_store(3)
+    case.commit()
+    assert abs(arrival_error(case, channel, 3)) < precision
+
+    # The reset set is applied at the Farrow centre c.
+    case.comment("first measurement of antenna 28 after a reset and a write")
+    case.drain(16)
+    case.reset()
+    sequencer(case)
+    settings()
+    channel.delay[28], channel.phase[28] = 4.6, -0.2
+    case.write_set(28, CoefSet(case.top.engine.centre + 4, 0, 0, 0))
+    assert measure(case, channel, 28, spacing=8).void == 8
+    case.read_store(28)
+    case.commit()
+    assert measure(case, channel, 28, spacing=8).void == 0
+    case.read_store(28)
+    case.commit()
+    assert abs(arrival_error(case, channel, 28)) < precision
+
+    case.drain(16)
+    return case
+
+
+# ============================================================================
 # Commits
 # ============================================================================
 
@@ -772,7 +893,7 @@ def commits():
 # Output
 # ============================================================================
 
-BUILDERS = [workload, impulse, calibration, tracking, commits]
+BUILDERS = [workload, impulse, calibration, tracking, writes, commits]
 
 
 def main():
