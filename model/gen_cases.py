@@ -636,7 +636,8 @@ def tracking():
 # Software sets against the tracking loop
 # ============================================================================
 
-def measure_around(case, channel, ant, position, access, spacing=8):
+def measure_around(case, channel, ant, position=None, access=None, spacing=8,
+                   status_only=False):
     """A measurement whose window holds an access after 'position' samples."""
     case.apbw(regs.CAL_START, 0x100 | ant)
     delay, phase = channel.arrival(ant)
@@ -647,7 +648,10 @@ def measure_around(case, channel, ant, position, access, spacing=8):
         case.lb(ant, *case.tone_sample(index, delay, phase, [3000] * 8))
         case.tick(spacing)
     result = case.waitcal()
-    case.read_cal()
+    if status_only:
+        case.apbr(regs.CAL_STATUS)
+    else:
+        case.read_cal()
     return result
 
 
@@ -732,6 +736,21 @@ def writes():
     case.read_store(3)
     case.commit()
     assert abs(arrival_error(case, channel, 3)) < precision
+
+    # Each antenna's own write must leave it pending, and a write of antenna
+    # 0 must leave every other antenna as it was.
+    case.comment("short windows of every antenna after writes")
+    case.apbw(regs.CAL_WINDOW, 8)
+    for ant in range(32):
+        channel.delay.setdefault(ant, 4.6)
+        channel.phase.setdefault(ant, 0.01 * ant)
+        case.write_set(ant, CoefSet(5, 0, 0, 0))
+        assert measure_around(case, channel, ant, status_only=True).void == 8
+    case.commit()
+    case.write_set(0, CoefSet(6, 0, 0, 0))
+    for ant in range(1, 32):
+        assert measure_around(case, channel, ant, status_only=True).void == 0
+    case.commit()
 
     # The reset set is applied at the Farrow centre c.
     case.comment("first measurement of antenna 28 after a reset and a write")
