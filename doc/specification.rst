@@ -816,10 +816,10 @@ offset, length, period and time-domain commit delay, the engine's settings, a
 staging set, indirect access to the tables, estimate read-back and status.
 
 Three registers differ by revision. ``ID`` reads 0x4744_0001 in revisions A
-to D, 0x4744_0002 in revision D1 and 0x4744_0003 in revision D2. A write of 0
-to ``COMMIT.arm`` is ignored in revisions A to D and withdraws the arm in
-revisions D1 and D2 (section 7.4). ``CAL_START[9]`` aborts a measurement in
-revision D2 alone (section 6.3).
+to D, 0x4744_0002 in revision D1, 0x4744_0003 in revision D2 and 0x4744_0004
+in revision D3. A write of 0 to ``COMMIT.arm`` is ignored in revisions A to D
+and withdraws the arm from revision D1 on (section 7.4). ``CAL_START[9]``
+aborts a measurement in revisions D2 and D3 (section 6.3).
 
 7.3 Coefficient store and broadcast
 -----------------------------------
@@ -1912,11 +1912,11 @@ top's names revision D's slices and revision D1's design file.
 19 Revision D2
 ==============
 
-Revision D2 is the RTL of this specification: revision D1's function with
-six faults mended, each at its cause, and ``ID`` 0x4744_0003. The table gives
-the mends and the sections that now hold each rule. Revisions A to D1 and the
-compact derivative were built from the RTL before the mends and keep the
-faults.
+Revision D2 is revision D1's function with six faults mended, each at its
+cause, and ``ID`` 0x4744_0003. The table gives the mends and the sections
+that now hold each rule. Revisions A to D1 and the compact derivative were
+built from the RTL before the mends and keep the faults. Revision D3 keeps
+every mend (section 20).
 
 ===================================== ================================================ ========
 Fault                                 Mend                                             Section
@@ -1959,9 +1959,11 @@ base's settings put a spare flip-flop at 330 ps, on the window's edge.
 
 Their sign-off configurations are ``signoff/revd2/gde_cal.toml`` and
 ``signoff/revd2/gde_top.toml``, with the base's limits and a period goal of
-870 ps. ``make revd2`` builds both levels (``flow/revd2.mk``), and ``make
-signoff`` builds revision D's slice by its path from revision A, then D2,
-its proofs, its sign-off runs and the project's checks.
+870 ps. ``make revd2`` built both levels (``flow/revd2.mk``) from the RTL
+of commit 310939b, where ``make signoff`` builds revision D's slice by its
+path from revision A, then D2, its proofs, its sign-off runs and the
+project's checks. The file stays in the tree and is not part of the build
+since revision D3.
 
 19.2 Verification
 -----------------
@@ -1985,7 +1987,7 @@ APB reset stages                    ``make check-resets``, which holds every
                                     ``apb_clk``, and ``make check-resets-bad``
 =================================== ================================================
 
-The proofs below cover the new levels.
+The proofs below covered the new levels, at commit 310939b.
 
 ===================================== ==============================================================
 Target                                Proof
@@ -1999,3 +2001,47 @@ Target                                Proof
 ``signoff-d2-LEVEL``                  the sign-off command's equiv and rtl checks of either level,
                                       the final netlist against the level's synthesis and RTL
 ===================================== ==============================================================
+
+20 Revision D3
+==============
+
+Revision D3 is the RTL of this specification: revision D2's function with
+one more fault mended, and ``ID`` 0x4744_0004. The table gives the mend and
+the sections that hold its rule. Revisions A to D2 and the compact
+derivative keep the fault.
+
+===================================== ================================================ ========
+Fault                                 Mend                                             Section
+===================================== ================================================ ========
+the loop seeds its state from a       the store reports each software write on         6.3, 6.5,
+software set that no commit pair has  ``cfg_sw_write``, the antenna stays pending      7.3
+applied                               until a pair copies the set, and a write of the
+                                      measured antenna before the seed is sampled
+                                      voids the measurement (reason bit 3)
+===================================== ================================================ ========
+
+20.1 Levels
+-----------
+
+The mend changes the engine and the top, whose ports gain ``cfg_sw_write``
+and ``cfg_sw_ant[4:0]`` between them. Revision D3 is laid out as revision D2
+is (section 19.1): revision D's hardened slice, the engine and the top laid
+out again from the RTL in the base's outlines, macros, pins and grids, built
+at 850 ps and signed off at 870 ps with revision C's mode constraints, each
+with a spare field by revision D's step. It keeps D2's tree settings for the
+engine and D2's spare pitches, 18 um for the engine and 29 um for the top.
+
+Their sign-off configurations are ``signoff/revd3/gde_cal.toml`` and
+``signoff/revd3/gde_top.toml``, with the base's limits and a period goal of
+870 ps. ``make revd3`` builds both levels (``flow/revd3.mk``), and ``make
+signoff`` builds revision D's slice by its path from revision A, then D3,
+its proofs, its sign-off runs and the project's checks.
+
+20.2 Verification
+-----------------
+
+The case ``writes``, in run ``calibration``, writes software sets against
+measurements of the same antenna, and fails on revision D2's RTL. The proofs
+of section 19.2 cover D3's levels under the names ``equiv-revd3-gde_cal``,
+``equiv-spares-revd3-gde_cal``, ``equiv-spares-revd3-gde_top`` and
+``signoff-d3-LEVEL``.
