@@ -129,41 +129,46 @@ Three registers differ by revision, as the table below gives. Every other
 register is the same in all revisions. The compact derivative has revision
 D1's registers.
 
-=========================== ================== ================== ==================
-Register                    Revisions A to D   Revision D1        Revision D2
-=========================== ================== ================== ==================
-``ID``                      0x4744_0001        0x4744_0002        0x4744_0003
-``COMMIT.arm``, write of 0  ignored            withdraws an arm   as D1
+=========================== ================== ================== ================== ==================
+Register                    Revisions A to D   Revision D1        Revision D2        Revision D3
+=========================== ================== ================== ================== ==================
+``ID``                      0x4744_0001        0x4744_0002        0x4744_0003        0x4744_0004
+``COMMIT.arm``, write of 0  ignored            withdraws an arm   as D1              as D1
                                                whose fd commit
                                                has not been
                                                issued, also one
                                                queued behind
                                                pending commits
-``CAL_START[9]``            ignored            ignored            abort
-=========================== ================== ================== ==================
+``CAL_START[9]``            ignored            ignored            abort              abort
+=========================== ================== ================== ================== ==================
 
-Revisions A to D1 and the compact derivative also differ from revision D2
-where D2 mends a fault, as the table below gives. This document describes
-revision D2.
+Earlier revisions also differ from revision D3 where D3 or D2 mends a
+fault, as the table below gives. This document describes revision D3.
 
-======================================== ==============================================
-Case                                     Revisions A to D1 and the compact derivative
-======================================== ==============================================
-a window whose antenna never comes on    the engine stays busy until ``dfe_rst_n``
+======================================== ============================================== ==================
+Case                                     Revisions A to D1 and the compact derivative   Revision D2
+======================================== ============================================== ==================
+a window whose antenna never comes on    the engine stays busy until ``dfe_rst_n``      as D3
 the loopback
-the first ``CAL_STATUS`` read with busy  may show the previous measurement's void
+the first ``CAL_STATUS`` read with busy  may show the previous measurement's void       as D3
 low                                      reasons
-a measurement after an estimate taken    the loop adds the residual to a state that
+a measurement after an estimate taken    the loop adds the residual to a state that     as D3
 with tracking off, or after a software   the paths did not apply, so it is counted
 write of a tracked antenna's set         again
-a state seeded from a set whose           the seed takes ``d_int`` as it stands, so the
-``d_int`` is below the Farrow centre c    antenna arrives up to c samples short of
+a state seeded from a set whose          the seed takes ``d_int`` as it stands, so the  as D3
+``d_int`` is below the Farrow centre c   antenna arrives up to c samples short of
 (the reset set, for example)             ``CAL_TARGET``
-a first measurement whose window closes  may be seeded from the set of the antenna
+a first measurement whose window closes  may be seeded from the set of the antenna      as D3
 during a burst of sets                   measured before, or an older set
-``apb_rst_n`` falling in the cycle in    the bridge may repeat the previous access, or
+``apb_rst_n`` falling in the cycle in    the bridge may repeat the previous access, or  as D3
 which an access is launched              one at a mixed address with mixed data
-======================================== ==============================================
+a measurement between a software write   valid, and an antenna measured for the first   valid, and the
+of the antenna's set and the commit      time since reset is seeded from the written    loop is seeded
+pair that applies it                     set, so after the pair it arrives off          from the written
+                                         ``CAL_TARGET`` by the change that software     set, as A to D1
+                                         made                                           do for a first
+                                                                                        measurement
+======================================== ============================================== ==================
 
 ``STATUS`` bits are set by these events and cleared by software:
 
