@@ -11,10 +11,11 @@ in ASAP7, with four panel slices (``gde_slice``) and the calibration engine
 the partitions' layouts, so the chip places one block. It routes signals on
 M1 to M7 and carries its supply mesh on M8 and M9.
 
-Six revisions share one outline and one pin list. Revisions A to D have
+Seven revisions share one outline and one pin list. Revisions A to D have
 one netlist function, revision D1 changes two registers of the top (section
-8), and revision D2 mends six faults of the engine and the top, whose
-layouts it makes again (section 11).
+8), revision D2 mends six faults of the engine and the top, whose layouts it
+makes again (section 11), and revision D3 mends one more and makes them
+again (section 12).
 
 ========== ============ =========== ==============================================
 Revision   dfe_clk      Run         Made by
@@ -26,6 +27,8 @@ D          870 ps       r16         a spare-cell field on revision C, all layers
 D1         870 ps       r17         a metal-only change on revision D's top
 D2         870 ps       r21         the engine and the top laid out again from the
                                     mended RTL, on revision D's slices
+D3         870 ps       r23         the engine and the top laid out again from the
+                                    RTL with one more mend, on revision D's slices
 ========== ============ =========== ==============================================
 
 Figures of revision A below come from run r07, figures of revision B from
@@ -37,9 +40,10 @@ run r09.
 1.1 Hand-off files
 ------------------
 
-``make handoff`` writes one folder for each level of revision D2,
-``handoff/revD2/LEVEL`` under the build folder, the slice's from revision
-D. At commit 8895fb0 it wrote ``handoff/revA/LEVEL`` to
+``make handoff`` writes one folder for each level of revision D3,
+``handoff/revD3/LEVEL`` under the build folder, the slice's from revision
+D. At commit 310939b it wrote revision D2's folders in the same way, and at
+commit 8895fb0 ``handoff/revA/LEVEL`` to
 ``handoff/revD/LEVEL``, ``handoff/revD1/gde_top`` for revision D1, whose
 partitions are those of ``handoff/revD``, and the derivative's (section
 10.5). Each folder holds the files below and a ``manifest.txt`` with their SHA-256
@@ -249,10 +253,11 @@ Reset         Minimum low time   Clears
 Both minimums are four ``apb_clk`` periods. After ``dfe_rst_n`` rises, a
 stream source must not send before the sixth rising edge of ``dfe_clk``,
 and an APB access that starts less than four ``apb_clk`` edges after it is
-refused with ``apb_pslverr``. After ``apb_rst_n`` rises, revision D2 serves
-an access that starts on the fourth ``apb_clk`` edge or later, and
-revisions A to D1 one that starts on the second or later. The reset pins are timed to the synchronizers'
-clear pins within one ``dfe_clk`` period, and their hold is not checked.
+refused with ``apb_pslverr``. After ``apb_rst_n`` rises, revisions D2 and
+D3 serve an access that starts on the fourth ``apb_clk`` edge or later, and
+revisions A to D1 one that starts on the second or later. The reset pins
+are timed to the synchronizers' clear pins within one ``dfe_clk`` period,
+and their hold is not checked.
 
 ``test_mode`` bypasses both synchronizers, so in test the reset pins act
 directly. It may change only while ``dfe_rst_n`` is low or four or more
@@ -395,6 +400,7 @@ Revision       ``ID``
 A, B, C, D     0x4744_0001
 D1             0x4744_0002
 D2             0x4744_0003
+D3             0x4744_0004
 ============== =============
 
 8.1 Pictures
@@ -599,13 +605,11 @@ south-west corner, and the top's own cells in the strip east of it.
 11 Revision D2
 ==============
 
-Revision D2 is the block to integrate from now on. It has revision D1's
-registers and function with six faults mended (specification, section 19),
-the same outline, pins, port budgets, grid and bump array as the base, and
+Revision D2 has revision D1's registers and function with six faults
+mended (specification, section 19), the same outline, pins, port budgets, grid and bump array as the base, and
 its timing views at 870 ps. Its slices are revision D's hardened blocks, and
 its engine and top are new layouts of all layers. The engine's ports gain
-``cfg_abort`` and ``cfg_seed_own``, and in revision D3 also ``cfg_sw_write``
-and ``cfg_sw_ant[4:0]``. All of them stay inside the block.
+``cfg_abort`` and ``cfg_seed_own``, which stay inside the block.
 
 Software sees three changes. ``ID`` reads 0x4744_0003, a write to
 ``CAL_START`` with bit 9 set aborts a measurement whose window is still open,
@@ -613,10 +617,10 @@ and after ``apb_rst_n`` rises the first access served starts on the fourth
 ``apb_clk`` edge (section 5). The interface document lists what revisions A
 to D1 and the compact derivative do differently, where D2 mends a fault.
 
-``make handoff`` writes revision D2's folder (``build/handoff/revD2``), one
-subfolder a level with the files of section 1.1, the slice's from revision
-D. The folders of revisions A to D1 and of the derivative are made at commit
-8895fb0.
+``make handoff`` wrote revision D2's folder (``build/handoff/revD2``) at
+commit 310939b, one subfolder a level with the files of section 1.1, the
+slice's from revision D. The folders of revisions A to D1 and of the
+derivative are made at commit 8895fb0.
 
 The table gives revision D2's figures that integration reads (run r21),
 beside revision D1's.
