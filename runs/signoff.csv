@@ -86,6 +86,23 @@ gde_cal-revd2,setup_slack_ns,0.048805
 gde_cal-revd2,synth_cells,15386
 gde_cal-revd2,timed_endpoints,14322
 gde_cal-revd2,wire_length_um,87243.6
+gde_cal-revd3,bench_fd_latency_cycles,8
+gde_cal-revd3,bench_samples_per_cycle,1
+gde_cal-revd3,bench_td_latency_cycles,14
+gde_cal-revd3,bench_window_from_ns,23737.3
+gde_cal-revd3,bench_window_to_ns,24666.4
+gde_cal-revd3,cell_area_um2,2935.62
+gde_cal-revd3,core_area_um2,6199.65
+gde_cal-revd3,die_area_um2,6544.67
+gde_cal-revd3,excepted_endpoints,0
+gde_cal-revd3,exceptions,3
+gde_cal-revd3,hold_slack_ns,0.011426
+gde_cal-revd3,period_ns,0.87
+gde_cal-revd3,power_mw,13.2706
+gde_cal-revd3,setup_slack_ns,0.057502
+gde_cal-revd3,synth_cells,15618
+gde_cal-revd3,timed_endpoints,14374
+gde_cal-revd3,wire_length_um,91279.1
 gde_cal_wide,bench_fd_latency_cycles,8
 gde_cal_wide,bench_samples_per_cycle,1
 gde_cal_wide,bench_td_latency_cycles,14
@@ -283,6 +300,24 @@ gde_top-revd2,setup_slack_ns,0.036529
 gde_top-revd2,synth_cells,7593
 gde_top-revd2,timed_endpoints,16868
 gde_top-revd2,wire_length_um,191576
+gde_top-revd3,bench_fd_latency_cycles,8
+gde_top-revd3,bench_samples_per_cycle,1
+gde_top-revd3,bench_td_latency_cycles,14
+gde_top-revd3,bench_window_from_ns,23737.3
+gde_top-revd3,bench_window_to_ns,24666.4
+gde_top-revd3,cell_area_um2,2713.37
+gde_top-revd3,core_area_um2,64160.6
+gde_top-revd3,die_area_um2,65381.2
+gde_top-revd3,excepted_endpoints,8582
+gde_top-revd3,exceptions,9
+gde_top-revd3,hold_slack_ns,0.012038
+gde_top-revd3,max_delays_ns,10.87
+gde_top-revd3,period_ns,0.87
+gde_top-revd3,power_mw,123.132
+gde_top-revd3,setup_slack_ns,0.041263
+gde_top-revd3,synth_cells,7578
+gde_top-revd3,timed_endpoints,16904
+gde_top-revd3,wire_length_um,188920
 gde_top_compact,bench_fd_latency_cycles,8
 gde_top_compact,bench_samples_per_cycle,1
 gde_top_compact,bench_td_latency_cycles,14
