@@ -67,6 +67,8 @@ r20   8895fb0 all             release run      as r09   as r09   as r09   as r12
 r21   bd45198 gde_cal         final            n/a      n/a      n/a      +48.8    +11.3    1        0         2,916.2
 r21   bd45198 gde_top         final            n/a      n/a      n/a      +36.5    +8.9     9        0         2,689.0
 r22   24cc0d0 all             make signoff     n/a      n/a      n/a      as r21   as r21   as r21   0         as r21
+r23   6fdaea7 gde_cal         final            n/a      n/a      n/a      +57.5    +11.4    6        0         2,935.6
+r23   6fdaea7 gde_top         final            n/a      n/a      n/a      +41.3    +12.0    2        0         2,713.4
 ===== ======= =============== ================ ======== ======== ======== ======== ======== ======== ========= ==========
 
 Slacks are in ps. From r06 on, overflow is the total of the global
@@ -96,8 +98,8 @@ Row r20 covers the derivative as r19 does.
 Rows of r19 are the layout tool's report of the routed layout before the
 spare field, at 870 ps, of a level built at 850 ps, with the standard-cell
 area of that layout; the whole runs' slacks are in the record.
-Rows of r21 are revision D2's whole sign-off runs at 870 ps of levels built
-at 850 ps, with the cell area of those runs.
+Rows of r21 and r23 are revision D2's and D3's whole sign-off runs at 870
+ps of levels built at 850 ps, with the cell area of those runs.
 Row r07-1 is the first top of run r07, routed again after the engine's grid
 was mended (``r07_power_grid.rst``). "n/r" marks a figure that the run did
 not record. Run
@@ -162,3 +164,6 @@ so they name no commit. Their records give the settings that differed.
 - ``r22_signoff.rst``: ``make signoff`` with the release bars on a clean
   clone, revision D's slice by its path from A and revision D2 signed off
   with every figure against the record, exit status 0.
+- ``r23_revd3.rst``: revision D3, the engine and the top laid out again
+  from the RTL with one more mend on revision D's slice, its sign-off runs,
+  proofs and checks.
