@@ -637,3 +637,41 @@ static drop, top                1.24%            1.24%
 =============================== ================ ================
 
 Insertion is in ps from the top's ``dfe_clk`` pin at SS.
+
+12 Revision D3
+==============
+
+Revision D3 is the block to integrate from now on. It has revision D2's
+registers and function with one more fault mended (specification, section
+20), the same outline, pins, port budgets, grid and bump array as the base,
+and its timing views at 870 ps. Its slices are revision D's hardened
+blocks, and its engine and top are new layouts of all layers. The engine's
+ports gain ``cfg_sw_write`` and ``cfg_sw_ant[4:0]``, which stay inside the
+block, beside D2's ``cfg_abort`` and ``cfg_seed_own``.
+
+Software sees two changes from revision D2. ``ID`` reads 0x4744_0004, and a
+measurement of an antenna whose set software has written is void, with
+``CAL_STATUS`` reason bit 3, until a commit pair has applied the written set
+and ``CAL_LOOP_DELAY`` has passed (interface, section 4). A driver that
+writes a set and then measures the antenna arms a commit and waits for it
+first.
+
+``make handoff`` writes revision D3's folder (``build/handoff/revD3``), one
+subfolder a level with the files of section 1.1, the slice's from revision
+D.
+
+The table gives revision D3's figures that integration reads (run r23),
+beside revision D2's.
+
+=============================== ================ ================
+Figure                          Revision D2      Revision D3
+=============================== ================ ================
+top pin to partition pins       242.8 to 255.4   241.7 to 260.2
+top pin to every register, flat 515.7 to 573.9   520.8 to 575.3
+setup, flat, at 870 ps          +12.4 ps         +12.4 ps
+hold, flat, at FF               +8.9 ps          +9.8 ps
+power, whole block, workload    123.1 mW         123.1 mW
+static drop, top                1.24%            1.24%
+=============================== ================ ================
+
+Insertion is in ps from the top's ``dfe_clk`` pin at SS.

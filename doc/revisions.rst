@@ -380,10 +380,12 @@ revision D's spare field and D1's metal change, their proofs, the sign-off
 command on every level with its figures recorded, and then the project's
 checks. Since revision D2 it builds revision D's slice by its path from
 revision A, with the sign-off runs of A, B and D that the path reads, and
-then revision D2, its proofs, its sign-off runs and the project's checks on
-it (section 8). ``SIGNOFF_ARGS=--release`` makes a release run, which
-compares the figures with the record. Run r22 ran it so on a clean clone of
-commit 24cc0d0 in 132 minutes, exit status 0 (``runs/r22_signoff.rst``).
+then the revision that the RTL carries, its proofs, its sign-off runs and
+the project's checks on it: revision D2 up to commit 310939b (section 8)
+and revision D3 since (section 9). ``SIGNOFF_ARGS=--release`` makes a
+release run, which compares the figures with the record. Run r22 ran it so
+on a clean clone of commit 24cc0d0 in 132 minutes, exit status 0
+(``runs/r22_signoff.rst``).
 
 The layout steps and ECO rounds repeat exactly at a fixed ``THREADS``, and
 the records were made with ``make signoff THREADS=4``. ``SIGNOFF_THREADS``
@@ -399,8 +401,9 @@ r15).
 The table gives the targets of single steps and checks. The README lists
 those of the whole flow. The targets of revision A's engine and top, of the
 ECO rounds on them, of revision D1 and of the derivative build from the RTL
-of this commit, which carries revision D2's mends, so those revisions are
-made again at commit 8895fb0.
+of this commit, which carries revision D3's mends, so those revisions are
+made again at commit 8895fb0, and revision D2's targets (``make revd2`` and
+the rest) at commit 310939b.
 
 =========================== ======================================================
 Target                      Does
@@ -460,15 +463,15 @@ Target                      Does
 ``make check-resets``       every register of the top's own logic takes its reset
                             through register stages on its clock, and
                             ``check-resets-bad`` on two reset controls that must fail
-``make revd2``              revision D2's engine and top from the RTL to GDS, with
+``make revd3``              revision D3's engine and top from the RTL to GDS, with
                             their spare fields
-``make signoff-d2-LEVEL``   the sign-off command on revision D2's engine or top
-``make equiv-revd2-LEVEL``  proves D2's routed engine equal to the RTL
-                            (``gde_cal``), and ``equiv-spares-revd2-LEVEL`` each
+``make signoff-d3-LEVEL``   the sign-off command on revision D3's engine or top
+``make equiv-revd3-LEVEL``  proves D3's routed engine equal to the RTL
+                            (``gde_cal``), and ``equiv-spares-revd3-LEVEL`` each
                             final netlist equal to its routed one
-``make check-vt-d2``        SLVT share, and ``spare-field-d2``, ``check-clock-d2``,
-                            ``supply-points-d2``, ``check-scan-d2``,
-                            ``check-floorplan-d2`` and ``flat-d2`` on revision D2
+``make check-vt-d3``        SLVT share, and ``spare-field-d3``, ``check-clock-d3``,
+                            ``supply-points-d3``, ``check-scan-d3``,
+                            ``check-floorplan-d3`` and ``flat-d3`` on revision D3
 =========================== ======================================================
 
 7 Compact derivative
@@ -514,8 +517,9 @@ pins on revision D's slice, built at 850 ps and signed off at 870 ps (run
 r21, ``runs/r21_revd2.rst``, ``flow/revd2.mk``). Revisions A to D1 and the
 compact derivative keep the faults.
 
-Since the RTL now carries the mends, ``make signoff`` builds revision D's
-slice by its path from revision A and then revision D2. The scripts of the
+Up to commit 310939b, whose RTL carries these mends, ``make signoff``
+built revision D's slice by its path from revision A and then revision D2,
+and ``flow/revd2.mk`` stays in the tree for that commit. The scripts of the
 other revisions stay in the tree and are not run by the build or CI:
 revision A's engine and top, the ECO rounds of B, C and D on the engine and
 the top, D1's patches and metal change (``eco/revd1/``) and the compact
@@ -546,3 +550,38 @@ any level signed off so far, and passes. The engine's tree is held to 30 ps
 of skew and the top's spare pitch is 29 um, each in D2's own settings
 (``flow/revd2/``), since the base's left a spare flip-flop at the clock
 window's edge and a control register outside the spare reach.
+
+9 Revision D3
+=============
+
+Revision D3 is revision D2's function with one more fault mended, and
+``ID`` reads 0x4744_0004 (specification, section 20). Like D2 it is a new
+stepping of the engine and the top, laid out again from the RTL in the
+base's outlines and pins on revision D's slice, with D2's settings, built
+at 850 ps and signed off at 870 ps (run r23, ``runs/r23_revd3.rst``,
+``flow/revd3.mk``). Revisions A to D2 and the compact derivative keep the
+fault. ``make signoff`` builds revision D's slice by its path from revision
+A and then revision D3.
+
+The table gives revision D3's sign-off figures against revision D2's, whose
+slice D3 keeps (runs r21 and r23).
+
+============================ ===================== =====================
+Figure                       Revision D2           Revision D3
+============================ ===================== =====================
+setup at SS, engine / top    +48.8 / +36.5 ps      +57.5 / +41.3 ps
+hold at FF, engine / top     +11.3 / +8.9 ps       +11.4 / +12.0 ps
+flat setup, flat hold        +12.4 / +8.9 ps       +12.4 / +9.8 ps
+fronthaul lane at 870 ps     +48.7 ps              +74.9 ps
+static drop, engine / top    0.39 / 1.24%          0.39 / 1.24%
+power, engine / whole        13.2 / 123.1 mW       13.3 / 123.1 mW
+SLVT share, engine / top     11.3 / 12.0%          12.7 / 10.5%
+spare share, engine / top    1.13 / 1.25%          1.11 / 1.23%
+spare reach, engine / top    12.7 / 19.7 um        12.0 / 20.4 um
+utilization, engine          54.2%                 54.6%
+============================ ===================== =====================
+
+The top's hold rises from +8.9 to +12.0 ps, and the smallest margin of
+revision D3 is its flat hold at FF, +9.8 ps, on paths between the top and
+its partitions. Revision D's slice run was made again on D3's RTL and
+bench, and every one of its recorded figures stayed as it was.
