@@ -145,30 +145,36 @@ Register                    Revisions A to D   Revision D1        Revision D2   
 Earlier revisions also differ from revision D3 where D3 or D2 mends a
 fault, as the table below gives. This document describes revision D3.
 
-======================================== ============================================== ==================
-Case                                     Revisions A to D1 and the compact derivative   Revision D2
-======================================== ============================================== ==================
-a window whose antenna never comes on    the engine stays busy until ``dfe_rst_n``      as D3
-the loopback
-the first ``CAL_STATUS`` read with busy  may show the previous measurement's void       as D3
-low                                      reasons
-a measurement after an estimate taken    the loop adds the residual to a state that     as D3
-with tracking off, or after a software   the paths did not apply, so it is counted
-write of a tracked antenna's set         again
-a state seeded from a set whose          the seed takes ``d_int`` as it stands, so the  as D3
-``d_int`` is below the Farrow centre c   antenna arrives up to c samples short of
-(the reset set, for example)             ``CAL_TARGET``
-a first measurement whose window closes  may be seeded from the set of the antenna      as D3
-during a burst of sets                   measured before, or an older set
-``apb_rst_n`` falling in the cycle in    the bridge may repeat the previous access, or  as D3
-which an access is launched              one at a mixed address with mixed data
-a measurement between a software write   valid, and an antenna measured for the first   valid, and the
-of the antenna's set and the commit      time since reset is seeded from the written    loop is seeded
-pair that applies it                     set, so after the pair it arrives off          from the written
-                                         ``CAL_TARGET`` by the change that software     set, as A to D1
-                                         made                                           do for a first
-                                                                                        measurement
-======================================== ============================================== ==================
++-----------------------------------------+-----------------------------------------------+------------------+
+| Case                                    | Revisions A to D1 and the compact derivative  | Revision D2      |
++=========================================+===============================================+==================+
+| a window whose antenna never comes on   | the engine stays busy until ``dfe_rst_n``     | as D3            |
+| the loopback                            |                                               |                  |
++-----------------------------------------+-----------------------------------------------+------------------+
+| the first ``CAL_STATUS`` read with busy | may show the previous measurement's void      | as D3            |
+| low                                     | reasons                                       |                  |
++-----------------------------------------+-----------------------------------------------+------------------+
+| a measurement after an estimate taken   | the loop adds the residual to a state that    | as D3            |
+| with tracking off, or after a software  | the paths did not apply, so it is counted     |                  |
+| write of a tracked antenna's set        | again                                         |                  |
++-----------------------------------------+-----------------------------------------------+------------------+
+| a state seeded from a set whose         | the seed takes ``d_int`` as it stands, so the | as D3            |
+| ``d_int`` is below the Farrow centre c  | antenna arrives up to c samples short of      |                  |
+| (the reset set, for example)            | ``CAL_TARGET``                                |                  |
++-----------------------------------------+-----------------------------------------------+------------------+
+| a first measurement whose window closes | may be seeded from the set of the antenna     | as D3            |
+| during a burst of sets                  | measured before, or an older set              |                  |
++-----------------------------------------+-----------------------------------------------+------------------+
+| ``apb_rst_n`` falling in the cycle in   | the bridge may repeat the previous access, or | as D3            |
+| which an access is launched             | one at a mixed address with mixed data        |                  |
++-----------------------------------------+-----------------------------------------------+------------------+
+| a measurement between a software write  | valid, and an antenna measured for the first  | valid, and the   |
+| of the antenna's set and the commit     | time since reset is seeded from the written   | loop is seeded   |
+| pair that applies it                    | set, so after the pair it arrives off         | from the written |
+|                                         | ``CAL_TARGET`` by the change that software    | set, as A to D1  |
+|                                         | made                                          | do for a first   |
+|                                         |                                               | measurement      |
++-----------------------------------------+-----------------------------------------------+------------------+
 
 ``STATUS`` bits are set by these events and cleared by software:
 
@@ -194,65 +200,92 @@ set or memory. A withdrawal is a write of 0 to ``COMMIT.arm`` in revision
 D1, and its rows hold for that revision alone, since revisions A to D ignore
 the write.
 
-============================================= =================================================
-Requests                                      Outcome
-============================================= =================================================
-``STAGE_WRITE`` and an estimate, one antenna  both are written whole, and in the same cycle
-                                              the software set is written last and stays
-``STAGE_WRITE`` of a tracked antenna          measurements of the antenna are void
-                                              (CAL_STATUS reason bit 3) until a commit pair
-                                              has applied the written set and
-                                              CAL_LOOP_DELAY has passed, and the first valid
-                                              one seeds the loop from that set
-Engine estimate while tracking is off         the store is not written; CAL_STATUS and
-                                               CAL_DELAY still show the measurement
-Sine table write while fd_enable is 1         dropped, STATUS.tbl_drop set unless the slice
-                                               mask is empty, and SINE_ADDR still advances
-Tone table write during a measurement          written; the measurement may be wrong, so
-                                               software writes the table before starting
-Commit arm while commits are pending          the arm is kept and starts the next pair
-Commit arm in the cycle of the fd commit      starts the next pair
-Withdrawal and the fd commit in one cycle     the commit is issued, COMMIT.pending shows
-                                              it, and the withdrawal has no effect
-Withdrawal of an arm waiting for an           the arm clears and no pair is issued for it
-occasion, a dirty set or a beat
-Withdrawal of an arm queued behind pending    the arm clears, and the pending pair runs to
-commits                                       its end
-Withdrawal with nothing armed                 no effect, also on a pair under way
-Commit arm after a withdrawal                 arms as in revision D
-Commit arm, then a withdrawal                 one pair if the fd commit was issued between
-                                              the writes, else none (two writes are at least
-                                              one APB access apart)
-A set written to the store between the        stays dirty and is sent after the td commit
-fd and td commits
-Engine estimate between the fd and td         stays dirty, and windows of its antenna are
-commits                                       void until the td commit of the next pair
-Beat of a set and a commit in one cycle       cannot meet at the slice: commits wait until no
-                                               beat is in flight
-Back-to-back APB accesses                     served in order, each after the previous one
-                                               has completed its handshake
-``CAL_START`` while a window is open          ignored, and CAL_STATUS keeps the antenna
-``CAL_START``, or ``STAGE_WRITE`` of its      the seed register takes the read port before
-antenna, while sets are being sent            the next set, which follows one cycle later,
-                                              and the measurement is seeded from the
-                                              antenna's current set
-``STAGE_WRITE`` of the measured antenna       written at once, and the measurement is void
-                                              with reason bit 3 unless the engine had
-                                              already sampled its seed (specification,
-                                              section 6.3)
-Abort while a window is open                  the window closes, and the measurement ends
-                                              void with reason bit 1
-Abort with no window open                     ignored, also while a measurement runs on after
-                                              its window
-``CAL_`` setting or CTRL.frac_time written    written at once; the open measurement may use
-while a window is open                        either value, so software writes them first
-Software write and engine estimate for        both are written whole, the software set one
-different antennas in one cycle               cycle later
-A set written while its beats are sent        sent whole once more before the next commit
-Commit arm while a set is dirty               the fd commit waits until every dirty set has
-                                              been sent
-Read of ``STORE_*`` while a set is sent       waits for the set's last beat, and the next set
-                                              waits for the read
-W1C write to ``STATUS`` and an event that     the bit stays set
-sets the same bit, in one cycle
-============================================= =================================================
++----------------------------------------------+-------------------------------------------------+
+| Requests                                     | Outcome                                         |
++==============================================+=================================================+
+| ``STAGE_WRITE`` and an estimate, one antenna | both are written whole, and in the same cycle   |
+|                                              | the software set is written last and stays      |
++----------------------------------------------+-------------------------------------------------+
+| ``STAGE_WRITE`` and a later measurement of   | measurements of the antenna are void            |
+| the antenna, tracked or not                  | (CAL_STATUS reason bit 3) until a commit pair   |
+|                                              | has applied the written set and                 |
+|                                              | CAL_LOOP_DELAY has passed, and the first valid  |
+|                                              | one seeds the loop from that set                |
++----------------------------------------------+-------------------------------------------------+
+| Engine estimate while tracking is off        | the store is not written; CAL_STATUS and        |
+|                                              | CAL_DELAY still show the measurement            |
++----------------------------------------------+-------------------------------------------------+
+| Sine table write while fd_enable is 1        | dropped, STATUS.tbl_drop set unless the slice   |
+|                                              | mask is empty, and SINE_ADDR still advances     |
++----------------------------------------------+-------------------------------------------------+
+| Tone table write during a measurement        | written; the measurement may be wrong, so       |
+|                                              | software writes the table before starting       |
++----------------------------------------------+-------------------------------------------------+
+| Commit arm while commits are pending         | the arm is kept and starts the next pair        |
++----------------------------------------------+-------------------------------------------------+
+| Commit arm in the cycle of the fd commit     | starts the next pair                            |
++----------------------------------------------+-------------------------------------------------+
+| Withdrawal and the fd commit in one cycle    | the commit is issued, COMMIT.pending shows      |
+|                                              | it, and the withdrawal has no effect            |
++----------------------------------------------+-------------------------------------------------+
+| Withdrawal of an arm waiting for an          | the arm clears and no pair is issued for it     |
+| occasion, a dirty set or a beat              |                                                 |
++----------------------------------------------+-------------------------------------------------+
+| Withdrawal of an arm queued behind pending   | the arm clears, and the pending pair runs to    |
+| commits                                      | its end                                         |
++----------------------------------------------+-------------------------------------------------+
+| Withdrawal with nothing armed                | no effect, also on a pair under way             |
++----------------------------------------------+-------------------------------------------------+
+| Commit arm after a withdrawal                | arms as in revision D                           |
++----------------------------------------------+-------------------------------------------------+
+| Commit arm, then a withdrawal                | one pair if the fd commit was issued between    |
+|                                              | the writes, else none (two writes are at least  |
+|                                              | one APB access apart)                           |
++----------------------------------------------+-------------------------------------------------+
+| A set written to the store between the       | stays dirty and is sent after the td commit     |
+| fd and td commits                            |                                                 |
++----------------------------------------------+-------------------------------------------------+
+| Engine estimate between the fd and td        | stays dirty, and windows of its antenna are     |
+| commits                                      | void until the td commit of the next pair       |
++----------------------------------------------+-------------------------------------------------+
+| Beat of a set and a commit in one cycle      | cannot meet at the slice: commits wait until no |
+|                                              | beat is in flight                               |
++----------------------------------------------+-------------------------------------------------+
+| Back-to-back APB accesses                    | served in order, each after the previous one    |
+|                                              | has completed its handshake                     |
++----------------------------------------------+-------------------------------------------------+
+| ``CAL_START`` while a window is open         | ignored, and CAL_STATUS keeps the antenna       |
++----------------------------------------------+-------------------------------------------------+
+| ``CAL_START`` while sets are being sent      | the seed register takes the read port before    |
+|                                              | the next set, which follows one cycle later,    |
+|                                              | and the measurement is seeded from the          |
+|                                              | antenna's current set                           |
++----------------------------------------------+-------------------------------------------------+
+| ``STAGE_WRITE`` of the measured antenna      | written at once, and the measurement is void    |
+|                                              | with reason bit 3 unless the engine had         |
+|                                              | already sampled its seed (specification,        |
+|                                              | section 6.3)                                    |
++----------------------------------------------+-------------------------------------------------+
+| Abort while a window is open                 | the window closes, and the measurement ends     |
+|                                              | void with reason bit 1                          |
++----------------------------------------------+-------------------------------------------------+
+| Abort with no window open                    | ignored, also while a measurement runs on after |
+|                                              | its window                                      |
++----------------------------------------------+-------------------------------------------------+
+| ``CAL_`` setting or CTRL.frac_time written   | written at once; the open measurement may use   |
+| while a window is open                       | either value, so software writes them first     |
++----------------------------------------------+-------------------------------------------------+
+| Software write and engine estimate for       | both are written whole, the software set one    |
+| different antennas in one cycle              | cycle later                                     |
++----------------------------------------------+-------------------------------------------------+
+| A set written while its beats are sent       | sent whole once more before the next commit     |
++----------------------------------------------+-------------------------------------------------+
+| Commit arm while a set is dirty              | the fd commit waits until every dirty set has   |
+|                                              | been sent                                       |
++----------------------------------------------+-------------------------------------------------+
+| Read of ``STORE_*`` while a set is sent      | waits for the set's last beat, and the next set |
+|                                              | waits for the read                              |
++----------------------------------------------+-------------------------------------------------+
+| W1C write to ``STATUS`` and an event that    | the bit stays set                               |
+| sets the same bit, in one cycle              |                                                 |
++----------------------------------------------+-------------------------------------------------+
