@@ -493,7 +493,7 @@ $(addprefix signoff-,$(LEVELS)): signoff-%:
 
 # The slice is the main partition: CI takes it through global placement, and
 # the other levels through synthesis.
-ci: model-check xprop check-resets check-resets-bad
+ci: model-check xprop check-resets check-resets-bad check-cal-input check-cal-input-bad
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -D build=$(OUT) --only lock,design,bench,mutants,coverage || exit 1; \
 	done
@@ -547,6 +547,38 @@ check-resets-bad:
 	  --replace rtl/top/gde_reset_ctrl.sv=tests/resets/gde_reset_ctrl_one_stage.sv 2>&1); \
 	  status=$$?; echo "$$output" | grep request; echo "$$output" | tail -1; test $$status -ne 0 && \
 	  grep -q "^FAULT u_apb_bridge.request (apb_clk) takes u_reset_ctrl.apb_reset_stage1, only 1 register stage" <<< "$$output"
+
+# ============================================================================
+# Commit guard unit test
+# ============================================================================
+
+# The engine's input block alone in Verilator, held to the cycle bounds of
+# bit 3 of the void reasons. Only the pass line passes.
+CAL_INPUT_FILES = $(addprefix $(ROOT)/,rtl/models/ICGx1_ASAP7_75t_L.sv rtl/common/gde_clock_gate.sv)
+CAL_INPUT_BENCH = $(ROOT)/tests/units/gde_cal_input_tb.sv
+CAL_INPUT_FAULT = tests/units/sw_recent_short.sed
+
+# $(call cal_input_unit,folder,RTL of gde_cal_input[,warnings allowed])
+cal_input_unit = mkdir -p $(1) && rm -rf $(1)/obj && \
+  verilator --binary --timing --timescale 1ns/1ps -Wall -Wno-PINCONNECTEMPTY $(3) \
+    --top-module gde_cal_input_tb -o unit --Mdir $(1)/obj --build-jobs $(THREADS) \
+    $(CAL_INPUT_FILES) $(2) $(CAL_INPUT_BENCH) > $(1)/build.log 2>&1 || \
+  { grep -m5 '^%' $(1)/build.log; echo "unit bench does not build on $(2)"; exit 1; }; \
+  timeout 60 $(1)/obj/unit > $(1)/unit.log 2>&1; status=$$?; \
+  grep -v '^- ' $(1)/unit.log; test $$status -eq 0 && grep -q '^UNIT PASS$$' $(1)/unit.log
+
+.PHONY: check-cal-input check-cal-input-bad
+check-cal-input:
+	$(call cal_input_unit,$(OUT)/units/cal_input,$(ROOT)/rtl/cal/gde_cal_input.sv)
+
+# The bench must fail on a guard whose fd commit takes a write made in the
+# cycle before it.
+check-cal-input-bad:
+	@mkdir -p $(OUT)/units/cal_input_bad
+	sed -f $(CAL_INPUT_FAULT) rtl/cal/gde_cal_input.sv > $(OUT)/units/cal_input_bad/gde_cal_input.sv
+	@output=$$($(call cal_input_unit,$(OUT)/units/cal_input_bad,$(OUT)/units/cal_input_bad/gde_cal_input.sv,-Wno-UNUSEDSIGNAL) 2>&1); \
+	  status=$$?; echo "$$output" | grep FAIL; test $$status -ne 0 && \
+	  grep -q "^write bound, td delay 0 .* pending for d -2..4: 1110000  FAIL, 1 error$$" <<< "$$output"
 
 clean:
 	rm -rf $(OUT)/*
