@@ -236,8 +236,9 @@ module gde_cal_input_tb;
   // An estimate or a write of the measured antenna comes d cycles before the
   // fd commit (negative after it). A window opened after the pair's td
   // commit with cfg_loop_delay 0 is void exactly when the antenna is still
-  // pending, and one after the next pair must be valid.
-  task automatic pair_bound(input bit estimate, input int td_delay);
+  // pending, and one after the next pair must be valid. With beside set,
+  // writes of another antenna come in the cycles on either side.
+  task automatic pair_bound(input bit estimate, input int td_delay, input bit beside = 1'b0);
     string group;
     string pattern;
     int    bound;
@@ -246,7 +247,8 @@ module gde_cal_input_tb;
     int    td;
     int    next_fd;
 
-    group         = $sformatf("%s bound, td delay %0d", pick(estimate, "estimate", "write"), td_delay);
+    group         = $sformatf("%s bound, td delay %0d%s", pick(estimate, "estimate", "write"), td_delay,
+                              pick(beside, ", writes beside", ""));
     bound         = estimate ? 3 : 2;
     errors_before = errors;
     pattern       = "";
@@ -260,6 +262,10 @@ module gde_cal_input_tb;
         estimate_at[fd-d] = MEASURED;
       end else begin
         write_at[fd-d] = MEASURED;
+      end
+      if (beside) begin
+        write_at[fd-d-1] = OTHER;
+        write_at[fd-d+1] = OTHER;
       end
       pair(fd, td);
       probe(td + 4);
@@ -512,6 +518,7 @@ module gde_cal_input_tb;
     foreach (runs[i]) begin
       pair_bound(1'b1, runs[i]);
     end
+    pair_bound(1'b0, 1, 1'b1);
 
     with_commit(1'b0, 0);
     with_commit(1'b0, 3);
