@@ -463,6 +463,10 @@ Target                      Does
 ``make check-resets``       every register of the top's own logic takes its reset
                             through register stages on its clock, and
                             ``check-resets-bad`` on two reset controls that must fail
+``make check-cal-input``    the engine's commit guard alone against the cycle
+                            bounds of void reason bit 3, and ``check-cal-input-bad``
+                            on a guard whose write bound is one cycle short, which
+                            must fail
 ``make revd3``              revision D3's engine and top from the RTL to GDS, with
                             their spare fields
 ``make signoff-d3-LEVEL``   the sign-off command on revision D3's engine or top
