@@ -492,11 +492,18 @@ $(addprefix signoff-,$(LEVELS)): signoff-%:
 # ============================================================================
 
 # The slice is the main partition: CI takes it through global placement, and
-# the other levels through synthesis.
+# the other levels through synthesis. The function checks of the three
+# levels run side by side, each in a folder of its own, since their mutants
+# take most of the time.
 ci: model-check xprop check-resets check-resets-bad check-cal-input check-cal-input-bad
+	mkdir -p $(OUT)/ci; pids=""; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -D build=$(OUT) --only lock,design,bench,mutants,coverage || exit 1; \
-	done
+	  signoff run signoff/$$level.toml -D build=$(OUT) --only lock,design,bench,mutants,coverage \
+	    -j $(THREADS) --out $(OUT)/ci/$$level > $(OUT)/ci/$$level.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(LEVELS); do grep -E "^(PASS|FAIL|ERROR)|^ +(fail|error)|SIGNOFF" $(OUT)/ci/$$level.log; done; \
+	exit $$status
 	$(MAKE) gp-gde_slice synth-gde_cal synth-gde_top
 	$(MAKE) equiv-gde_slice equiv-gde_cal
 	$(MAKE) equiv-bad
