@@ -385,7 +385,8 @@ the project's checks on it: revision D2 up to commit 310939b (section 8)
 and revision D3 since (section 9). ``SIGNOFF_ARGS=--release`` makes a
 release run, which compares the figures with the record. Run r22 ran it so
 on a clean clone of commit 24cc0d0 in 132 minutes, exit status 0
-(``runs/r22_signoff.rst``).
+(``runs/r22_signoff.rst``), and run r24 on a clean clone of commit b4227a0,
+with revision D3, in 162 minutes, exit status 0 (``runs/r24_signoff.rst``).
 
 The layout steps and ECO rounds repeat exactly at a fixed ``THREADS``, and
 the records were made with ``make signoff THREADS=4``. ``SIGNOFF_THREADS``

@@ -69,6 +69,7 @@ r21   bd45198 gde_top         final            n/a      n/a      n/a      +36.5 
 r22   24cc0d0 all             make signoff     n/a      n/a      n/a      as r21   as r21   as r21   0         as r21
 r23   6fdaea7 gde_cal         final            n/a      n/a      n/a      +57.5    +11.4    6        0         2,935.6
 r23   6fdaea7 gde_top         final            n/a      n/a      n/a      +41.3    +12.0    2        0         2,713.4
+r24   b4227a0 all             make signoff     n/a      n/a      n/a      as r23   as r23   as r23   0         as r23
 ===== ======= =============== ================ ======== ======== ======== ======== ======== ======== ========= ==========
 
 Slacks are in ps. From r06 on, overflow is the total of the global
@@ -167,3 +168,6 @@ so they name no commit. Their records give the settings that differed.
 - ``r23_revd3.rst``: revision D3, the engine and the top laid out again
   from the RTL with one more mend on revision D's slice, its sign-off runs,
   proofs and checks.
+- ``r24_signoff.rst``: ``make signoff`` with the release bars on a clean
+  clone, revision D's slice by its path from A and revision D3 signed off
+  with every figure against the record, exit status 0.
